@@ -1,0 +1,28 @@
+// ---------------------------------------------------------------------------
+// fakeram_256x64.sv : behavioural model of the frame bank macro
+// ---------------------------------------------------------------------------
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [0:255];
+
+  // Write replaces the word, and the read port returns the old contents.
+  // An idle cycle leaves the read port unknown, as the kit's view does.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
