@@ -1,0 +1,192 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings on the paging engine plan
+.. ---------------------------------------------------------------------------
+
+=============================
+Paging engine design review
+=============================
+
+1. Review
+=========
+
+The plan was reviewed twice against the requirements alone, before design
+work and again on the revised plan. Each review worked
+concrete cases through the plan and recomputed its budgets. The findings
+below were accepted and the plan was changed as stated. *Paging engine
+specification* and *Paging engine interface* hold the result. Bench runs are
+named by their ``+test`` argument, and physical runs by their record in
+``runs/``.
+
+2. Findings
+===========
+
+Findings R1 to R11 come from the first review and R12 to R17 from the second.
+Where a later finding changed an earlier fix, the earlier row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 34 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - Serious
+     - A flush or invalidate arrives while a hit write is in flight.
+       Invalidate clears valid before the write sets dirty, and the invalid
+       dirty frame is later written over the board's page. A flush passes the
+       frame as clean, and the write never reaches the board.
+     - Every configuration action runs like a miss: stall, drain, empty the
+       queue, act, ACK and release. Flush writes back only valid dirty frames.
+     - ``+test=config``, with writes in the last cycles before each flush and
+       invalidate, then a read of board memory
+   * - R2
+     - Serious
+     - The window shrinks from 1,000 to 500 pages while page 900 is on chip
+       and dirty. A read of page 900 still hits, and its eviction writes
+       outside the new window. A new base makes old pages go to wrong board
+       addresses.
+     - A window change is a flush and an invalidate under the old window,
+       after which the new window is loaded.
+     - ``+test=config``, changing size and base with dirty pages on chip
+   * - R3
+     - Serious
+     - Reset falls in the middle of a FILL or WRITE. The next data beat is
+       decoded as a header, or a FILL for a READ from before the reset fills a
+       new frame.
+     - SYNC starts the link after reset, the board cancels its work on SYNC,
+       the FILL header echoes the page address, and the link controller drops
+       a packet cut by the reset.
+     - ``+test=reset`` in mid-FILL, in mid-WRITE and with a fetch
+       outstanding, and the link model
+   * - R4
+     - Serious
+     - Scan flops in the reset synchronizer delay the reset by two edges, and
+       the ports accept requests and beats that the reset then destroys.
+     - The synchronizer flops stay out of the scan chains. The forcing of the
+       port outputs was replaced by R16.
+     - ``+test=reset``, reset alone in mid-traffic, and the four-state
+       simulation of reset
+   * - R5
+     - Serious
+     - A fill of set 7 with a dirty victim in way 0 must write the whole
+       46-bit tag row, but no unit holds way 1's tag, and the WRITE header
+       needs the victim's tag.
+     - The miss handler reads the set's tag row, takes the victim's tag for
+       the WRITE address and writes the other way back unchanged.
+     - ``+test=miss``, filling one way of a set whose other way is valid and
+       dirty, then reading both pages
+   * - R6
+     - Serious
+     - The packet format made a clean miss 34 beats plus latency and a dirty
+       miss 67, against 32 and 64.
+     - A dirty miss sends one WRITE whose header also requests the page. Board
+       latency runs from the last beat of the requesting packet to the first
+       FILL data beat, with the FILL header inside it.
+     - ``+test=miss``, which prints both costs at a fixed board latency
+   * - R7
+     - Serious
+     - Another engine's miss stops the shared emulation clock while this
+       engine's stall is low. The held request is captured again at every
+       suppressed edge, and read data is released unseen.
+     - A new input, ``step_enable``, marks emulation edges. Capture, slot
+       release and the output register follow it. R12 moved its timing.
+     - ``+test=random``, with gaps in ``step_enable`` independent of
+       ``stall``
+   * - R8
+     - Minor
+     - The processor was said to sample at the seventh emulation edge, which
+       is the edge that loads the output register, so the bench would be one
+       edge off.
+     - The register loads at the seventh emulation edge, and the processor
+       samples at the eighth.
+     - Latency check of ``+test=workload``
+   * - R9
+     - Serious
+     - M5 and M7 run in y, so over a bank row only M6 runs in x (656 tracks).
+       The crossbar needed 85 to 100% of them, and a cut across the west bank
+       group 81% of all tracks in x.
+     - The forward buses go once to each side along the central channel, with
+       the select in each pin channel. The returns use M6 over the rows. The
+       queue staging sits beside the lookups, so one 103-bit path runs west.
+     - Global-route congestion record in ``runs/`` at each floorplan change
+   * - R10
+     - Serious
+     - At 8 banks the outline is about 88 um high, and two 42 um bank rows
+       leave a channel of 4 to 6 um.
+     - At 8 banks each side holds one row of two bank pairs.
+     - Floorplan run at the bank count chosen after trial synthesis (16 is
+       built, and the 8-bank floorplan is not run)
+   * - R11
+     - Minor
+     - The SRAM views need 50 ps of hold at FF, and a flop beside a macro
+       gives about 28 ps, so about 1,550 macro inputs need two or three hold
+       buffers each.
+     - The cell estimate and the pin channel density include about 4,000 hold
+       buffers.
+     - Hold repair count at FF after clock tree synthesis, recorded in
+       ``runs/``
+   * - R12
+     - Serious
+     - ``step_enable``, high in the cycle before edge E, arrives 519 ps into
+       that cycle. It must then reach the capture and output registers of four
+       ports, 250 to 330 um away, in the remaining 396 ps, or pass a register
+       that knows about edge E only once it has passed.
+     - ``step_enable`` sampled high at edge E - 1 marks edge E. Its register
+       at the west edge has a full cycle to reach the ports.
+     - ``+test=random``, and the step path in the sign-off timing
+   * - R13
+     - Serious
+     - The controller suppressed edges only from capture + 7 of a queued
+       request. A CONFIG raises the stall with nothing queued, so emulation
+       runs on during a flush and its writes land in frames being written
+       back. A replay that starts at once can also overtake requests captured
+       just after the stall rose.
+     - The controller stops emulation within four edges of every rise of the
+       stall. A replay or an action starts only after every request captured
+       up to s + 3 has passed its lookup and the hit pipeline is empty.
+     - ``+test=config`` with traffic, ``+test=conflict`` and
+       ``+test=random``
+   * - R14
+     - Serious
+     - The engine takes a beat of two words at every cycle. A fill path of one
+       word a cycle needs 64 cycles for a 32-beat FILL and overflows. A
+       writeback path of one word a cycle sends the victim at half rate, so a
+       dirty miss costs 96 cycles rather than 64.
+     - The fill and writeback paths are 128 bits wide and serve one bank pair
+       a cycle.
+     - ``+test=miss``, which measures both miss costs
+   * - R15
+     - Serious
+     - After reset the engine is disabled with every frame invalid. A request
+       captured before the controller stops misses and is queued, but a
+       disabled engine cannot replay it. The queue never empties, and the
+       CONFIG that would enable the engine waits for it forever.
+     - A disabled engine queues nothing. Reads return 0, writes are dropped,
+       and both are counted.
+     - ``+test=reset`` with an access in the first cycle after reset, and
+       ``+test=config``
+   * - R16
+     - Serious
+     - The synchronizer asserted reset asynchronously, and gates forced the
+       link and stall outputs from it. The logic saw the reset rise at any
+       point in a cycle, so some flops reset one edge before others, and
+       ``link_in_ready`` could fall at any time in a cycle, outside its timed
+       budget.
+     - Both edges of ``rst_n`` pass through the two flops. The logic and the
+       registers behind the ports enter and leave reset at the same edge, and
+       ``rst_n`` is held low for at least three cycles.
+     - ``+test=reset``, the four-state simulation of reset and the
+       clock-domain crossing check
+   * - R17
+     - Serious
+     - With no M6 over a bank row, M5 and M7 never cross there. A bank's
+       5 mA runs along M5 for up to 42 um to reach M6 in the central channel,
+       about 130 mV on M5 alone against a limit of 21 mV.
+     - Narrow M6 straps at a coarse pitch over each bank row, four pairs of
+       0.16 um at 10.368 um centred on the row. They take 44 of the 656 M6
+       tracks, which the track budget deducts.
+     - Static IR-drop record and global-route congestion record in
+       ``runs/``

@@ -1,0 +1,810 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : specification of the paging engine
+.. ---------------------------------------------------------------------------
+
+=============================
+Paging engine specification
+=============================
+
+1. Design
+=========
+
+The paging engine ``pge`` caches pages of emulated DRAM models for one
+quadrant of the emulation compute chip. Four emulation ports read and write
+64-bit words at 1.06 GHz. A page of 512 bytes that is on chip hits and
+returns its data seven cycles after capture. A page that is not on chip
+misses, the emulation clock is stopped, and the page is fetched over the
+board memory link. The chip carries four engines, one per quadrant.
+
+The block is implemented flat on ASAP7 as one level with one clock domain.
+Its main figures are listed below. Figures marked as estimates rest on the
+kit's abstract SRAM views or on the plan before synthesis.
+
+=====================  =========================================================
+Item                   Value
+=====================  =========================================================
+Clock                  1.06 GHz (943 ps), one domain
+Emulation ports        4, each one 64-bit access per cycle
+Hit latency            7 cycles from port input register to port output register
+Stall latency          3 cycles from capture to the stall register (limit 4)
+Hit throughput         4 x 64 bits x 1.06 GHz = 271 Gb/s without bank conflicts
+Frame store            64 frames of 512 bytes (32 KB) in 16 banks
+Translation            2 ways, 32 sets, 22-bit tags, one tag macro per port
+Replay queue           64 entries, at most 28 in use
+Board link             128 bits each way, 136 Gb/s each way
+Miss cost on the link  clean L + 32 cycles, dirty L + 64 cycles (L is the board
+                       latency)
+Macros                 22 (16 frame banks, 4 tag macros, 2 queue macros)
+Cells                  about 48,000, about 7,000 um² (estimate)
+Outline                3.5:1 rectangle at 47% utilization
+=====================  =========================================================
+
+The ports, registers and link packets are specified in *Paging engine
+interface*. The requirements on the clock controller, the link controller,
+the board and the chip are collected in *Paging engine integration notes*.
+
+2. Units
+========
+
+The engine is built from the units below, one module per file. SRAMs, clock
+gates and the reset synchronizer stand behind wrapper modules.
+
+================  =====  =============================================================
+Unit              Count  Function
+================  =====  =============================================================
+port input        4      Capture register of the port, also loaded by a replay
+lookup            4      Tag macro of the port (32x46), compare of both ways, queue
+                         decision
+tag state         1      Valid, dirty and LRU flops of all 64 frames
+forward crossbar  1      Four ports and the fill path onto 16 bank request buses
+frame bank        16     One 256x64 macro with its input and read registers
+return crossbar   1      16 bank read registers onto four port returns and the 128-bit
+                         writeback path
+port output       4      Eight return slots, emulation-time release and the read data
+                         register
+replay queue      1      Write staging and a 64-entry queue in two 64x64 two-port
+                         macros
+miss handler      1      Victim choice, writeback, fill, tag update, replay, flush and
+                         invalidate
+link receive      1      Inbound 128-bit packets, SYNC, FILL and CONFIG decode
+link transmit     1      Outbound 128-bit packets from registers at the west edge
+configuration     1      Window, enable, pending CONFIG and status counters
+stall             1      OR of the queue decisions, stall register and ``step_enable``
+                         register
+================  =====  =============================================================
+
+The macros are the kit's abstract views ``fakeram_256x64`` (16),
+``fakeram_32x46`` (4) and ``fakeregfile_64x64`` (2). Their timing is
+characterized at the typical corner only, so every figure that depends on an
+access, setup or hold time of a macro is an estimate.
+
+3. Addressing
+=============
+
+A port address is a 36-bit byte address in the emulated DRAM model. Bits 2:0
+are ignored because every access is a whole 64-bit word. The fields for 16
+banks are given below.
+
+============  =====  ================================================
+Field         Bits   Use
+============  =====  ================================================
+word in page  8:3    Bank = bits 6:3, row within the frame = bits 8:7
+set           13:9   One of 32 sets
+tag           35:14  22 bits, compared with both ways of the set
+page number   35:9   27 bits, checked against the window size
+============  =====  ================================================
+
+A frame is named by its set and way, frame = 2 x set + way, which gives 64
+frames. Frame f occupies rows 4f to 4f + 3 of every bank, so the bank row
+address is the frame number followed by address bits 8:7. A page therefore
+spreads over all 16 banks, and consecutive words fall in consecutive banks.
+
+The tag macro row of a set holds two 23-bit fields, way 0 in bits 22:0 and
+way 1 in bits 45:23. With 16 banks the top bit of each field is zero.
+
+The sizing parameter ``NUM_BANKS`` takes 8 or 16, because the word interleave
+is taken from address bits. Only 16 banks are built. With 8 banks the bank is
+bits 5:3, the row within the frame is bits 8:6, and there are 32 frames in
+16 sets (bits 12:9) with a 23-bit tag (bits 35:13). Capacity halves and the
+bank conflict rate doubles for random addresses.
+
+4. Hit pipeline
+===============
+
+Edges are counted from the capture edge (0) at the port input register. The
+registers of a hit and their placement are listed below. The read data
+reaches the port output register at edge 7 for every bank, and the queue
+decision for all four ports is made in the cycle that ends at edge 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register or macro
+     - Work in the cycle before
+     - Placement
+   * - 0
+     - Port input register
+     - Port pins
+     - Centre column, beside the port's pins
+   * - 1
+     - Tag macro, lookup stage register
+     - Set index to the macro, valid bits, same-bank compare of the four
+       ports
+     - Centre column, beside the tag macro
+   * - 2
+     - Lookup register
+     - Compare of both ways, hit, queue decision in port order
+     - Centre column, beside the tag macro
+   * - 3
+     - Bank input register
+     - Forward crossbar, five-source select
+     - Pin channel of the bank
+   * - 4
+     - Bank macro
+     - Macro access
+     - Bank row
+   * - 5
+     - Bank read register
+     - Read data out of the macro
+     - Pin channel of the bank
+   * - 6
+     - Return slot register
+     - 16-to-4 AND-OR select
+     - Centre column
+   * - 7
+     - Port output register
+     - Release of the slot of the emulation edge
+     - Centre column, beside the port's pins
+
+The tag macro registers its address at edge 1 and its read data is compared
+in the following cycle. The valid bits of the set and the same-bank flags
+are registered beside the macro at the same edge, so that the cycle that ends
+at edge 2 holds only the compare and the decision.
+
+The stall register is placed at the west edge beside the ``stall`` pin. It is
+set at edge 3 from the queue flags of the four lookup registers, so the stall
+reaches its output register three cycles after capture against a limit of
+four. The OR of the four flags travels from the middle of the block to the
+west edge in that cycle (see section 16.5).
+
+5. Emulation time and return slots
+==================================
+
+The emulation clock is shared by the whole chip, and any of the four engines
+can stop it. The clock controller therefore marks emulation edges with
+``step_enable``. The engine registers ``step_enable`` at the west edge, and a
+high value sampled at edge E - 1 marks edge E as an emulation edge. The
+register's output has the whole cycle before edge E to reach the capture and
+output registers of the four ports.
+
+A port captures a request only at an emulation edge. Each port output counts
+emulation edges modulo 8 and keeps eight return slots of 64 bits, indexed by
+the count at capture. Read data enters its slot at edge 6 after a hit, or
+when a replayed read executes, and the port output register loads the slot at
+the seventh emulation edge after the capture. The slot then reads as empty
+until it is written again. With no suppressed edge between capture and
+return, the latency is seven cycles. Data that arrives while the emulation is
+stopped waits in its slot for its edge.
+
+The exact rules of capture, release and the clock controller are given in
+*Paging engine interface*, sections 2 and 3.
+
+6. Queue decision and replay queue
+==================================
+
+Requests are ordered by capture edge and then by port number. A request is
+queued when it misses, when it shares a bank with a lower-numbered request of
+the same cycle, or when an earlier request is still queued. Every other
+request executes on the hit pipeline. The rules are stated in full in
+*Paging engine interface*, section 4.
+
+The decision is made in one cycle for the four ports. The same-bank compare
+uses only address bits 6:3, so it is done in the cycle before the tag read
+and registered. In the decision cycle each lookup compares both ways, and a
+queue chain runs from port 0 to port 3. Port 0's chain input is high while
+the staging, the queue or the replay holds a request.
+
+Queued requests enter a write staging buffer beside the lookups. The staging
+has seven rows, one for each capture cycle, of four entries, one for each
+port. It is drained oldest row first and lowest port first, one entry a
+cycle, into a single write register that drives the queue macros at the west
+end. Section 16.6 shows that 28 entries hold the worst case without relying
+on the rate of the queue write.
+
+A queue entry holds the fields below, 103 bits in all. The two 64-bit macros
+are used side by side as one 128-bit word, with the write data in the low
+macro.
+
+============  ====  ==================================================
+Field         Bits  Use
+============  ====  ==================================================
+port          2     Port whose lookup and return slot serve the replay
+write         1     Write or read
+slot          3     Return slot, from the emulation edge count at
+                    capture
+word address  33    Address bits 35:3
+write data    64    Data of a write
+============  ====  ==================================================
+
+7. Replay and miss handling
+===========================
+
+A replay starts after the drain. The drain ends when every request captured
+up to three edges after the stall rose has passed its lookup and every hit in
+flight has left the hit pipeline. The miss handler then works on the head of
+the queue as follows:
+
+1. The head is read from the queue macros and loaded into the port input
+   register of its own port, from where it passes through that port's lookup.
+2. A hit executes on the hit pipeline. Read data goes to the request's return
+   slot, and the head is popped.
+3. A miss whose page number is not below the window size is popped with no
+   link traffic. A read leaves its slot empty so that it returns 0, a write
+   is dropped, and the out-of-window counter is incremented.
+4. Otherwise the victim is an invalid way of the set (way 0 if both are
+   invalid), or else the LRU way. The lookup has already read the set's whole
+   tag row, which gives the victim's tag.
+5. A valid and dirty victim is sent in a WRITE packet, whose header also
+   requests the new page. Otherwise a READ packet requests the page. The
+   victim is read two words a cycle, one bank pair at a time, over the
+   128-bit writeback path.
+6. The FILL data is written two words a cycle as it arrives. Beat k writes
+   words 2k and 2k + 1 into banks 2j and 2j + 1 (j = k mod 8), which sit in
+   one pin channel.
+7. The full tag row, new tag and the other way's tag unchanged, is written
+   into the tag macros of all four ports. The tag macros have no write mask.
+   The frame becomes valid, clean and most recently used.
+8. The head is replayed again and now hits.
+
+Each fill is followed at once by the replay of the request that caused it, so
+three or more pages that compete for one set all make progress. The stall
+falls when the queue is empty, every queued read has its data in its slot,
+no configuration action is pending or running, and the engine is enabled.
+
+8. Configuration actions
+========================
+
+Configuration is written by CONFIG packets on the board link. An action is
+carried out like a miss. The stall is raised, the hit pipeline drains, the
+queue is replayed until it is empty, the action runs, the ACK is sent, and
+then the stall falls if the engine is enabled. A window change is a flush and
+an invalidate under the old window, after which the new base and size are
+loaded, so no frame of the old window survives it.
+
+A CONFIG that arrives while a miss, a replay or another action is under way
+waits in a one-entry pending register until that work ends. While the engine
+is disabled nothing is queued, so a CONFIG never waits for a queue that
+cannot drain. The fields, the order of actions within one CONFIG and the
+status register are given in *Paging engine interface*, sections 6 and 7.
+
+9. Board memory link
+====================
+
+Each direction is a 128-bit valid/ready interface on ``clk``. A beat carries
+two words of a page. Packets are contiguous, and the board serves them in
+order with at most one fetch outstanding. The packets are listed below, and
+their opcodes, fields and beat order are given in *Paging engine interface*,
+section 5.
+
+=========  =========  ======  =======================================================
+Packet     Direction  Beats   Use
+=========  =========  ======  =======================================================
+SYNC       out, in    1       Start of the link after a reset of the engine
+READ       out        1       Fetch of a page for a clean miss
+WRITE      out        1 + 32  Fetch of a page and the dirty victim's data
+WRITEBACK  out        1 + 32  Dirty frame written back by a flush
+ACK        out        1       End of a CONFIG, with the status register
+FILL       in         1 + 32  Fetched page, its header echoing the address
+CONFIG     in         1       Window, enable, disable, flush, invalidate, status read
+=========  =========  ======  =======================================================
+
+The engine takes an inbound beat at every cycle once it is out of reset, so
+the fill path writes two words a cycle with no flow control. On the outbound
+side ``link_out_ready`` drives only the load enable of the transmit register
+at the west edge. The victim's data is read ahead of the link, and a beat that
+finds the transmit register busy is read again.
+
+Board latency L is counted from the last beat of the requesting packet (the
+READ header, or the last victim beat of a WRITE) to the first FILL data beat,
+so the FILL header is inside L. A clean miss then occupies the link for
+L + 32 cycles and a dirty miss for L + 64 cycles, since the victim's 32 beats
+go out before the fetch is served. The engine adds its own cycles for the
+drain, the tag update and the replay, which the bench measures.
+
+10. Reset
+=========
+
+``rst_n`` is asynchronous and active low. It enters a synchronizer of two
+kit flops (``DFFHQNx1_ASAP7_75t_L``) on ``clk``, and both of its edges pass
+through the two flops. The synchronizer's output is the synchronous reset of
+all other logic, including the registers that drive ``stall``,
+``link_in_ready`` and ``link_out_valid``. The logic and its ports therefore
+enter and leave reset at the same clock edge, and no port accepts a transfer
+while the logic behind it is in reset. ``rst_n`` must be held low for at least
+three cycles so that the logic sees at least one edge in reset.
+
+The two synchronizer flops have no scan version and stay out of the chains.
+In test mode (``test_mode`` = 1) the reset is taken from ``rst_n`` directly,
+so the tester controls it.
+
+After reset the engine is disabled, every frame is invalid, the window size is
+zero, the counters are zero and the link is not started. The first outbound
+packet is SYNC, and inbound packets are dropped until the board's SYNC
+arrives. The outcomes of a reset for requests and packets in flight are
+given in *Paging engine interface*, sections 8 and 9.
+
+11. Clocks, modes and port budgets
+==================================
+
+The design has one clock, ``clk``, on the rising edge, and two modes. The
+constraints are written in ps and fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Case analysis
+     - Corners
+   * - ``func``
+     - 943 ps (1.06 GHz)
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - SS 0.63 V 100 C for setup and hold, FF 0.77 V 0 C for hold, TT
+   * - ``shift``
+     - 10 ns (100 MHz)
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - SS, FF, TT
+
+Clock uncertainty is 28 ps for setup and 8 ps for hold in both modes. On-chip
+variation is 5% on cell and net delays. The macros take 10% because their
+views are characterized at the typical corner only.
+
+Port budgets count from the mean arrival of the clock at the block's
+registers, so the insertion delay of the clock tree is neither added to nor
+taken from a port path. The share of the period left to the outside is listed
+below. Every port path starts or ends at a register beside its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside, less uncertainty
+     - Reason
+   * - ``emu*``
+     - 377 ps (40%)
+     - 538 ps
+     - The processor arrays abut the block
+   * - ``link_*``
+     - 424 ps (45%)
+     - 491 ps
+     - Board link controller, configuration included
+   * - ``stall``, ``step_enable``
+     - 519 ps (55%)
+     - 396 ps
+     - The clock controller sits across the quadrant
+   * - ``scan_in``, ``scan_out``
+     - 377 ps (40%)
+     - 538 ps
+     - As the emulation ports
+
+``rst_n`` enters only the first synchronizer flop. Its path to that flop has
+a maximum delay of 400 ps, which keeps the wire from the west pin short, and
+no hold check, because the input is asynchronous.
+
+12. Floorplan
+=============
+
+The outline is a 3.5:1 rectangle, long in x, whose size follows from the cell
+area (section 16.1). The data flow sets the arrangement sketched below, with
+the x positions given for the outline of 378 x 108 um that 7,000 um² of cells
+give.
+
+::
+
+   y = 108 +--------+--------------------+-----------------+--------------------+---+
+           | west   |  north bank row    |  centre column  |  north bank row    | s |
+           | end    |  [b|ch|b] [b|ch|b] |  port 0  port 1 |  [b|ch|b] [b|ch|b] | c |
+    y = 66 | link   +--------------------+  tags, lookups  +--------------------+ a |
+           | config |   central channel  |  crossbar core, |   central channel  | n |
+    y = 42 | miss   +--------------------+  staging, slots +--------------------+   |
+           | queue  |  south bank row    |                 |  south bank row    |   |
+           | stall  |  [b|ch|b] [b|ch|b] |  port 2  port 3 |  [b|ch|b] [b|ch|b] |   |
+     y = 0 +--------+--------------------+-----------------+--------------------+---+
+           0       54.0               147.2             274.0              367.2  378
+
+The regions in x are listed below.
+
+===============  ==============  ==========  =======================================================
+Region           x (um)          Width (um)  Contents
+===============  ==============  ==========  =======================================================
+west end         0 to 54.0       54.0        Link receive and transmit, configuration, miss handler,
+                                             both queue macros, stall and ``step_enable`` registers
+west bank group  54.0 to 147.2   93.2        Banks 0 to 7, two rows of two pairs
+centre column    147.2 to 274.0  126.7       Port input and output registers, tag macros, lookups,
+                                             tag state, staging, crossbar core, return slots
+east bank group  274.0 to 367.2  93.2        Banks 8 to 15, two rows of two pairs
+east strip       367.2 to 378.0  10.8        Scan pins and the ends of the chains
+===============  ==============  ==========  =======================================================
+
+In y the south bank row occupies 0 to 42 um and the north bank row 66 to
+108 um, flush with the core edges. The central channel between them is 24 um
+high and carries the forward buses along the block. Two bank rows fill 78% of
+the height, so the crossbar is wire-bound.
+
+The banks (16.72 x 42 um) stay unrotated, R0 or MY, so that their M4 supply
+stripes run in x. Their pins lie on one vertical edge, so they are paired face
+to face across a shared pin channel of 12.1 um (section 16.2). The pair holds
+banks 2j and 2j + 1, so that the two words of a link beat go to one channel.
+The west bank of a pair is mirrored (pins east) and the east bank is not
+(pins west). Pairs are 2.16 um apart on their pin-free edges. Each pin
+channel holds the input and read registers and the forward select of its two
+banks. The centre of the farthest pin channel lies 134 um in x from the middle
+of the centre column.
+
+The four tag macros sit in the centre column near its middle, one per port
+on the side of the port's pins, with their pins facing the lookup logic. The
+queue macros sit at the west end, stacked about the middle of the height,
+with their pins facing east. Every macro has a halo of 0.54 um (two rows),
+which keeps cells off its edge but leaves the hold buffers of its inputs next
+to the pins. The pin channels are capped at 55% placement density, and soft
+blockages keep the mouths of the pin channels free where the forward buses
+turn into them.
+
+At 8 banks the outline is between 81 and 88 um high for 4,500 to 6,500 um² of
+cells, which is too low for two bank rows and a channel. Each side then holds
+one row of two bank pairs.
+
+The pins are placed by edge as listed below. The exact order on each edge is
+written by the flow's pin script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layer
+     - Span
+   * - north
+     - port 0 (west half of the centre column), port 1 (east half)
+     - 332
+     - M5
+     - Centre column, 126.7 um
+   * - south
+     - port 2 (west half), port 3 (east half)
+     - 332
+     - M5
+     - Centre column, 126.7 um
+   * - west
+     - link inbound (north third), link outbound (south third), ``clk``,
+       ``rst_n``, ``stall``, ``step_enable`` (middle third)
+     - 264
+     - M4
+     - 108 um
+   * - east
+     - ``scan_in`` and ``scan_out`` of each chain side by side at the
+       chain's height, ``scan_en``, ``test_mode``
+     - 34
+     - M4
+     - 108 um
+
+A port has 166 pins (valid, write, 36 address, 64 write data and 64 read
+data), so its pins sit about 0.38 um apart over its half of the centre
+column, every eighth M5 track. The densest group, each half of the link in a
+third of the west edge, uses one M4 track in six.
+
+13. Power grid
+==============
+
+The grid runs from M1 rails to straps on M9, where the block's supply pins
+are. The straps are listed below.
+
+=====  =========  ==========  ==========  =============================================
+Layer  Direction  Width (um)  Pitch (um)  Where
+=====  =========  ==========  ==========  =============================================
+M1     x          0.018       0.27        Rails on every row edge, VDD and VSS in turn
+M5     y          0.12        5.4         Whole core, crossing the macros' M4 stripes
+M6     x          0.288       5.4         Outside the bank rows (central channel)
+M6     x          0.16        10.368      Over each bank row, four pairs centred on the
+                                          row
+M7     y          0.544       21.6        Whole core
+M8     x          1.6         21.6        Whole core
+M9     y          1.6         43.2        Whole core, block supply pins
+=====  =========  ==========  ==========  =============================================
+
+The macros bring their supply on M4 stripes that run in x, and the M5 straps
+connect to them where they cross. M5 and M7 both run in y, so only M6 can join
+them. Over a bank row M6 is also the only layer left for signals in x, so the
+straps there are narrow and coarse. Section 16.4 derives their pitch from the
+drop along M5 and their cost in tracks.
+
+Static IR drop is at most 3% of the supply on VDD and on VSS, which is 21 mV
+at the nominal 0.7 V. This is the block's share, and the chip grid's drop adds
+to it. For the analysis each frame bank is taken at 3.5 mW, accessed every
+cycle, and each tag or queue macro at 1 mW. The macros then draw 62 mW
+(89 mA at 0.7 V). The cells' power comes from the activity of the sustained
+workload and is measured by the flow.
+
+14. Layers and threshold voltages
+=================================
+
+Signals and clocks route on M1 to M7. M8 and M9 carry only the supply. The
+macros block M1 to M4 over their whole area, and M5 and M7 run in y, so over
+a bank row M6 is the only layer in x.
+
+LVT is the main cell flavour. SLVT is allowed on at most 35% of the cells, a
+limit set by the chip's leakage budget, and is meant for the lookup compare
+and the long crossbar and stall wires. RVT and LVT are not restricted.
+
+15. Scan
+========
+
+The design is full scan with 16 chains. Every flop is a scan flop except the
+two reset synchronizer flops. Clock gates are integrated cells whose test
+enable is ``scan_en``, so every gated flop shifts. They gate the return slots,
+the bank input registers, the staging rows, the fill and writeback registers
+and the link data registers.
+
+The chains are stitched by location after the first global placement. Each
+chain covers a band of the block's height, and its ``scan_in`` and
+``scan_out`` pins sit side by side on the east edge at that band. The design
+holds about 11,000 flops (estimate), so a chain is about 700 flops long and a
+full load takes about 7 us at 100 MHz.
+
+16. Sizes and margins
+=====================
+
+16.1 Outline
+------------
+
+The outline area A follows from the cell area C, the macro area and the
+starting utilization of 47%.
+
+::
+
+   macro area  = 16 x (16.72 x 42.0) + 4 x (6.08 x 11.2) + 2 x (8.36 x 28.0)
+               = 11,235.8 + 272.4 + 468.2 = 11,976 um²
+
+   A           = (C + 11,976 um²) / 0.47
+   height      = sqrt(A / 3.5)          width = 3.5 x height
+
+For the planned C = 7,000 um² this gives A = 40,375 um², a height of 107.4 um
+and a width of 375.9 um. Rounded to 107 x 374 um the utilization is 47.4%.
+The floorplan takes the height as a multiple of 2.16 um, the common multiple
+of the 0.27 um row and the 0.048 um M4 pitch, so that the north bank row sits
+on the track grid of its pins. The planned outline is therefore entered as
+108 x 378 um (40,824 um², 46.5%).
+
+The outline is set at RTL freeze from the cell area of the first full
+synthesis, which the flow measures and enters into the floorplan settings. It
+never grows after that. The west end and the centre column take up any
+difference, and the bank groups keep their size.
+
+16.2 Pin channel
+----------------
+
+A pin channel holds the registers and selects of two banks. Its cell area is
+estimated below from the kit's SS library areas.
+
+========================================  =================================  ==========
+Contents                                  Cells                              Area (um²)
+========================================  =================================  ==========
+Bank input registers                      2 x 74 scan flops                  54
+Bank read registers                       2 x 64 scan flops                  47
+Five-source forward select                2 x 74 bits, about 0.39 um² a bit  58
+First return AND-OR onto four port lanes  256 AO22                           34
+Hold buffers on the macro inputs          148 inputs x 2.5 ``BUFx2``         27
+Clock gates and repeaters                                                    15
+Total                                                                        234
+========================================  =================================  ==========
+
+With a density cap of 55% over the 42 um height and a 0.54 um halo on each
+macro, the channel must be 234 / (42 x 0.55) + 2 x 0.54 = 11.2 um wide. It is
+set at 12.096 um (224 sites), where the density is 51%. The forward buses
+enter the channel at its mouth on M3, M5 and M7, which give 777 tracks across
+12.1 um. About 450 bits come in (four ports of 78 bits and the fill path of
+141 bits), which is 58% of them.
+
+16.3 Routing tracks in x
+------------------------
+
+Over a bank row only M6 runs in x. The M6 pitch is 0.064 um, so a 42 um row
+has 656 tracks. Each of the four pairs of 0.16 um straps blocks about 11 of
+them, which leaves 612. The central channel of 24 um offers M4 (500 tracks)
+and M6 (375 tracks, less 56 under the 0.288 um straps), while M2 is left to
+the cells. The load on each side of the centre column is listed below.
+
+======================================================  =========  ======  ====
+Route                                                   Bits       Tracks  Use
+======================================================  =========  ======  ====
+Returns over one bank row                               256        612     42%
+Returns plus half of the west-end buses, west rows      256 + 167  612     69%
+Returns plus the forward buses, if they ran over a row  256 + 453  612     116%
+Forward buses and control in the central channel        453 + 50   819     61%
+======================================================  =========  ======  ====
+
+The returns are four port lanes of 64 bits. The west-end buses are the
+128-bit writeback path, the 103-bit queue write and the 103-bit queue head,
+split between the two west rows. The forward buses are four ports of 78 bits
+(write, row, data, bank and execute) and the fill path of 141 bits. They
+cannot share a row with the returns, which is why they are sent once to each
+side along the central channel and selected in each pin channel.
+
+16.4 Supply straps over the bank rows
+-------------------------------------
+
+A bank at 3.5 mW draws 5.0 mA at 0.7 V. About three M5 straps of each net
+cross a bank, so each carries about 1.6 mA, spread over the 42 um height
+(j = 38 uA/um). The kit's M5 resistance gives r = 3.9 ohm/um for a 0.12 um
+strap (estimate). A run of length p that is fed at both ends drops
+j x r x p² / 8, and one fed at one end drops j x r x p² / 2.
+
+=======================================  ======================  ==========
+M6 over the bank row                     Longest M5 run          Drop on M5
+=======================================  ======================  ==========
+none, fed from the central channel only  42 um from one end      130 mV
+four pairs at 10.368 um, centred         10.4 um between straps  2.0 mV
+same, outer run                          5.4 um from one end     2.2 mV
+=======================================  ======================  ==========
+
+Without M6 over the bank rows the drop on M5 alone is six times the 21 mV
+limit. Four pairs centred on the row keep it near 2 mV at a cost of 44 of the
+656 tracks. The pairs must be centred, because the core edge feeds no strap
+from outside, and a run of 19 um from one end would already drop about 27 mV.
+
+16.5 Timing at the slow corner
+------------------------------
+
+The budget of each stage is estimated at SS (0.63 V, 100 C) with LVT cells.
+The figures used are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - Period less setup uncertainty
+     - 915 ps
+     - 943 - 28
+   * - Scan flop clock to output, setup
+     - 67 ps, 24 ps
+     - ``SDFHx1`` at 20 ps slew
+   * - Gate level
+     - about 40 ps
+     - Two-input gates and ``AO22x1`` at 3 fF
+   * - Repeated wire on M6 or M4
+     - 55 ps per 100 um
+     - Kit wire RC with ``BUFx8`` every 100 um
+   * - Hold buffer
+     - 23 ps, two or three per macro input
+     - ``BUFx2`` (14 ps at FF)
+   * - Macro access, setup
+     - 218 ps (240 ps with 10% derate), 50 ps
+     - Abstract SRAM views (estimate)
+   * - Integrated clock gate setup
+     - 48 ps
+     - ``ICGx1``
+   * - On-chip variation
+     - 5% of the data path plus 10 ps of clock
+     - Constraints
+
+The stages of the hit pipeline and the other long paths are listed below, in
+ps except for the wire length. Wire lengths are taken from the floorplan of
+section 12. The stall path runs from the lookup registers to the stall
+register at the west edge, and the step path from the ``step_enable`` register
+to the clock gates of the port registers.
+
+==========================  ======  =====  =========  ====  =====  ===  =====  =====
+Path                        Launch  Logic  Wire (um)  Wire  Setup  OCV  Total  Slack
+==========================  ======  =====  =========  ====  =====  ===  =====  =====
+E0 to E1, tag address       67      98     20         11    50     19   245    670
+E0 to E1, bank compare      67      120    140        77    24     23   311    604
+E1 to E2, lookup decision   240     360    100        55    24     43   722    193
+E2 to E3, forward crossbar  67      160    190        105   24     27   383    532
+E3 to E4, bank input        67      58     10         6     50     17   198    717
+E4 to E5, bank read         240     0      10         6     24     22   292    623
+E5 to E6, return select     67      200    190        105   24     29   425    490
+E6 to E7, slot release      67      160    60         33    24     23   307    608
+Stall                       67      80     240        132   24     24   327    588
+Step                        67      80     330        182   48     26   403    512
+Queue head to port input    240     80     300        165   24     34   543    372
+Queue write to macro        67      58     230        127   50     23   325    590
+==========================  ======  =====  =========  ====  =====  ===  =====  =====
+
+The rows that start or end at a macro (the tag address, the lookup decision,
+both bank stages and both queue paths) rest on the abstract SRAM views and
+are estimates. The lookup decision is the tightest stage, with about 190 ps
+of slack. Its
+logic is the 22-bit compare of both ways, the hit, and the queue chain from
+port 0 to port 3 across the four tag macros. It rests on the abstract SRAM
+access time and is the first place to use SLVT. The stall path has more than
+half a cycle of slack, so the OR of the four flags can reach the west edge in
+one cycle.
+
+The port paths inside the block are listed below in ps.
+
+======================================================  ======  ========  =====
+Port path                                               Inside  Estimate  Slack
+======================================================  ======  ========  =====
+``emu*`` inputs to port input register                  538     73        465
+Port output register to ``emu*_rdata``                  538     118       420
+``link_in_*`` to link input register                    491     73        418
+``link_out_ready`` to transmit clock gate enable        491     213       278
+Transmit register to ``link_out_*``, ``link_in_ready``  491     118       373
+Stall register to ``stall``                             396     123       273
+``step_enable`` to its register                         396     73        323
+======================================================  ======  ========  =====
+
+The inputs have a minimum delay of 0 ps. Hold at FF on the input registers
+therefore depends on how far their clock arrival lies from the mean, and it
+is checked on the routed design.
+
+16.6 Queue staging
+------------------
+
+Let c be the capture edge of the first queued request of a stall. The stall
+rises at s = c + 3, and the clock controller may still mark edges s + 1 to
+s + 3 as emulation edges. Captures can therefore fall on edges c to c + 6,
+seven edges of four ports. Every one of them is queued, because it follows a
+queued request in request order, so the staging must hold 4 x 7 = 28 entries.
+
+The staging passes one entry a cycle to the queue, so it would peak at 22
+entries if that write never paused. It is sized at 28 so that its depth does
+not depend on the write. The queue holds at most those 28 entries, because
+the stall does not fall until the queue is empty, which leaves 36 of its 64
+entries unused.
+
+16.7 Hold cells
+---------------
+
+The SRAM views require 50 ps of hold at every corner. A flop beside a macro
+gives about 28 ps at FF after the 8 ps uncertainty, so each macro input needs
+two or three hold buffers (``BUFx2``, 14 ps at FF). The macros have 1,680
+inputs (16 x 74, 4 x 53 and 2 x 142). The 128 write-mask inputs of the queue
+macros are constant, which leaves about 1,550 inputs and about 4,000 hold
+buffers. The cell estimate and the pin channel density include them.
+
+17. Verification
+================
+
+A reference model of the memory contents and the frame state comes before
+the RTL. The self-checking testbench is written from this specification and
+the interface document, independently of the RTL. It drives
+``step_enable`` from a model of the clock controller that also stops the
+emulation at random, as the other engines' misses do. Its runs are listed
+below.
+
+==================  ================================================================
+Run                 Checks
+==================  ================================================================
+``+test=workload``  Sustained traffic on all 16 banks from all four ports without
+                    conflict. Prints ``FIGURE hit_gbps``,
+                    ``FIGURE hit_latency_cycles`` and
+                    ``FIGURE stall_latency_cycles``, and gives the activity for
+                    power.
+``+test=miss``      Clean and dirty misses with a fixed board latency, both miss
+                    costs, victims in either way of a set
+``+test=conflict``  Bank conflicts and requests on one word within a cycle and
+                    across cycles
+``+test=config``    Every configuration action with traffic in flight, window
+                    changes with dirty pages, CONFIG during a miss or flush
+``+test=reset``     Reset alone in mid-traffic, in mid-FILL, in mid-WRITE and with a
+                    fetch outstanding, and an access in the first cycle after reset
+``+test=random``    Random traffic, board latency and ``step_enable`` gaps, with
+                    seeds
+==================  ================================================================
+
+The link protocol is model-checked in Murphi, with the engine, the wires and
+the board as message machines at the smallest size at which requests collide.
+It checks that a frame holds the last write, that no stale FILL is accepted,
+and that the link always settles. The model added two rules to the protocol,
+which the integration notes carry. The board discards a packet cut short by a
+reset, and the engine is not reset again before the board's SYNC has come
+back. The model has two pages, one frame, two data beats in place of 32 and
+two beats in flight each way, and it leaves out the emulation ports and the
+bank timing. The replay pipeline gets a second model, cycle by cycle with its
+tag tables, at two ports, one set of two ways, three pages and a four-entry
+queue.
