@@ -1,0 +1,18 @@
+// ---------------------------------------------------------------------------
+// clock_gate.sv : integrated clock gate with scan enable
+// ---------------------------------------------------------------------------
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_cell (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .CLK  (clk)
+  );
+
+endmodule

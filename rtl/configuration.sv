@@ -1,0 +1,131 @@
+// ---------------------------------------------------------------------------
+// configuration.sv : window, enable and status registers
+// ---------------------------------------------------------------------------
+module configuration
+  import pge_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       reset,
+
+  // CONFIG packets
+  input  logic                       config_valid,
+  input  logic [LINK_BITS-1:0]       config_data,
+
+  // Events
+  input  logic                       drop,
+  input  logic                       out_of_window,
+  input  logic [NUM_PORTS-1:0]       disabled_access,
+
+  // Action handshake with the miss handler
+  output logic                       pending,
+  input  logic                       take,
+  input  logic                       finish,
+  output logic [ACTION_BITS-1:0]     action,
+
+  // Registers
+  output logic                       enabled,
+  output logic [PAGE_BITS-1:0]       window_size,
+  output logic [BOARD_PAGE_BITS-1:0] window_base,
+  output logic [63:0]                status
+);
+
+  localparam logic [COUNTER_BITS-1:0] SATURATED = '1;
+
+  logic [ACTION_BITS-1:0]     pending_action;
+  logic [PAGE_BITS-1:0]       pending_size;
+  logic [BOARD_PAGE_BITS-1:0] pending_base;
+  logic [PAGE_BITS-1:0]       action_size;
+  logic [BOARD_PAGE_BITS-1:0] action_base;
+  logic                       second_config;
+  logic [COUNTER_BITS-1:0]    drop_count;
+  logic [COUNTER_BITS-1:0]    window_count;
+  logic [COUNTER_BITS-1:0]    disabled_count;
+  logic [2:0]                 disabled_sum;
+  logic [COUNTER_BITS:0]      disabled_total;
+
+  // =========================================================================
+  // Pending CONFIG and the running action
+  // =========================================================================
+
+  assign second_config = config_valid && pending && !take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending        <= 1'b0;
+      pending_action <= '0;
+      action         <= '0;
+    end else begin
+      if (config_valid && !second_config) begin
+        pending        <= 1'b1;
+        pending_action <= config_data[ACTION_BITS-1:0];
+      end else if (take) begin
+        pending <= 1'b0;
+      end
+      if (take) begin
+        action <= pending_action;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_valid && !second_config) begin
+      pending_size <= config_data[32 +: PAGE_BITS];
+      pending_base <= config_data[64 +: BOARD_PAGE_BITS];
+    end
+    if (take) begin
+      action_size <= pending_size;
+      action_base <= pending_base;
+    end
+  end
+
+  // =========================================================================
+  // Window and enable, loaded when the action ends
+  // =========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enabled     <= 1'b0;
+      window_size <= '0;
+      window_base <= '0;
+    end else if (finish) begin
+      if (action[ACTION_WINDOW]) begin
+        window_size <= action_size;
+        window_base <= action_base;
+      end
+      enabled <= (enabled || action[ACTION_ENABLE]) && !action[ACTION_DISABLE];
+    end
+  end
+
+  // =========================================================================
+  // Status counters, saturating
+  // =========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      disabled_sum <= '0;
+    end else begin
+      disabled_sum <= 3'(disabled_access[0]) + 3'(disabled_access[1]) + 3'(disabled_access[2]) + 3'(disabled_access[3]);
+    end
+  end
+
+  assign disabled_total = {1'b0, disabled_count} + (COUNTER_BITS + 1)'(disabled_sum);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_count     <= '0;
+      window_count   <= '0;
+      disabled_count <= '0;
+    end else begin
+      if ((drop || second_config) && drop_count != SATURATED) begin
+        drop_count <= drop_count + 1'b1;
+      end
+      if (out_of_window && window_count != SATURATED) begin
+        window_count <= window_count + 1'b1;
+      end
+      disabled_count <= disabled_total[COUNTER_BITS-1:0] | {COUNTER_BITS{disabled_total[COUNTER_BITS]}};
+    end
+  end
+
+  assign status = {disabled_count, window_count, drop_count, 15'b0, enabled};
+
+endmodule

@@ -1,0 +1,33 @@
+// ---------------------------------------------------------------------------
+// stall_control.sv : stall output and step_enable input registers
+// ---------------------------------------------------------------------------
+module stall_control
+  import pge_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 step_enable,
+  input  logic [NUM_PORTS-1:0] port_queue,
+  input  logic                 hold,
+  output logic                 step,
+  output logic                 stall
+);
+
+  logic step_q;
+  logic stall_q;
+
+  // Both registers sit at the west edge beside their pins
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step_q  <= 1'b0;
+      stall_q <= 1'b1;
+    end else begin
+      step_q  <= step_enable;
+      stall_q <= (|port_queue) || hold;
+    end
+  end
+
+  assign step  = step_q;
+  assign stall = stall_q;
+
+endmodule
