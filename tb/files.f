@@ -1,0 +1,4 @@
+tb/pge_reference.sv
+tb/pge_board.sv
+tb/pge_clock_control.sv
+tb/pge_tb.sv
