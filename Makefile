@@ -1,0 +1,122 @@
+# ---------------------------------------------------------------------------
+# Makefile : build of the paging engine
+# ---------------------------------------------------------------------------
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+
+TOP         := pge
+NUM_THREADS ?= 4
+FLOW_DIR    ?= build/flow
+SOURCE_LIST ?= rtl/files.f
+
+include flow/settings.mk
+include tools/tools.mk
+
+export NUM_THREADS
+
+.PHONY: all synth floorplan place report ci-flow equiv clean FORCE
+all: place
+
+# ===========================================================================
+# Content stamps
+# ===========================================================================
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# their content changes, so dates alone never redo a stage.
+define write_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+list_words = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(1) 2>/dev/null)
+SOURCES    = $(filter-out +% -%,$(call list_words,$(SOURCE_LIST)))
+INCLUDES   = $(foreach dir,$(patsubst +incdir+%,%,$(filter +incdir+%,$(call list_words,$(SOURCE_LIST)))), \
+                 $(wildcard $(dir)/*.svh $(dir)/*.vh))
+
+LAYOUT_INPUTS = flow/settings.mk flow/stage.tcl constraints/func.sdc tools/tools.mk
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+$(FLOW_DIR)/synth/inputs.sha256: FORCE
+	$(call write_stamp,$(SOURCE_LIST) $(SOURCES) $(INCLUDES) tools/synth.tcl tools/tools.mk constraints/func.sdc)
+
+$(FLOW_DIR)/synth/$(TOP).v: $(FLOW_DIR)/synth/inputs.sha256
+	$(call run_synthesis,$(FLOW_DIR)/synth)
+
+synth: $(FLOW_DIR)/synth/$(TOP).v
+
+# ===========================================================================
+# Layout stages
+# ===========================================================================
+# $(call layout_stage,STAGE,INPUT): a stage reads the output of the one
+# before it and writes $(TOP).odb and $(TOP).def into its own folder.
+define layout_stage
+$(FLOW_DIR)/$(1)/inputs.sha256: FORCE | $(2)
+	$$(call write_stamp,$(2) flow/$(1).tcl $(LAYOUT_INPUTS))
+
+$(FLOW_DIR)/$(1)/$(TOP).odb: $(FLOW_DIR)/$(1)/inputs.sha256
+	$$(call run_layout,$(1),$(2))
+endef
+
+$(eval $(call layout_stage,floorplan,$(FLOW_DIR)/synth/$(TOP).v))
+$(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan/$(TOP).odb))
+$(eval $(call layout_stage,scan_insert,$(FLOW_DIR)/pdn/$(TOP).odb))
+$(eval $(call layout_stage,place,$(FLOW_DIR)/scan_insert/$(TOP).odb))
+$(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/place/$(TOP).odb))
+$(eval $(call layout_stage,place_detail,$(FLOW_DIR)/scan_stitch/$(TOP).odb))
+
+floorplan: $(FLOW_DIR)/scan_insert/$(TOP).odb
+place: $(FLOW_DIR)/place_detail/$(TOP).odb
+
+# ===========================================================================
+# Reports and checks
+# ===========================================================================
+# Timing at both corners, congestion and pictures, from the DEF in OpenROAD.
+# The run fails on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply.
+REPORT_STAGE ?= place_detail
+
+$(FLOW_DIR)/report/inputs.sha256: FORCE | $(FLOW_DIR)/$(REPORT_STAGE)/$(TOP).odb
+	$(call write_stamp,$(FLOW_DIR)/$(REPORT_STAGE)/$(TOP).def flow/report.tcl $(LAYOUT_INPUTS))
+
+$(FLOW_DIR)/report/summary.txt: $(FLOW_DIR)/report/inputs.sha256
+	@mkdir -p $(@D)
+	FLOW_STAGE=report FLOW_INPUT=$(FLOW_DIR)/$(REPORT_STAGE)/$(TOP).def FLOW_OUTPUT=$(FLOW_DIR)/report \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_THREADS) -exit \
+	    -log $(FLOW_DIR)/report/report.log flow/report.tcl > /dev/null 2>&1 \
+	    || { tail -n 40 $(FLOW_DIR)/report/report.log; exit 1; }
+	@cat $@
+
+report: $(FLOW_DIR)/report/summary.txt
+
+ci-flow: $(FLOW_DIR)/report/summary.txt
+	CHECK_DEF=$(FLOW_DIR)/place_detail/$(TOP).def CHECK_AREA=$(FLOW_DIR)/synth/area.rpt \
+	    openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/report/check_floorplan.log 2>&1 \
+	    || { cat $(FLOW_DIR)/report/check_floorplan.log; exit 1; }
+	@tail -n 3 $(FLOW_DIR)/report/check_floorplan.log
+
+# ===========================================================================
+# Equivalence
+# ===========================================================================
+$(FLOW_DIR)/netlist/inputs.sha256: FORCE | $(FLOW_DIR)/place_detail/$(TOP).odb
+	$(call write_stamp,$(FLOW_DIR)/place_detail/$(TOP).odb flow/netlist.tcl $(LAYOUT_INPUTS))
+
+$(FLOW_DIR)/netlist/$(TOP).v: $(FLOW_DIR)/netlist/inputs.sha256
+	$(call run_layout,netlist,$(FLOW_DIR)/place_detail/$(TOP).odb)
+
+equiv: $(FLOW_DIR)/netlist/$(TOP).v
+	$(call run_equivalence,$(FLOW_DIR)/netlist/$(TOP)_without_scan_out.v,$(FLOW_DIR)/synth/stages)
+
+# ===========================================================================
+# Housekeeping
+# ===========================================================================
+FLOW_STAGES = synth floorplan pdn scan_insert place scan_stitch place_detail report netlist equiv
+
+clean:
+	rm -rf $(addprefix $(FLOW_DIR)/,$(FLOW_STAGES))
+
+FORCE:
+
+include flow/backend.mk

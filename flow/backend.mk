@@ -1,0 +1,91 @@
+# ---------------------------------------------------------------------------
+# backend.mk : clock tree, routing, final layout and hand-off views
+# ---------------------------------------------------------------------------
+# Included at the end of the Makefile, whose stamps and stage macros it uses.
+
+.PHONY: cts route finish views eco signoff-files
+
+# ===========================================================================
+# Settings
+# ===========================================================================
+# Margins in ps, in the units of the constraints.
+export CTS_SETUP_MARGIN   = 10
+export CTS_HOLD_MARGIN    = 5
+export ROUTE_SETUP_MARGIN = 5
+export ROUTE_HOLD_MARGIN  = 5
+export ECO_HOLD_MARGIN    = 8
+export MACRO_CLOCK_REACH  = 25
+export MACRO_CLOCK_ADVANCE = 30
+export FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export VIEW_CORNERS       = ss tt ff
+export PYTHON_EXE
+
+# ===========================================================================
+# Clock tree and routing
+# ===========================================================================
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/place_detail/$(TOP).odb))
+$(eval $(call layout_stage,route,$(FLOW_DIR)/cts/$(TOP).odb))
+
+cts: $(FLOW_DIR)/cts/$(TOP).odb
+route: $(FLOW_DIR)/route/$(TOP).odb
+
+# ===========================================================================
+# Final layout
+# ===========================================================================
+# Database, DEF, netlist, parasitics, GDS and picture of the routed design,
+# or of the ECO once that is part of the flow (FINISH_FROM = eco).
+FINISH_FROM ?= route
+
+$(FLOW_DIR)/final/inputs.sha256: FORCE | $(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb
+	$(call write_stamp,$(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb flow/finish.tcl $(LAYOUT_INPUTS))
+
+$(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/inputs.sha256
+	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb,$(FLOW_DIR)/final,layout.log)
+
+finish: $(FLOW_DIR)/final/$(TOP).odb
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+# The abstract and each corner's timing model come from sessions of their
+# own, so that no corner takes another's clock-to-output times.
+VIEW_DIR   = $(FLOW_DIR)/views
+VIEW_FILES = $(VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+
+$(VIEW_DIR)/inputs.sha256: FORCE | $(FLOW_DIR)/final/$(TOP).odb
+	$(call write_stamp,$(FLOW_DIR)/final/$(TOP).odb flow/finish.tcl $(LAYOUT_INPUTS))
+
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256
+	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),abstract.log,FLOW_VIEW=abstract)
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/inputs.sha256
+	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),timing_$*.log,FLOW_VIEW=$*)
+
+views: $(VIEW_FILES)
+
+# ===========================================================================
+# ECO
+# ===========================================================================
+# Last repairs on the routed design, with the parasitics of the last
+# sign-off run where there are some.
+ECO_PARASITICS ?= build/signoff/pge/parasitics
+
+$(FLOW_DIR)/eco/inputs.sha256: FORCE | $(FLOW_DIR)/route/$(TOP).odb
+	$(call write_stamp,$(FLOW_DIR)/route/$(TOP).odb flow/eco.tcl $(LAYOUT_INPUTS) \
+	    $(wildcard $(ECO_PARASITICS)/*.spef))
+
+$(FLOW_DIR)/eco/$(TOP).odb: $(FLOW_DIR)/eco/inputs.sha256
+	$(call run_layout_into,flow/eco.tcl,$(FLOW_DIR)/route/$(TOP).odb,$(FLOW_DIR)/eco,layout.log,ECO_PARASITICS=$(ECO_PARASITICS))
+
+eco: $(FLOW_DIR)/eco/$(TOP).odb
+
+# ===========================================================================
+# Files for sign-off
+# ===========================================================================
+# The files that signoff/pge.toml names
+SIGNOFF_FILES = $(FLOW_DIR)/synth/$(TOP).v $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds
+
+$(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).odb
+
+signoff-files: $(FLOW_DIR)/final/$(TOP).odb
+	@ls -l $(SIGNOFF_FILES)

@@ -1,0 +1,421 @@
+# ---------------------------------------------------------------------------
+# cts.tcl : clock trunk, clock tree and timing repair
+# ---------------------------------------------------------------------------
+source flow/stage.tcl
+read_stage_input
+read_constraints
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# ===========================================================================
+# Scan enable tree
+# ===========================================================================
+# scan_en reaches every scan flop and clock gate. The port must drive a
+# buffer tree, never the loads themselves.
+proc tree_loads {net depth} {
+    set loads 0
+    set levels $depth
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        set output [$inst findITerm Y]
+        if {[$master isBlock] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+            incr loads
+            continue
+        }
+        lassign [tree_loads [$output getNet] [expr {$depth + 1}]] more deeper
+        incr loads $more
+        set levels [expr {max($levels, $deeper)}]
+    }
+    list $loads $levels
+}
+
+set scan_enable [$block findNet scan_en]
+set enable_pins 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SE] ne "NULL"} {
+        incr enable_pins
+    }
+}
+set port_loads [llength [lsearch -all -exact [lmap term [$scan_enable getITerms] {$term isInputSignal}] 1]]
+if {$port_loads > 32} {
+    repair_design
+    set port_loads [llength [lsearch -all -exact [lmap term [$scan_enable getITerms] {$term isInputSignal}] 1]]
+}
+lassign [tree_loads $scan_enable 0] enable_loads enable_levels
+puts "FLOW: scan_en drives $port_loads cells from its port and $enable_loads of $enable_pins enable pins in $enable_levels levels"
+if {$port_loads > 32 || $enable_loads < $enable_pins} {
+    error "scan_en has no buffer tree to all its enable pins"
+}
+
+# ===========================================================================
+# Macro clock pins
+# ===========================================================================
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# before their registers. Their clock pins leave the net now and join the
+# register tree next to the registers that talk to them once it is built.
+set clock_net [$block findNet clk]
+set macro_clocks {}
+foreach term [$clock_net getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+        lappend macro_clocks [list [$term getInst] [[$term getMTerm] getName]]
+        $term disconnect
+    }
+}
+puts "FLOW: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# ===========================================================================
+# Trunk
+# ===========================================================================
+# The trunk runs east from the clock pin along the middle of the central
+# channel. It has a tap for each column of registers: the west end, the
+# pin channel of each bank pair, and the centre column. Every register is
+# hung on the tap nearest to it, and the tree builder balances the subtrees
+# below the taps, so the later taps in the east set the insertion delay.
+set north_low  {}
+set south_high {}
+set bank_edges {}
+set west_edge  [microns [[$block getCoreArea] xMax]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y_low  [microns [$box yMin]]
+    set y_high [microns [$box yMax]]
+    if {$y_low > [microns [[$block getDieArea] yMax]] / 2} {
+        lappend north_low $y_low
+    } else {
+        lappend south_high $y_high
+    }
+    set west_edge [expr {min($west_edge, [microns [$box xMin]])}]
+    if {[$inst getOrient] eq "MY"} {
+        dict lappend bank_edges mirrored [microns [$box xMax]]
+    } else {
+        dict lappend bank_edges upright [microns [$box xMin]]
+    }
+}
+set trunk_y [expr {([tcl::mathfunc::min {*}$north_low] + [tcl::mathfunc::max {*}$south_high]) / 2}]
+
+# Pin channels lie between a mirrored bank and the upright bank east of it.
+set tap_x [list [expr {([microns [[$block getCoreArea] xMin]] + $west_edge) / 2}]]
+set upright [lsort -real -unique [dict get $bank_edges upright]]
+foreach edge [lsort -real -unique [dict get $bank_edges mirrored]] {
+    foreach other $upright {
+        if {$other > $edge} {
+            lappend tap_x [expr {($edge + $other) / 2}]
+            break
+        }
+    }
+}
+
+# The centre column lies in the widest gap between banks.
+set bank_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        lappend bank_spans [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]]
+    }
+}
+set bank_spans [lsort -real -index 0 $bank_spans]
+set widest 0
+for {set i 1} {$i < [llength $bank_spans]} {incr i} {
+    set gap_low  [lindex $bank_spans [expr {$i - 1}] 1]
+    set gap_high [lindex $bank_spans $i 0]
+    if {$gap_high - $gap_low > $widest} {
+        set widest [expr {$gap_high - $gap_low}]
+        set centre_x [expr {($gap_low + $gap_high) / 2}]
+    }
+}
+lappend tap_x $centre_x
+set tap_x [lsort -real $tap_x]
+
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+proc trunk_buffer {name input x y} {
+    global block trunk_master dbu
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# The root stands beside the pin, then one buffer at each tap.
+lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
+set sinks [lmap term [$clock_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+set previous [trunk_buffer clock_root $clock_net [expr {[microns $pin_x] + 1.0}] [microns $pin_y]]
+set taps {}
+foreach x $tap_x {
+    set previous [trunk_buffer clock_tap_[llength $taps] $previous $x $trunk_y]
+    lappend taps [list $x $previous]
+}
+puts "FLOW: clock trunk at y [format %.2f $trunk_y] with taps at x [join [lmap x $tap_x {format %.1f $x}] {, }]"
+
+foreach term $sinks {
+    set x [microns [lindex [[$term getInst] getLocation] 0]]
+    set nearest {}
+    foreach tap $taps {
+        lassign $tap tap_x_here tap_net
+        set distance [expr {abs($x - $tap_x_here)}]
+        if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $tap_net]
+        }
+    }
+    $term disconnect
+    $term connect [lindex $nearest 1]
+}
+
+set trunk_cells [concat clock_root [lmap index [lsearch -all $taps *] {format clock_tap_%d $index}]]
+set_dont_touch $trunk_cells
+detailed_placement
+estimate_parasitics -placement
+
+# ===========================================================================
+# Tree
+# ===========================================================================
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# ===========================================================================
+# Macro clock pins on the register tree
+# ===========================================================================
+# Each macro takes the nearest leaf net that clocks an ungated register
+# within two cells of its pins. Registers behind a clock gate do not count,
+# because the macro must see every edge. Where those registers stand far
+# off, as the queue's write staging does, the nearest ungated leaf serves.
+# The macro inputs need 50 ps of hold. A macro is therefore clocked at
+# least MACRO_CLOCK_ADVANCE before the leaf of its registers at the fast
+# corner, from higher up the tree but no higher than a tap of the trunk. That saves hold
+# buffers on each of its inputs, and the macro's own setup has room for it.
+proc is_register {inst} {
+    set master [$inst getMaster]
+    expr {[$master isSequential] && ![$master isBlock] && [$inst findITerm CLK] ne "NULL"
+        && ![string match ICG* [$master getName]]}
+}
+
+proc neighbour_registers {term depth} {
+    set found {}
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        return {}
+    }
+    # Back to the driver of an input, or on to the loads of an output
+    set back [$term isInputSignal]
+    foreach other [$net getITerms] {
+        if {$other eq $term || [$other isOutputSignal] != $back} {
+            continue
+        }
+        set inst [$other getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[is_register $inst]} {
+            lappend found $inst
+            continue
+        }
+        if {$depth == 0} {
+            continue
+        }
+        foreach next [$inst getITerms] {
+            if {($back && [$next isInputSignal]) || (!$back && [$next isOutputSignal])} {
+                lappend found {*}[neighbour_registers $next [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+# The leaf net of a register, or nothing if a clock gate lies on the way up
+proc clock_of {inst} {
+    set leaf [[$inst findITerm CLK] getNet]
+    set net $leaf
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return $leaf
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    error "clock net [$net getName] has no driver"
+}
+
+# Latest arrival of the clock at a tree cell's output at the fast corner
+proc fast_arrival {inst} {
+    sta::with_output_to_variable text {report_arrival -scene ff -digits 2 [$inst getName]/Y}
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "no clock arrival at [$inst getName]/Y"
+    }
+    return $late
+}
+
+proc driver_distance {net x y} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [[$term getInst] getLocation] driver_x driver_y
+            return [expr {hypot($driver_x - $x, $driver_y - $y)}]
+        }
+    }
+    return Inf
+}
+
+# Ungated leaf nets, for macros whose registers stand far from them
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[is_register $inst]} {
+        set net [clock_of $inst]
+        if {$net ne ""} {
+            dict set leaves [$net getName] $net
+        }
+    }
+}
+
+estimate_parasitics -placement
+# Arrival at a macro clock pin at the fast corner
+proc macro_arrival {macro pin} {
+    sta::with_output_to_variable text {report_arrival -scene ff -digits 2 [$macro getName]/$pin}
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "no clock arrival at [$macro getName]/$pin"
+    }
+    return $late
+}
+
+set reach  [expr {$::env(MACRO_CLOCK_REACH) * $dbu}]
+set driver_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set hung   {}
+set macros {}
+foreach entry $macro_clocks {
+    dict lappend macros [lindex $entry 0] [lindex $entry 1]
+}
+
+dict for {macro pins} $macros {
+    set box [[$macro findITerm [lindex $pins 0]] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set nearest {}
+    foreach term [$macro getITerms] {
+        if {[$term getNet] eq "NULL"} {
+            continue
+        }
+        foreach register [lsort -unique [neighbour_registers $term 2]] {
+            set net [clock_of $register]
+            if {$net eq ""} {
+                continue
+            }
+            set distance [driver_distance $net $pin_x $pin_y]
+            if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $net]
+            }
+        }
+    }
+    if {$nearest eq {} || [lindex $nearest 0] > $reach} {
+        dict for {name net} $leaves {
+            set distance [driver_distance $net $pin_x $pin_y]
+            if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $net]
+            }
+        }
+    }
+    set leaf [lindex $nearest 1]
+
+    # A macro clock pin loads a net as much as 25 flops, so each macro gets
+    # a driver of its own beside its pins.
+    set name clock_macro_[llength [dict keys $hung]]
+    set driver [odb::dbInst_create $block $driver_master $name]
+    $driver setLocation $pin_x $pin_y
+    $driver setPlacementStatus PLACED
+    set macro_net [odb::dbNet_create $block ${name}_out]
+    $macro_net setSigType CLOCK
+    [$driver findITerm Y] connect $macro_net
+    foreach pin $pins {
+        [$macro findITerm $pin] connect $macro_net
+    }
+
+    set net $leaf
+    [$driver findITerm A] connect $net
+    estimate_parasitics -placement
+    set target [expr {[fast_arrival [driver_of $leaf]] - $::env(MACRO_CLOCK_ADVANCE)}]
+    while {[macro_arrival $macro [lindex $pins 0]] > $target} {
+        if {[[driver_of $net] getName] in $trunk_cells} {
+            break
+        }
+        set net [[[driver_of $net] findITerm A] getNet]
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $net
+        estimate_parasitics -placement
+    }
+    dict set hung $name [list $macro $net [lindex $nearest 0] \
+        [expr {[fast_arrival [driver_of $leaf]] - [macro_arrival $macro [lindex $pins 0]]}]]
+}
+dict for {name entry} $hung {
+    lassign $entry macro net distance advance
+    puts [format "FLOW: %-40s on %-36s %3.0f um from its registers, %5.1f ps before them" \
+        [$macro getName] [$net getName] [microns $distance] $advance]
+}
+detailed_placement
+
+# ===========================================================================
+# Timing repair
+# ===========================================================================
+# Port budgets now follow the tree, so the constraints are read again.
+set ::env(CLOCK_TREE_BUILT) 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+proc report_figures {step} {
+    puts [format "FLOW: %-12s setup ss %7.1f ps (tns %9.1f), hold ff %7.1f ps (tns %9.1f)" $step \
+        [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
+        [sta::worst_slack -min -corner ff] [sta::total_negative_slack -min -corner ff]]
+}
+report_figures tree
+
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+report_figures setup
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 40
+report_figures hold
+
+detailed_placement
+check_placement
+connect_supplies
+estimate_parasitics -placement
+report_figures placed
+
+report_clock_latency -digits 1
+report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format end
+report_design_area
+
+write_stage_output

@@ -1,0 +1,259 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl : outline, macros, keep-outs and pins
+# ---------------------------------------------------------------------------
+source flow/stage.tcl
+read_stage_input
+
+proc snap {value grid} {
+    format %.3f [expr {round($value / $grid) * $grid}]
+}
+
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+# ===========================================================================
+# Outline
+# ===========================================================================
+set die_width   $::env(DIE_WIDTH)
+set die_height  $::env(DIE_HEIGHT)
+set margin      $::env(CORE_MARGIN)
+set core_right  [expr {$die_width - $margin}]
+set core_top    [expr {$die_height - $margin}]
+
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+    -core_area "$margin $margin $core_right $core_top" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# ===========================================================================
+# Columns
+# ===========================================================================
+set bank_width   16.720
+set bank_height  42.000
+set channel      $::env(PIN_CHANNEL)
+set pair_width   [expr {2 * $bank_width + $channel}]
+set group_width  [expr {2 * $pair_width + $::env(PAIR_GAP)}]
+
+set west_group   [expr {$margin + $::env(WEST_END)}]
+set east_group   [expr {$core_right - $::env(EAST_END) - $group_width}]
+set centre_west  [expr {$west_group + $group_width}]
+set centre_east  $east_group
+set centre_mid   [expr {($centre_west + $centre_east) / 2}]
+set north_row    [expr {$core_top - $bank_height}]
+set south_row    $margin
+
+puts "FLOW: centre column [format %.2f $centre_west] to [format %.2f $centre_east]"
+
+# ===========================================================================
+# Frame banks
+# ===========================================================================
+# Each pair faces its pins across a shared channel: the west bank is
+# mirrored (pins east), the east bank is not (pins west). Banks 0 to 7 go
+# west, 8 to 15 east, four to a row, north row first.
+set banks [macros_of fakeram_256x64]
+if {[llength $banks] != 16} {
+    error "expected 16 frame banks, found [llength $banks]"
+}
+
+set channels {}
+set index 0
+foreach group_x [list $west_group $east_group] {
+    foreach row_y [list $north_row $south_row] {
+        foreach pair {0 1} {
+            set pair_x [expr {$group_x + $pair * ($pair_width + $::env(PAIR_GAP))}]
+            set west_x [snap $pair_x 0.054]
+            set east_x [snap [expr {$pair_x + $bank_width + $channel}] 0.054]
+            place_macro -macro_name [lindex $banks $index] -location "$west_x $row_y" \
+                -orientation MY -exact
+            place_macro -macro_name [lindex $banks [expr {$index + 1}]] -location "$east_x $row_y" \
+                -orientation R0 -exact
+            lappend channels [list [expr {$west_x + $bank_width}] $row_y $east_x \
+                [expr {$row_y + $bank_height}]]
+            incr index 2
+        }
+    }
+}
+
+# ===========================================================================
+# Tag macros
+# ===========================================================================
+# One per port, in the centre column on the side of the port's pins, with
+# their pins facing the lookup logic between them.
+set tag_width  6.080
+set tag_height 11.200
+set tags [macros_of fakeram_32x46]
+if {[llength $tags] != 4} {
+    error "expected 4 tag macros, found [llength $tags]"
+}
+set tag_west [snap [expr {$centre_mid - $::env(TAG_GAP) / 2 - $tag_width}] 0.054]
+set tag_east [snap [expr {$centre_mid + $::env(TAG_GAP) / 2}] 0.054]
+set tag_north [snap [expr {$core_top - $::env(TAG_EDGE) - $tag_height}] 0.048]
+set tag_south [snap [expr {$margin + $::env(TAG_EDGE)}] 0.048]
+foreach name $tags x [list $tag_west $tag_east $tag_west $tag_east] \
+        y [list $tag_north $tag_north $tag_south $tag_south] orient {MY R0 MY R0} {
+    place_macro -macro_name $name -location "$x $y" -orientation $orient -exact
+}
+
+# ===========================================================================
+# Queue macros
+# ===========================================================================
+# At the west end beside the miss handler, stacked about the middle, with
+# their pins facing east.
+set queue_height 28.000
+set queues [macros_of fakeregfile_64x64]
+if {[llength $queues] != 2} {
+    error "expected 2 queue macros, found [llength $queues]"
+}
+set queue_x [snap [expr {$margin + $::env(QUEUE_X)}] 0.054]
+set queue_low [snap [expr {$die_height / 2 - $::env(QUEUE_GAP) / 2 - $queue_height}] 0.048]
+set queue_high [snap [expr {$die_height / 2 + $::env(QUEUE_GAP) / 2}] 0.048]
+place_macro -macro_name [lindex $queues 0] -location "$queue_x $queue_low" -orientation MY -exact
+place_macro -macro_name [lindex $queues 1] -location "$queue_x $queue_high" -orientation MY -exact
+
+# ===========================================================================
+# Keep-outs
+# ===========================================================================
+# A halo of two rows round every macro keeps cells off its edge but leaves
+# the hold buffers of its inputs next to the pins.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set halo  [expr {round($::env(MACRO_HALO) * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        odb::dbBox_create $inst $halo $halo $halo $halo
+    }
+}
+
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# The pin channels hold the bank input and read registers and the forward
+# select. A density cap keeps room for about five hold buffers on every
+# macro input.
+foreach box $channels {
+    create_blockage -region $box -max_density $::env(CHANNEL_DENSITY)
+}
+
+# The central channel carries the crossbar along the block. Soft blockages
+# at the mouths of the pin channels keep its turns into them free of cells.
+set mouth $::env(MOUTH_DEPTH)
+foreach box $channels {
+    lassign $box x1 y1 x2 y2
+    if {$y1 > $south_row} {
+        create_blockage -region [list $x1 [expr {$y1 - $mouth}] $x2 $y1] -soft
+    } else {
+        create_blockage -region [list $x1 $y2 $x2 [expr {$y2 + $mouth}]] -soft
+    }
+}
+
+# ===========================================================================
+# Pins
+# ===========================================================================
+# Ports 0 and 1 on the north edge, 2 and 3 on the south, each over its half
+# of the centre column. The link, stall, step_enable, clk and rst_n on the
+# west edge, with the link's inbound half to the north.
+proc port_names {pattern} {
+    lmap port [get_ports $pattern] {get_full_name $port}
+}
+
+foreach port {0 1 2 3} edge {top top bottom bottom} \
+        x1 [list $centre_west $centre_mid $centre_west $centre_mid] \
+        x2 [list $centre_mid $centre_east $centre_mid $centre_east] {
+    set_io_pin_constraint -region $edge:[format %.3f $x1]-[format %.3f $x2] \
+        -pin_names [port_names emu${port}_*]
+}
+
+set third [expr {$die_height / 3}]
+set_io_pin_constraint -region left:[format %.3f [expr {2 * $third}]]-$die_height \
+    -pin_names [port_names {link_in_valid link_in_data* link_in_ready}]
+set_io_pin_constraint -region left:0-[format %.3f $third] \
+    -pin_names [port_names {link_out_valid link_out_data* link_out_ready}]
+set_io_pin_constraint -region left:[format %.3f $third]-[format %.3f [expr {2 * $third}]] \
+    -pin_names [port_names {clk rst_n stall step_enable}]
+
+# Scan pins on the east edge, in and out of each chain side by side at the
+# height of the band of flops that the chain covers.
+set chains $::env(SCAN_CHAINS)
+set band [expr {($core_top - $margin) / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set y [expr {$margin + ($chain + 0.5) * $band}]
+    place_pin -pin_name scan_in\[$chain\] -layer M4 -location "$die_width [snap [expr {$y + 0.5}] 0.048]" \
+        -force_to_die_boundary
+    place_pin -pin_name scan_out\[$chain\] -layer M4 -location "$die_width [snap [expr {$y - 0.5}] 0.048]" \
+        -force_to_die_boundary
+}
+set_io_pin_constraint -region right:* -pin_names {scan_en test_mode}
+
+place_pins -hor_layers $::env(PIN_LAYERS_X) -ver_layers $::env(PIN_LAYERS_Y) \
+    -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+
+# ===========================================================================
+# Registers beside their pins
+# ===========================================================================
+# The stall register and the step_enable register stand beside their pins
+# on the west edge, as the clock controller's budget assumes. The four-port
+# OR then crosses the block inside the cycle before the stall register.
+# Each is fixed in the first free place of the row under its pin.
+proc free_place {row_box x_start width} {
+    set block [ord::get_db_block]
+    set x $x_start
+    while {$x + $width <= [$row_box xMax]} {
+        set clear 1
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "NONE"} continue
+            set box [$inst getBBox]
+            if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]
+                && [$box xMin] < $x + $width && [$box xMax] > $x} {
+                set clear 0
+                set x [$box xMax]
+                break
+            }
+        }
+        if {$clear} {
+            return $x
+        }
+    }
+    error "no free place in the row at [$row_box yMin]"
+}
+
+foreach pair $::env(EDGE_REGISTERS) {
+    lassign [split $pair :] pattern port
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one register for $pattern, found [llength $found]"
+    }
+    set inst [lindex $found 0]
+    lassign [[$block findBTerm $port] getFirstPinLocation] placed pin_x pin_y
+    set edge_row {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] <= $pin_y && $pin_y < [$row_box yMax] && [$row_box xMin] <= $pin_x + $dbu * 5} {
+            set edge_row $row
+            break
+        }
+    }
+    if {$edge_row eq ""} {
+        error "no row beside the pin of $port"
+    }
+    set width [[$inst getMaster] getWidth]
+    set x [free_place $row_box [expr {[$row_box xMin] + round($::env(EDGE_REGISTER_X) * $dbu)}] $width]
+    $inst setOrient [$edge_row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    puts "FLOW: [$inst getName] fixed beside $port"
+}
+
+write_stage_output

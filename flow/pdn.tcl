@@ -1,0 +1,72 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl : power grid from the M1 rails to the M9 pins
+# ---------------------------------------------------------------------------
+source flow/stage.tcl
+read_stage_input
+
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ===========================================================================
+# Core grid
+# ===========================================================================
+set block       [ord::get_db_block]
+set height      [expr {[[$block getCoreArea] dy] / double([$block getDbUnitsPerMicron])}]
+set bank_height 42.000
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Rails and vertical straps
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 \
+    -pitch $::env(M5_PITCH) -offset 1.000
+
+# M6 is the only layer that runs in x over a bank row, and the crossbar
+# returns need nearly all of its tracks there. Over the bank rows it gets
+# a few narrow straps at a coarse pitch, enough to join M5 to M7. The
+# central channel between the rows gets the full strap pitch.
+set bank_pitch    $::env(M6_BANK_PITCH)
+set channel_pitch $::env(M6_CHANNEL_PITCH)
+set bank_straps   [expr {int(($bank_height - 4.0) / $bank_pitch) + 1}]
+set channel_low   [expr {$bank_height + 1.0}]
+set channel_straps [expr {int(($height - 2 * $bank_height - 2.0) / $channel_pitch) + 1}]
+
+add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.160 \
+    -pitch $bank_pitch -offset 2.000 -number_of_straps $bank_straps
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
+    -pitch $channel_pitch -offset $channel_low -number_of_straps $channel_straps
+add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.160 \
+    -pitch $bank_pitch -offset [expr {$height - $bank_height + 2.0}] -number_of_straps $bank_straps
+
+# Upper straps and the block pins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 \
+    -pitch $::env(M7_PITCH) -offset 3.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 \
+    -pitch $::env(M8_PITCH) -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 \
+    -pitch $::env(M9_PITCH) -offset 6.000
+
+# Vias. The cut pitches on M6 to M7 and M8 to M9 keep the via arrays at
+# the spacing of the kit's rules, which the default arrays break.
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ===========================================================================
+# Macro grid
+# ===========================================================================
+# The macros bring their supply on M4 stripes that run in x, which the
+# core grid's M5 straps cross.
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+    -cells $macros -orient {R0 MY} -halo {0.540 0.540 0.540 0.540}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+write_stage_output
