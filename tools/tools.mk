@@ -90,3 +90,19 @@ FLOW_STAGE=$(notdir $(3)) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) $(5) \
     || { tail -n 40 $(3)/$(4); exit 1; }
 @grep -E '^(ERROR|\[ERROR)|FLOW:' $(3)/$(4) || true
 endef
+
+# ===========================================================================
+# Four-state reset check
+# ===========================================================================
+# $(call run_xcheck,OUT_DIR,SOURCE_LIST): the reset check bench in four
+# states on the RTL (or on a netlist with the kit's cell models). Exit 1 on
+# any $error; a missing PASS line fails too.
+XCHECK_MODELS = sim/fakeram_256x64.sv sim/fakeram_32x46.sv sim/fakeregfile_64x64.sv sim/kit_cells.sv
+
+define run_xcheck
+@mkdir -p $(1)
+poppy sim $(XCHECK_MODELS) -f $(2) scripts/xcheck_tb.sv --top xcheck_tb --seed 1 \
+    > $(1)/xcheck.log 2>&1 || { grep -m 10 -E 'error|FAIL' $(1)/xcheck.log; exit 1; }
+@grep -q '^XCHECK PASS' $(1)/xcheck.log || { echo "xcheck: no pass line in $(1)/xcheck.log"; exit 1; }
+@grep '^XCHECK' $(1)/xcheck.log
+endef
