@@ -41,13 +41,15 @@ module configuration
   logic [COUNTER_BITS-1:0]    window_count;
   logic [COUNTER_BITS-1:0]    disabled_count;
   logic [2:0]                 disabled_sum;
+  logic                       window_event;
   logic [COUNTER_BITS:0]      disabled_total;
 
   // =========================================================================
   // Pending CONFIG and the running action
   // =========================================================================
 
-  assign second_config = config_valid && pending && !take;
+  // A CONFIG is dropped while another one is pending, up to the edge of take
+  assign second_config = config_valid && pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -55,7 +57,7 @@ module configuration
       pending_action <= '0;
       action         <= '0;
     end else begin
-      if (config_valid && !second_config) begin
+      if (config_valid && !pending) begin
         pending        <= 1'b1;
         pending_action <= config_data[ACTION_BITS-1:0];
       end else if (take) begin
@@ -68,7 +70,7 @@ module configuration
   end
 
   always_ff @(posedge clk) begin
-    if (config_valid && !second_config) begin
+    if (config_valid && !pending) begin
       pending_size <= config_data[32 +: PAGE_BITS];
       pending_base <= config_data[64 +: BOARD_PAGE_BITS];
     end
@@ -100,11 +102,14 @@ module configuration
   // Status counters, saturating
   // =========================================================================
 
+  // Events from the far side of the block are registered before the count
   always_ff @(posedge clk) begin
     if (reset) begin
       disabled_sum <= '0;
+      window_event <= 1'b0;
     end else begin
       disabled_sum <= 3'(disabled_access[0]) + 3'(disabled_access[1]) + 3'(disabled_access[2]) + 3'(disabled_access[3]);
+      window_event <= out_of_window;
     end
   end
 
@@ -119,7 +124,7 @@ module configuration
       if ((drop || second_config) && drop_count != SATURATED) begin
         drop_count <= drop_count + 1'b1;
       end
-      if (out_of_window && window_count != SATURATED) begin
+      if (window_event && window_count != SATURATED) begin
         window_count <= window_count + 1'b1;
       end
       disabled_count <= disabled_total[COUNTER_BITS-1:0] | {COUNTER_BITS{disabled_total[COUNTER_BITS]}};

@@ -54,7 +54,8 @@ module frame_bank
     .rdata   (ram_rdata)
   );
 
-  // Bank read register; the return select ignores it after an idle cycle
+  // Bank read register. It loads every cycle, and the return select ignores
+  // it after an idle cycle of the macro.
   always_ff @(posedge clk) begin
     rdata <= ram_rdata;
   end

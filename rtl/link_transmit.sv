@@ -37,6 +37,7 @@ module link_transmit
   logic [POINTER_BITS:0]                  buffer_count;
   logic                                   output_free;
   logic                                   data_phase;
+  logic                                   header_next;
   logic                                   load_header;
   logic                                   load_beat;
   logic                                   load;
@@ -90,8 +91,10 @@ module link_transmit
   // link_out_ready enables the output register directly. With a registered
   // ready the register could not move on at the edge of a transfer, and one
   // beat a cycle would send beats twice.
+  // Only the load enable waits for the pin. The data select does not.
   assign output_free = !link_out_valid || link_out_ready;
-  assign load_header = header_valid && !header_taken && !data_phase && output_free;
+  assign header_next = header_valid && !header_taken && !data_phase;
+  assign load_header = header_next && output_free;
   assign load_beat   = data_phase && buffer_count != '0 && output_free;
   assign load        = load_header || load_beat;
 
@@ -113,7 +116,7 @@ module link_transmit
   );
 
   always_ff @(posedge output_clk) begin
-    link_out_data <= load_header ? header : buffer[read_pointer];
+    link_out_data <= header_next ? header : buffer[read_pointer];
   end
 
   // =========================================================================

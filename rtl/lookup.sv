@@ -10,7 +10,7 @@ module lookup
   input  logic                                reset,
   input  logic                                enabled,
 
-  // Stage 0 request
+  // Port input register
   input  logic                                request_valid,
   input  logic                                request_replay,
   input  request_t                            request,
@@ -48,7 +48,6 @@ module lookup
   logic                    stage_conflict;
   logic [1:0]              stage_set_valid;
   request_t                stage;
-  logic                    conflict;
   logic [TAG_BITS-1:0]     stage_tag;
   logic                    hit_way0;
   logic                    hit_way1;
@@ -57,7 +56,7 @@ module lookup
   logic                    execute_now;
 
   // =========================================================================
-  // Stage 0: tag macro address and same-bank conflicts
+  // Tag macro address and same-bank conflicts
   // =========================================================================
 
   assign lookup_set = request.word_address[SET_LSB +: SET_BITS];
@@ -73,18 +72,33 @@ module lookup
     .rdata   (tag_row)
   );
 
-  // A lower port of the same cycle on the same bank goes first
-  always_comb begin
-    conflict = 1'b0;
-    for (int lower = 0; lower < PORT; lower++) begin
-      if (port_valid[lower] && port_bank[lower] == port_bank[PORT]) begin
-        conflict = 1'b1;
+  // A lower port of the same cycle on the same bank goes first, so port 0
+  // never meets a conflict.
+  if (PORT == 0) begin : first_port
+
+    assign stage_conflict = 1'b0;
+
+  end else begin : later_port
+
+    logic conflict;
+
+    always_comb begin
+      conflict = 1'b0;
+      for (int lower = 0; lower < PORT; lower++) begin
+        if (port_valid[lower] && port_bank[lower] == port_bank[PORT]) begin
+          conflict = 1'b1;
+        end
       end
     end
+
+    always_ff @(posedge clk) begin
+      stage_conflict <= conflict;
+    end
+
   end
 
   // =========================================================================
-  // Stage 1 register, beside the tag macro
+  // Stage register beside the tag macro
   // =========================================================================
 
   always_ff @(posedge clk) begin
@@ -98,13 +112,12 @@ module lookup
   end
 
   always_ff @(posedge clk) begin
-    stage_conflict  <= conflict;
     stage_set_valid <= set_valid;
     stage           <= request;
   end
 
   // =========================================================================
-  // Stage 1: compare both ways and decide
+  // Hit compare and queue decision
   // =========================================================================
 
   assign stage_tag = stage.word_address[TAG_LSB +: TAG_BITS];
@@ -112,13 +125,13 @@ module lookup
   assign hit_way1  = stage_set_valid[1] && tag_row[TAG_FIELD_BITS +: TAG_BITS] == stage_tag;
   assign hit       = hit_way0 || hit_way1;
 
-  // Replays are never queued again; a disabled engine queues nothing
+  // Replays are never queued again, and a disabled engine queues nothing
   assign queue_now   = stage_valid && !stage_replay && enabled && (queue_in || !hit || stage_conflict);
   assign execute_now = stage_valid && enabled && hit && !queue_now;
   assign queue_out   = queue_in || queue_now;
 
   // =========================================================================
-  // Stage 2: lookup register
+  // Lookup register
   // =========================================================================
 
   always_ff @(posedge clk) begin

@@ -108,6 +108,7 @@ module miss_handler
     STATE_WAIT_FILL,
     STATE_TAG_WRITE,
     STATE_FINISH,
+    STATE_ACTION_TAKE,
     STATE_ACTION_START,
     STATE_FLUSH_SCAN,
     STATE_FLUSH_CHECK,
@@ -124,8 +125,10 @@ module miss_handler
   logic [2:0]                 wait_count;
   logic                       flushing;
   logic [FRAME_BITS-1:0]      frame;
-  logic [TAG_ROW_BITS-1:0]    row;
   logic                       victim_way;
+  logic [TAG_BITS-1:0]        victim_tag;
+  logic [TAG_BITS-1:0]        other_tag;
+  logic                       way_next;
   logic                       victim_dirty;
   logic [BOARD_PAGE_BITS-1:0] victim_page;
   logic [BEAT_BITS:0]         read_beat;
@@ -135,8 +138,8 @@ module miss_handler
   logic [SET_BITS-1:0]        head_set;
   logic [TAG_BITS-1:0]        head_tag;
   logic [PAGE_BITS-1:0]       head_page;
+  logic                       in_window;
   logic                       choice_way;
-  logic [TAG_BITS-1:0]        victim_tag;
   logic                       stream_done;
   logic [3:0]                 opcode;
 
@@ -181,7 +184,7 @@ module miss_handler
           end else if (busy) begin
             state_next = STATE_FINISH;
           end else if (pending) begin
-            state_next = STATE_ACTION_START;
+            state_next = STATE_ACTION_TAKE;
           end
         end
       end
@@ -200,7 +203,7 @@ module miss_handler
         state_next = replay_hit ? STATE_IDLE : STATE_WINDOW_CHECK;
       end
       STATE_WINDOW_CHECK: begin
-        state_next = (head_page < window_size) ? STATE_TAG_READ : STATE_IDLE;
+        state_next = in_window ? STATE_TAG_READ : STATE_IDLE;
       end
       STATE_TAG_READ: begin
         state_next = STATE_TAG_WAIT;
@@ -233,6 +236,9 @@ module miss_handler
         if (wait_count == '0) begin
           state_next = STATE_IDLE;
         end
+      end
+      STATE_ACTION_TAKE: begin
+        state_next = STATE_ACTION_START;
       end
       STATE_ACTION_START: begin
         state_next = (action[ACTION_WINDOW] || action[ACTION_FLUSH]) ? STATE_FLUSH_SCAN : STATE_ACTION_END;
@@ -311,14 +317,14 @@ module miss_handler
   // Replay
   // =========================================================================
 
-  assign read_head   = state == STATE_REPLAY_READ;
-  assign replay_load = (state == STATE_REPLAY_ISSUE) ? NUM_PORTS'(1) << head.port : '0;
-  assign pop         = (state == STATE_REPLAY_RESULT && replay_hit) || (state == STATE_WINDOW_CHECK && !(head_page < window_size));
-
-  assign out_of_window = state == STATE_WINDOW_CHECK && !(head_page < window_size);
+  assign read_head     = state == STATE_REPLAY_READ;
+  assign replay_load   = (state == STATE_REPLAY_ISSUE) ? NUM_PORTS'(1) << head.port : '0;
+  assign in_window     = head_page < window_size;
+  assign out_of_window = state == STATE_WINDOW_CHECK && !in_window;
+  assign pop           = (state == STATE_REPLAY_RESULT && replay_hit) || out_of_window;
 
   // =========================================================================
-  // Victim choice: an invalid way first, else the LRU way
+  // Victim is an invalid way first, else the LRU way
   // =========================================================================
 
   assign handler_set   = flushing ? frame[FRAME_BITS-1:1] : head_set;
@@ -335,15 +341,18 @@ module miss_handler
     end
   end
 
+  // The tag row splits into the victim's tag and the tag of the other way,
+  // which is written back unchanged with the fill.
+  assign way_next = flushing ? frame[0] : choice_way;
+
   always_ff @(posedge clk) begin
     if (state == STATE_TAG_WAIT) begin
-      row          <= tag_row;
-      victim_way   <= flushing ? frame[0] : choice_way;
+      victim_way   <= way_next;
+      victim_tag   <= way_next ? tag_row[TAG_FIELD_BITS +: TAG_BITS] : tag_row[0 +: TAG_BITS];
+      other_tag    <= way_next ? tag_row[0 +: TAG_BITS] : tag_row[TAG_FIELD_BITS +: TAG_BITS];
       victim_dirty <= flushing || (handler_valid[choice_way] && handler_dirty[choice_way]);
     end
   end
-
-  assign victim_tag = victim_way ? row[TAG_FIELD_BITS +: TAG_BITS] : row[0 +: TAG_BITS];
 
   // =========================================================================
   // Board page numbers of the fetch and the victim
@@ -366,14 +375,7 @@ module miss_handler
   assign tag_write = state == STATE_TAG_WRITE;
   assign tag_set   = handler_set;
 
-  always_comb begin
-    tag_wdata = row;
-    if (victim_way) begin
-      tag_wdata[TAG_FIELD_BITS +: TAG_FIELD_BITS] = TAG_FIELD_BITS'(head_tag);
-    end else begin
-      tag_wdata[0 +: TAG_FIELD_BITS] = TAG_FIELD_BITS'(head_tag);
-    end
-  end
+  assign tag_wdata = victim_way ? {TAG_FIELD_BITS'(head_tag), TAG_FIELD_BITS'(other_tag)} : {TAG_FIELD_BITS'(other_tag), TAG_FIELD_BITS'(head_tag)};
 
   assign fill_update = state == STATE_TAG_WRITE;
   assign clear_dirty = state == STATE_WRITEBACK && stream_done && flushing;
@@ -383,7 +385,7 @@ module miss_handler
   // Configuration handshake
   // =========================================================================
 
-  assign take   = state == STATE_IDLE && state_next == STATE_ACTION_START;
+  assign take   = state == STATE_ACTION_TAKE;
   assign finish = state == STATE_ACTION_END;
 
   // =========================================================================
@@ -452,7 +454,7 @@ module miss_handler
   assign header_data_follows = state == STATE_WRITEBACK;
 
   always_comb begin
-    header                 = '0;
+    header                   = '0;
     header[LINK_BITS-1 -: 4] = opcode;
     if (state == STATE_WRITEBACK) begin
       header[64 +: 40] = {victim_page, 9'b0};

@@ -23,7 +23,7 @@ package pge_pkg;
   localparam int TAG_LSB           = SET_LSB + SET_BITS;
   localparam int TAG_BITS          = PAGE_BITS - SET_BITS;
 
-  // Tag macro row: two 23-bit fields, way 0 low
+  // Tag macro row of two 23-bit fields, way 0 low
   localparam int TAG_FIELD_BITS    = 23;
   localparam int TAG_ROW_BITS      = 2 * TAG_FIELD_BITS;
   localparam int TAG_ADDRESS_BITS  = 5;
@@ -35,7 +35,6 @@ package pge_pkg;
 
   // Replay queue
   localparam int STAGING_ROWS      = 7;
-  localparam int ROW_POINTER_BITS  = 3;
   localparam int QUEUE_POINTER_BITS = 6;
 
   // Board memory link

@@ -30,7 +30,7 @@ module port_input
     end
   end
 
-  // Capture at emulation edges; a replay only loads while emulation is stopped
+  // Capture at emulation edges. A replay loads only while emulation is stopped.
   always_ff @(posedge clk) begin
     if (step) begin
       request.write        <= emu_write;

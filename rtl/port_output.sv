@@ -67,7 +67,7 @@ module port_output
 
   end
 
-  // A slot holds read data from its write to its release; otherwise it reads 0
+  // A slot holds read data from its write to its release, and reads 0 otherwise
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_full <= '0;

@@ -25,11 +25,11 @@ module replay_queue
   logic [STAGING_ROWS-1:0][NUM_PORTS-1:0]  row_mask;
   request_t [STAGING_ROWS-1:0][NUM_PORTS-1:0] row_request;
   logic [STAGING_ROWS-1:0]                 row_clk;
-  logic [ROW_POINTER_BITS-1:0]             write_row;
-  logic [ROW_POINTER_BITS-1:0]             read_row;
-  logic [NUM_PORTS-1:0]                    read_mask;
-  request_t [NUM_PORTS-1:0]                read_request;
-  logic [NUM_PORTS-1:0]                    drain_bit;
+  logic [STAGING_ROWS-1:0][NUM_PORTS-1:0]  row_first;
+  logic [STAGING_ROWS-1:0]                 last_port;
+  logic [STAGING_ROWS-1:0]                 write_row;
+  logic [STAGING_ROWS-1:0]                 read_row;
+  request_t                                read_request;
   logic [1:0]                              drain_port;
   logic                                    stage_any;
   logic                                    drain;
@@ -43,18 +43,19 @@ module replay_queue
   logic [DATA_BITS-1:0]                    low_rdata;
 
   // =========================================================================
-  // Staging rows: one row per capture cycle, one column per port
+  // Staging rows
   // =========================================================================
 
-  // A stall stops captures within seven cycles of the first queued request,
-  // so seven rows hold the worst case of 28 entries without a drain.
+  // A row holds one capture cycle, with a column for each port. A stall
+  // stops captures within seven cycles of the first queued request, so seven
+  // rows hold the worst case of 28 entries without a drain.
   assign stage_any = |stage_queue;
 
   for (genvar row = 0; row < STAGING_ROWS; row++) begin : rows
 
     clock_gate u_row_gate (
       .clk       (clk),
-      .enable    (stage_any && write_row == ROW_POINTER_BITS'(row)),
+      .enable    (stage_any && write_row[row]),
       .scan_en   (scan_en),
       .gated_clk (row_clk[row])
     );
@@ -69,27 +70,25 @@ module replay_queue
 
   end
 
-  // Oldest row, lowest port first
+  // Oldest row, lowest port first. The row pointers are one-hot, and the
+  // lowest queued port of every row is found ahead of the row select.
   always_comb begin
-    read_mask    = '0;
-    read_request = '0;
     for (int row = 0; row < STAGING_ROWS; row++) begin
-      if (read_row == ROW_POINTER_BITS'(row)) begin
-        read_mask    = row_mask[row];
-        read_request = row_request[row];
-      end
+      row_first[row] = row_mask[row] & (~row_mask[row] + 1'b1);
     end
   end
 
-  assign drain = |read_mask;
-
   always_comb begin
-    drain_bit  = '0;
-    drain_port = '0;
-    for (int port = NUM_PORTS - 1; port >= 0; port--) begin
-      if (read_mask[port]) begin
-        drain_bit  = NUM_PORTS'(1) << port;
-        drain_port = 2'(port);
+    drain        = 1'b0;
+    drain_port   = '0;
+    read_request = '0;
+    for (int row = 0; row < STAGING_ROWS; row++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (read_row[row] && row_first[row][port]) begin
+          drain        = 1'b1;
+          drain_port   = drain_port | 2'(port);
+          read_request = read_request | row_request[row][port];
+        end
       end
     end
   end
@@ -97,22 +96,29 @@ module replay_queue
   always_ff @(posedge clk) begin
     if (reset) begin
       row_mask  <= '0;
-      write_row <= '0;
-      read_row  <= '0;
+      write_row <= STAGING_ROWS'(1);
+      read_row  <= STAGING_ROWS'(1);
     end else begin
       for (int row = 0; row < STAGING_ROWS; row++) begin
-        if (drain && read_row == ROW_POINTER_BITS'(row)) begin
-          row_mask[row] <= read_mask & ~drain_bit;
-        end else if (stage_any && write_row == ROW_POINTER_BITS'(row)) begin
+        if (read_row[row] && row_mask[row] != '0) begin
+          row_mask[row] <= row_mask[row] & ~row_first[row];
+        end else if (stage_any && write_row[row]) begin
           row_mask[row] <= stage_queue;
         end
       end
       if (stage_any) begin
-        write_row <= (write_row == ROW_POINTER_BITS'(STAGING_ROWS - 1)) ? '0 : write_row + 1'b1;
+        write_row <= {write_row[STAGING_ROWS-2:0], write_row[STAGING_ROWS-1]};
       end
-      if (drain && read_mask == drain_bit) begin
-        read_row <= (read_row == ROW_POINTER_BITS'(STAGING_ROWS - 1)) ? '0 : read_row + 1'b1;
+      if (|(read_row & last_port)) begin
+        read_row <= {read_row[STAGING_ROWS-2:0], read_row[STAGING_ROWS-1]};
       end
+    end
+  end
+
+  // A row moves on when its last queued port drains
+  always_comb begin
+    for (int row = 0; row < STAGING_ROWS; row++) begin
+      last_port[row] = row_mask[row] != '0 && row_mask[row] == row_first[row];
     end
   end
 
@@ -137,7 +143,7 @@ module replay_queue
 
   always_ff @(posedge write_clk) begin
     write_entry.port    <= drain_port;
-    write_entry.request <= read_request[drain_port];
+    write_entry.request <= read_request;
   end
 
   assign staging_idle = !drain && !write_valid;

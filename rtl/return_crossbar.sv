@@ -61,7 +61,7 @@ module return_crossbar
   end
 
   // =========================================================================
-  // Port returns: 16-to-1 AND-OR for each port
+  // Port returns, one 16-to-1 AND-OR each
   // =========================================================================
 
   always_comb begin
@@ -78,7 +78,7 @@ module return_crossbar
   end
 
   // =========================================================================
-  // Writeback: one bank pair a beat
+  // Writeback, one bank pair a beat
   // =========================================================================
 
   always_comb begin

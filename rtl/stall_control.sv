@@ -17,12 +17,17 @@ module stall_control
   logic stall_q;
 
   // Both registers sit at the west edge beside their pins
+
+  // step_enable is sampled in reset too, since the edge before the release
+  // marks whether the first edge out of reset captures. Its loads are reset.
+  always_ff @(posedge clk) begin
+    step_q <= step_enable;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      step_q  <= 1'b0;
       stall_q <= 1'b1;
     end else begin
-      step_q  <= step_enable;
       stall_q <= (|port_queue) || hold;
     end
   end

@@ -34,6 +34,10 @@ module tag_state
   logic [NUM_PORTS-1:0]                 update_execute;
   logic [NUM_PORTS-1:0]                 update_write;
   logic [NUM_PORTS-1:0][FRAME_BITS-1:0] update_frame;
+  logic                                 command_fill;
+  logic                                 command_clean;
+  logic                                 command_clear;
+  logic [FRAME_BITS-1:0]                command_frame;
 
   // =========================================================================
   // Reads
@@ -72,26 +76,49 @@ module tag_state
   end
 
   // =========================================================================
+  // Miss handler command register
+  // =========================================================================
+
+  // The miss handler sits at the west end, so its commands are registered
+  // here before they decode onto all frames. It reads nothing back until
+  // well after they take effect.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_fill  <= 1'b0;
+      command_clean <= 1'b0;
+      command_clear <= 1'b0;
+    end else begin
+      command_fill  <= fill_update;
+      command_clean <= clear_dirty;
+      command_clear <= clear_all;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_frame <= handler_frame;
+  end
+
+  // =========================================================================
   // Valid
   // =========================================================================
 
   always_ff @(posedge clk) begin
-    if (reset || clear_all) begin
+    if (reset || command_clear) begin
       valid <= '0;
-    end else if (fill_update) begin
-      valid[handler_frame] <= 1'b1;
+    end else if (command_fill) begin
+      valid[command_frame] <= 1'b1;
     end
   end
 
   // =========================================================================
-  // Dirty: set by executed writes, cleared by fill, writeback and invalidate
+  // Dirty, set by executed writes and cleared by fill, writeback and invalidate
   // =========================================================================
 
   always_ff @(posedge clk) begin
-    if (clear_all) begin
+    if (command_clear) begin
       dirty <= '0;
-    end else if (fill_update || clear_dirty) begin
-      dirty[handler_frame] <= 1'b0;
+    end else if (command_fill || command_clean) begin
+      dirty[command_frame] <= 1'b0;
     end else begin
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (update_execute[port] && update_write[port]) begin
@@ -102,12 +129,12 @@ module tag_state
   end
 
   // =========================================================================
-  // LRU: the highest port of a cycle is the most recent
+  // LRU, where the highest port of a cycle is the most recent
   // =========================================================================
 
   always_ff @(posedge clk) begin
-    if (fill_update) begin
-      lru[handler_frame[FRAME_BITS-1:1]] <= !handler_frame[0];
+    if (command_fill) begin
+      lru[command_frame[FRAME_BITS-1:1]] <= !command_frame[0];
     end else begin
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (update_execute[port]) begin
