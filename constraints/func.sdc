@@ -96,9 +96,10 @@ set_output_delay {*}$outside -min   0 $scan_outputs
 # Reset
 # ===========================================================================
 # rst_n is asynchronous to clk and enters only the first flop of the reset
-# synchronizer, which resolves it. The delay ties the port to the clock so
-# that the flop is a timed endpoint, and the bound below replaces the cycle.
-set_input_delay {*}$outside 0 $reset_input
+# synchronizer, which resolves it. The delay ties the port to the ideal
+# clock edge, without the mean arrival's reference pin, so that the flop is
+# a timed endpoint and the bound below counts from the pin alone.
+set_input_delay 0 -clock clk $reset_input
 
 # The bound keeps the wire from the west pin to the first flop short, with
 # the clock tree left out because the edge of rst_n has no relation to it.

@@ -90,3 +90,12 @@ set_input_delay  {*}$outside -max 5500 $control_inputs
 set_input_delay  {*}$outside -min    0 $control_inputs
 set_output_delay {*}$outside -max 5500 $control_outputs
 set_output_delay {*}$outside -min    0 $control_outputs
+
+# ===========================================================================
+# Reset
+# ===========================================================================
+# In test mode the synchronizer's output is deselected and rst_n drives the
+# logic directly, so what the synchronizer's first flop captures reaches no
+# register. Its hold check from the tester's edge is therefore removed.
+set_false_path -hold -from $reset_input -to [get_pins u_reset_sync.u_first/D]
+

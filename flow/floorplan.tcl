@@ -198,9 +198,10 @@ place_pins -hor_layers $::env(PIN_LAYERS_X) -ver_layers $::env(PIN_LAYERS_Y) \
 # ===========================================================================
 # Registers beside their pins
 # ===========================================================================
-# The stall register and the step_enable register stand beside their pins
-# on the west edge, as the clock controller's budget assumes. The four-port
-# OR then crosses the block inside the cycle before the stall register.
+# The stall register, the step_enable register and both reset synchronizer
+# flops stand beside their pins on the west edge, as the clock controller's
+# budget and the bound on rst_n assume. The four-port OR then crosses the
+# block inside the cycle before the stall register.
 # Each is fixed in the first free place of the row under its pin.
 proc free_place {row_box x_start width} {
     set block [ord::get_db_block]
