@@ -120,3 +120,63 @@ clean:
 FORCE:
 
 include flow/backend.mk
+
+# ===========================================================================
+# Verification
+# ===========================================================================
+.PHONY: bench model xcheck signoff-function signoff-early ci signoff
+
+bench:
+	tb/run_bench.sh
+
+model:
+	$(MAKE) -f formal/model.mk model
+
+xcheck:
+	$(call run_xcheck,build/xcheck,$(SOURCE_LIST))
+
+# Scan shift through every chain of a netlist, on the kit's cell models.
+# The chains and the expected stream come from the netlist itself.
+NETLIST     ?= $(FLOW_DIR)/final/$(TOP).v
+SCAN_DIR    ?= build/scan_shift
+SCAN_KIT     = $(PLATFORM_DIR)/verilog/stdcell
+SCAN_MODELS  = sim/fakeram_256x64.sv sim/fakeram_32x46.sv sim/fakeregfile_64x64.sv
+
+.PHONY: scan-shift
+scan-shift:
+	@test -f $(NETLIST) || { echo "scan-shift: no netlist $(NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py --netlist $(NETLIST) --kit $(SCAN_KIT) --out $(SCAN_DIR)
+	iverilog -g2012 -s scan_shift_tb -I $(SCAN_DIR) -o $(SCAN_DIR)/scan_shift.vvp \
+	    $(SCAN_DIR)/cells.v $$(cat $(SCAN_DIR)/kit_files.f) $(SCAN_MODELS) $(NETLIST) scripts/scan_shift_tb.sv \
+	    > $(SCAN_DIR)/build.log 2>&1 || { grep -v 'sorry: ifnone' $(SCAN_DIR)/build.log | head -n 20; exit 1; }
+	timeout 300 vvp -n $(SCAN_DIR)/scan_shift.vvp +patterns=$(abspath $(SCAN_DIR)) \
+	    > $(SCAN_DIR)/scan_shift.log 2>&1 || { tail -n 20 $(SCAN_DIR)/scan_shift.log; exit 1; }
+	@grep -e '^scan_shift' -e '^SCAN SHIFT' $(SCAN_DIR)/scan_shift.log
+	@grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log
+
+# ===========================================================================
+# Sign-off
+# ===========================================================================
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_CORES ?= 8
+
+signoff-function:
+	signoff lock
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_CORES) --out build/signoff-function
+
+signoff-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place_detail/$(TOP).def \
+	    -j $(SIGNOFF_CORES) --out build/signoff-early
+
+# Landing checks: specification, bench, mutants and coverage; the flow
+# through placement with its floorplan check; equivalence of the placed
+# netlist; constraints and taps on the placed design; the reset check.
+ci: signoff-function xcheck ci-flow equiv signoff-early
+	@echo "ci: 5 passed, 0 failed"
+
+# Whole rebuild to GDS and hand-off views, then the full sign-off run and
+# the project's own checks.
+signoff: finish views xcheck
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -122,3 +122,10 @@ load_ff = 4
 name = "rst_n"
 modes = ["shift"]
 input_ns = [0.0, 4.0]              # the tester drives reset around the synchronizer
+
+# Faults for the project's own checks
+[[fault]]
+name    = "stall_unknown_after_reset"
+patch   = "tests/faults/stall_unknown_after_reset.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
