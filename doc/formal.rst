@@ -272,30 +272,42 @@ Replay:
 
 Each counterexample is a case for the testbench. Cases T1 to T4 come from
 the link model, and T5 to T11 from the rule checks of the replay model.
+The table names the run that covers each case, in a phase whose label
+carries the case number.
 
-====  ========================================================================
-Case  Scenario
-====  ========================================================================
-T1    Reset right after the header of a dirty miss's WRITE goes out, then
-      a read of the victim page returns the data from before the lost write
-T2    Reset with a READ outstanding and its FILL in flight, then a miss on
-      the same page drops the stale FILL and returns board data
-T3    Reset while the board's CONFIG is pending in the engine, then the
-      next CONFIG gets exactly one ACK
-T4    A second reset in the first cycle after the board's SYNC reaches the
-      engine, with a READ sent in that cycle, then traffic
-T5    Port 0 reads A and port 1 writes A in one cycle, then port 1 reads A at
-      the next emulation edge and gets the written value
-T6    Port 0 writes A and port 1 reads A in one cycle, and the read returns
-      the written value
-T7    A miss, then requests at every emulation edge up to the stop, with
-      the replay starting only after the stop
-T8    A hit write to A, then misses on B and C in the same set, then a read
-      of A returns the written value from board memory
-T9    Misses on A and B in consecutive cycles, with the stall held until
-      both replays are done
-T10   Hit writes captured in the cycles before and after a FLUSH arrives,
-      then the page read from board memory
-T11   Reads of three pages of one set in turn from two ports, each read
-      returning the right data and the stall falling after each stop
-====  ========================================================================
+====  ============================================================  ===================
+Case  Scenario                                                      Run
+====  ============================================================  ===================
+T1    Reset right after the header of a dirty miss's WRITE goes     ``+test=reset``
+      out, then a read of the victim page returns the data from
+      before the lost write
+T2    Reset with a READ outstanding and its FILL in flight, then a  ``+test=reset``
+      miss on the same page drops the stale FILL and returns board
+      data
+T3    Reset while the board's CONFIG is pending in the engine,      ``+test=reset``
+      then the next CONFIG gets exactly one ACK
+T4    A second reset in the first cycle after the board's SYNC      ``+test=reset``
+      reaches the engine, with a READ sent in that cycle, then
+      traffic
+T5    Port 0 reads A and port 1 writes A in one cycle, then port 1  ``+test=review``
+      reads A at the next emulation edge and gets the written
+      value
+T6    Port 0 writes A and port 1 reads A in one cycle, and the      ``+test=conflict``
+      read returns the written value
+T7    A miss, then requests at every emulation edge up to the       ``+test=review``
+      stop, with the replay starting only after the stop
+T8    A hit write to A, then misses on B and C in the same set,     ``+test=miss``
+      then a read of A returns the written value from board memory
+T9    Misses on A and B in consecutive cycles, with the stall held  ``+test=review``
+      until both replays are done
+T10   Hit writes captured in the cycles before and after a FLUSH    ``+test=config``
+      arrives, then the page read from board memory
+T11   Reads of three pages of one set in turn from two ports, each  ``+test=review``
+      read returning the right data and the stall falling after
+      each stop
+====  ============================================================  ===================
+
+In T4 the engine is still disabled when the second reset comes, so it
+cannot send a READ in that cycle. The run captures requests on every port
+in that cycle instead, and the board offers a CONFIG right behind its SYNC,
+which the reset loses.

@@ -50,6 +50,8 @@ package pge_board_pkg;
     int            gap_percent;
     int            sync_delay;
     bit            hold_ready;
+    bit            hold_after_header;
+    bit            hold_inbound;
 
     // Link start
     bit            expect_sync_first;
@@ -96,6 +98,8 @@ package pge_board_pkg;
       gap_percent       = 0;
       sync_delay        = 3;
       hold_ready        = 0;
+      hold_after_header = 0;
+      hold_inbound      = 0;
       expect_sync_first = 1;
       engine_sync_seen  = 0;
       link_started      = 0;
@@ -516,6 +520,9 @@ package pge_board_pkg;
       if (hold_ready) begin
         return 0;
       end
+      if (hold_after_header && receiving && beat_index == 0) begin
+        return 0;
+      end
       return !random.chance(ready_low_percent);
     endfunction
 
@@ -532,7 +539,7 @@ package pge_board_pkg;
         return;
       end
       if (!in_valid) begin
-        in_valid = !random.chance(gap_percent);
+        in_valid = !random.chance(gap_percent) && !hold_inbound;
       end
       if (in_valid) begin
         in_data = in_current.beats[in_index];

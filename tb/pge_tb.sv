@@ -126,6 +126,8 @@ module pge_tb;
   int              worst_stall_latency = 0;
   int              stall_latency_samples = 0;
   longint          stall_rise_cycle = 0;
+  longint          stall_fall_cycle = 0;
+  longint          last_request_cycle = 0;
   longint          last_stall_cycles = 0;
   int              worst_hit_latency = 0;
   int              bank_latency [NUM_BANKS];
@@ -318,6 +320,9 @@ module pge_tb;
     captures++;
     capture_pending     = 1'b0;
     edges_since_request = (valid_count > 0) ? 0 : edges_since_request + 1;
+    if (valid_count > 0) begin
+      last_request_cycle = cycle;
+    end
 
     queued = model.capture(driven, cycle);
     queued_ring[cycle % 8] = (queued != '0);
@@ -387,6 +392,7 @@ module pge_tb;
       end
       model.queue_active = 1'b0;
       last_stall_cycles  = cycle - stall_rise_cycle;
+      stall_fall_cycle   = cycle;
     end
 
     if (rose) begin
@@ -669,6 +675,38 @@ module pge_tb;
     end
   endtask
 
+  // Capture cycles of the first and last request still in the stimulus
+  task automatic wait_stimulus_done(output longint first, output longint last);
+    longint start;
+    int     waited;
+    start  = last_request_cycle;
+    first  = 0;
+    waited = 0;
+    while (stimulus.size() != 0 || capture_pending) begin
+      @(tick_done);
+      if (first == 0 && last_request_cycle != start) begin
+        first = last_request_cycle;
+      end
+      if (++waited > 20000) begin
+        report_error("time-out waiting for the stimulus to be captured");
+        break;
+      end
+    end
+    last = last_request_cycle;
+  endtask
+
+  task automatic wait_inbound(int kind, string name);
+    int waited;
+    waited = 0;
+    while (!(board.in_current != null && board.in_current.kind == kind)) begin
+      @(tick_done);
+      if (++waited > 5000) begin
+        report_error($sformatf("time-out waiting for the board's %s", name));
+        return;
+      end
+    end
+  endtask
+
   task automatic phase(string name);
     $display("pge_tb: cycle %0d: %s", cycle, name);
   endtask
@@ -892,6 +930,7 @@ module pge_tb;
     end
 
     // One way valid and dirty while the other way fills
+    // Case T8: a hit write to A, misses on B and C in its set, then A read back
     phase("One way valid and dirty while the other way fills");
     data = random.next64();
     push_set(write_word(page_a, 9, data), write_word(page_a, 22, ~data), idle_request(), idle_request());
@@ -1023,6 +1062,7 @@ module pge_tb;
     push_set(idle_request(), idle_request(), read_word(pages[0], 7), idle_request());
 
     // Reads and writes mixed on one word
+    // Case T6: port 0 writes A and port 1 reads A in one cycle
     phase("Reads and writes mixed on one word");
     push_set(write_word(pages[1], 33, random.next64()), read_word(pages[1], 33),
              write_word(pages[1], 33, random.next64()), read_word(pages[1], 33));
@@ -1160,6 +1200,7 @@ module pge_tb;
     read_back(pages);
 
     // Writes up to the stop, then flush
+    // Case T10: hit writes before and after a FLUSH arrives, pages read back
     phase("Writes up to the stop, then flush");
     settings       = '0;
     settings.flush = 1'b1;
@@ -1372,8 +1413,15 @@ module pge_tb;
   endtask
 
   task automatic test_reset();
-    config_t settings;
-    int      waited;
+    config_t   settings;
+    int        waited;
+    bit [26:0] page_a;
+    bit [26:0] page_b;
+    bit [63:0] data;
+    int        logged;
+    int        acks_before;
+    int        gap;
+    longint    victim_word;
     board.latency           = 10;
     board.gap_percent       = 10;
     controller.skip_percent = 10;
@@ -1462,6 +1510,125 @@ module pge_tb;
     push_set(read_word(make_page(4, 12), 2), idle_request(), idle_request(), idle_request());
     wait_quiet();
 
+    // Case T1: reset right after the header of a dirty miss's WRITE
+    phase("Case T1: reset right after the header of a dirty miss's WRITE");
+    page_a = make_page(1, 17);
+    page_b = make_page(2, 17);
+    push_set(read_word(page_a, 0), idle_request(), idle_request(), idle_request());
+    push_set(idle_request(), read_word(page_b, 0), idle_request(), idle_request());
+    wait_quiet();
+    data = random.next64();
+    push_set(write_word(page_a, 5, data), idle_request(), idle_request(), idle_request());
+    push_set(idle_request(), read_word(page_b, 1), idle_request(), idle_request());
+    wait_quiet();
+    victim_word             = longint'(model.board_address(page_a) >> 3) + 5;
+    board.hold_after_header = 1'b1;
+    push_set(read_word(make_page(3, 17), 2), idle_request(), idle_request(), idle_request());
+    waited = 0;
+    while (!(board.receiving && board.received.opcode == OP_WRITE)) begin
+      wait_cycles(1);
+      if (++waited > 2000) begin
+        report_error("Case T1: time-out waiting for a WRITE");
+        break;
+      end
+    end
+    reset_engine(3, 1'b1);
+    board.hold_after_header = 1'b0;
+    if (board.word(victim_word) == data) begin
+      report_error("Case T1: the WRITE was not cut after its header");
+    end
+    bring_up(31'h0000_0400, 27'd512);
+    push_set(read_word(page_a, 5), read_word(page_a, 0), idle_request(), idle_request());
+    wait_quiet();
+
+    // Case T2: reset with a READ outstanding and its FILL in flight
+    phase("Case T2: reset with a READ outstanding and its FILL in flight");
+    gap                = board.gap_percent;
+    board.gap_percent  = 0;
+    board.hold_inbound = 1'b1;
+    push_set(read_word(make_page(4, 18), 3), idle_request(), idle_request(), idle_request());
+    wait_inbound(KIND_FILL, "FILL");
+    rst_n = 1'b0;
+    wait_cycles(3);
+    // Released in reset, so the FILL header transfers at the first edge after it
+    board.hold_inbound = 1'b0;
+    rst_n              = 1'b1;
+    wait_cycles(8);
+    board.gap_percent = gap;
+    bring_up(31'h0000_0400, 27'd512);
+    logged = board.fetch_log.size();
+    push_set(read_word(make_page(4, 18), 3), idle_request(), read_word(make_page(4, 18), 40), idle_request());
+    wait_quiet();
+    if (board.fetch_log.size() != logged + 1) begin
+      report_error($sformatf("Case T2: %0d fetches for a page whose stale FILL was dropped, expected 1",
+                             board.fetch_log.size() - logged));
+    end
+
+    // Case T3: reset with a CONFIG pending
+    phase("Case T3: reset with a CONFIG pending");
+    board.latency = 60;
+    push_set(read_word(make_page(5, 19), 0), idle_request(), idle_request(), idle_request());
+    wait_fetch_pending();
+    settings       = '0;
+    settings.flush = 1'b1;
+    board.push_config(settings, 1'b0);
+    waited = 0;
+    while (model.config_queue.size() == 0) begin
+      wait_cycles(1);
+      if (++waited > 2000) begin
+        report_error("Case T3: time-out waiting for the CONFIG to be taken");
+        break;
+      end
+    end
+    wait_cycles(4);
+    reset_engine(3, 1'b1);
+    board.latency = 10;
+    acks_before   = board.acks_seen;
+    bring_up(31'h0000_0400, 27'd512);
+    wait_cycles(100);
+    if (board.acks_seen != acks_before + 1) begin
+      report_error($sformatf("Case T3: %0d ACKs for one CONFIG after the reset", board.acks_seen - acks_before));
+    end
+    status_read();
+
+    // Case T4: a second reset in the first cycle after the board's SYNC
+    phase("Case T4: a second reset in the first cycle after the board's SYNC");
+    gap                = board.gap_percent;
+    board.gap_percent  = 0;
+    board.hold_inbound = 1'b1;
+    rst_n = 1'b0;
+    wait_cycles(3);
+    rst_n = 1'b1;
+    wait_inbound(KIND_SYNC, "SYNC");
+    settings               = window_setting(31'h0000_0400, 27'd512);
+    settings.enable_engine = 1'b1;
+    board.push_config(settings, 1'b0);
+    generator = GEN_QUEUE;
+    stimulus.delete();
+    for (int index = 0; index < 3; index++) begin
+      stimulus.push_back(random_first_access());
+    end
+    controller.force_step = 1'b1;
+    wait_cycles(1);
+    // SYNC taken two edges on, the reset reaches the logic one edge later
+    rst_n              = 1'b0;
+    board.hold_inbound = 1'b0;
+    wait_cycles(2);
+    if (!board.link_started || logic_in_reset) begin
+      report_error("Case T4: the board's SYNC was not taken in the cycle before the reset");
+    end
+    wait_cycles(1);
+    if (!logic_in_reset) begin
+      report_error("Case T4: the logic is not in reset one edge after the SYNC");
+    end
+    rst_n = 1'b1;
+    wait_cycles(8);
+    controller.force_step = 1'b0;
+    stimulus.delete();
+    board.gap_percent = gap;
+    bring_up(31'h0000_0400, 27'd512);
+    check_after_reset();
+
     // Reset during a flush
     phase("Reset during a flush");
     push_set(write_word(make_page(1, 13), 0, random.next64()), write_word(make_page(1, 14), 1, random.next64()),
@@ -1519,6 +1686,12 @@ module pge_tb;
   task automatic test_review();
     config_t   settings;
     bit [26:0] page;
+    bit [26:0] miss_page;
+    bit [26:0] rotation [3];
+    bit [63:0] data;
+    int        logged;
+    longint    first;
+    longint    last;
     board.latency           = 9;
     board.ready_low_percent = 25;
     board.gap_percent       = 10;
@@ -1582,6 +1755,87 @@ module pge_tb;
     settings.enable_engine = 1'b1;
     send_config(settings);
     wait_quiet();
+    push_set(read_word(page, 0), idle_request(), idle_request(), idle_request());
+    wait_quiet();
+
+    // Case T5: port 0 reads A and port 1 writes A, then port 1 reads A
+    phase("Case T5: port 0 reads A and port 1 writes A, then port 1 reads A at the next edge");
+    data = random.next64();
+    push_set(read_word(page, 20), write_word(page, 20, data), idle_request(), idle_request());
+    push_set(idle_request(), read_word(page, 20), idle_request(), idle_request());
+    wait_quiet();
+
+    // Case T7: a miss, then requests at every emulation edge up to the stop
+    phase("Case T7: a miss, then requests at every emulation edge up to the stop");
+    miss_page            = make_page(2, 6);
+    controller.late_stop = 1'b1;
+    logged               = board.fetch_log.size();
+    push_set(read_word(miss_page, 0), write_word(page, 1, random.next64()), read_word(page, 2),
+             write_word(miss_page, 3, random.next64()));
+    for (int step = 1; step < 7; step++) begin
+      push_set(write_word(page, 4 * step, random.next64()), read_word(miss_page, 4 * step + 1),
+               read_word(page, 4 * step + 2), write_word(miss_page, 4 * step + 3, random.next64()));
+    end
+    wait_stimulus_done(first, last);
+    if (last - first != 6) begin
+      report_error($sformatf("Case T7: requests captured at edges %0d to %0d, expected seven in a row", first, last));
+    end
+    wait_quiet();
+    if (board.fetch_log.size() != logged + 1) begin
+      report_error($sformatf("Case T7: %0d fetches, expected 1", board.fetch_log.size() - logged));
+    end else if (longint'(board.fetch_log[logged].request_cycle) <= last + 2) begin
+      report_error($sformatf("Case T7: fetch sent at %0d, before the last capture (%0d) passed its lookup",
+                             board.fetch_log[logged].request_cycle, last));
+    end
+
+    // A quiet queue lets the replay start soonest, so a single later capture
+    // is tried at each edge up to the stop
+    for (int gap = 1; gap < 7; gap++) begin
+      miss_page = make_page(2, 19 + gap);
+      push_set(read_word(miss_page, 0), idle_request(), idle_request(), idle_request());
+      push_idle(gap - 1);
+      push_set(write_word(page, 40 + gap, random.next64()), read_word(page, 40 + gap), read_word(miss_page, 33),
+               write_word(miss_page, 35, random.next64()));
+      push_set(read_word(miss_page, 35), idle_request(), idle_request(), read_word(page, 40 + gap));
+      wait_quiet();
+    end
+    controller.late_stop = 1'b0;
+
+    // Case T9: misses on A and B in consecutive cycles
+    phase("Case T9: misses on A and B in consecutive cycles");
+    logged = board.fetch_log.size();
+    push_set(read_word(make_page(3, 7), 0), idle_request(), idle_request(), idle_request());
+    push_set(idle_request(), write_word(make_page(3, 8), 1, random.next64()), idle_request(), idle_request());
+    for (int step = 0; step < 8; step++) begin
+      push_set(read_word(page, step), idle_request(), write_word(page, 20 + step, random.next64()),
+               read_word(make_page(3, 7), 40 + step));
+    end
+    wait_quiet();
+    if (board.fetch_log.size() != logged + 2) begin
+      report_error($sformatf("Case T9: %0d fetches, expected 2", board.fetch_log.size() - logged));
+    end else if (stall_fall_cycle <= longint'(board.fetch_log[logged + 1].last_data_cycle)) begin
+      report_error($sformatf("Case T9: stall fell at %0d, before the second FILL ended at %0d", stall_fall_cycle,
+                             board.fetch_log[logged + 1].last_data_cycle));
+    end
+
+    // Case T11: three pages of one set read in turn from two ports
+    phase("Case T11: three pages of one set read in turn from two ports");
+    for (int index = 0; index < 3; index++) begin
+      rotation[index] = make_page(4 + index, 12);
+    end
+    for (int round = 0; round < 6; round++) begin
+      if (round % 2 == 0) begin
+        push_set(read_word(rotation[round % 3], round), idle_request(), idle_request(), idle_request());
+      end else begin
+        push_set(idle_request(), read_word(rotation[round % 3], round), idle_request(), idle_request());
+      end
+      wait_quiet();
+    end
+    for (int round = 0; round < 3; round++) begin
+      push_set(read_word(rotation[round], 8 + round), read_word(rotation[(round + 1) % 3], 25 + round),
+               idle_request(), idle_request());
+      wait_quiet();
+    end
 
     // Reset held for exactly three cycles, then traffic
     phase("Reset held for exactly three cycles, then traffic");
