@@ -8,23 +8,41 @@
 # ===========================================================================
 # Settings
 # ===========================================================================
-# Margins in ps, in the units of the constraints.
-export CTS_SETUP_MARGIN   = 10
-export CTS_HOLD_MARGIN    = 5
-export ROUTE_SETUP_MARGIN = 5
-export ROUTE_HOLD_MARGIN  = 5
-export ECO_HOLD_MARGIN    = 8
-export MACRO_CLOCK_REACH  = 25
+# Margins in ps, in the units of the constraints. Global-route estimates
+# read hold about 6 ps worse than the extracted routes of this block (-15.6
+# against +1.6 ps on the same cells), so the route keeps no hold margin of
+# its own: a margin of 5 ps there padded 2,000 ends that extraction passes.
+export CTS_SETUP_MARGIN    = 10
+export CTS_HOLD_MARGIN     = 5
+export ROUTE_SETUP_MARGIN  = 5
+export ROUTE_HOLD_MARGIN   = 0
+export ECO_HOLD_MARGIN     = 3
+
+# SRAM clock pins: distance in um and advance in ps at the fast corner
+export MACRO_CLOCK_REACH   = 25
 export MACRO_CLOCK_ADVANCE = 30
-export FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-export VIEW_CORNERS       = ss tt ff
+
+export FILL_CELLS          = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export VIEW_CORNERS        = ss tt ff
 export PYTHON_EXE
+
+# The stamps of these stages also hold this file, whose settings they read.
+BACKEND_INPUTS = $(LAYOUT_INPUTS) flow/backend.mk
 
 # ===========================================================================
 # Clock tree and routing
 # ===========================================================================
-$(eval $(call layout_stage,cts,$(FLOW_DIR)/place_detail/$(TOP).odb))
-$(eval $(call layout_stage,route,$(FLOW_DIR)/cts/$(TOP).odb))
+# $(call backend_stage,STAGE,INPUT): as layout_stage, with BACKEND_INPUTS
+define backend_stage
+$(FLOW_DIR)/$(1)/inputs.sha256: FORCE | $(2)
+	$$(call write_stamp,$(2) flow/$(1).tcl $(BACKEND_INPUTS))
+
+$(FLOW_DIR)/$(1)/$(TOP).odb: $(FLOW_DIR)/$(1)/inputs.sha256
+	$$(call run_layout,$(1),$(2))
+endef
+
+$(eval $(call backend_stage,cts,$(FLOW_DIR)/place_detail/$(TOP).odb))
+$(eval $(call backend_stage,route,$(FLOW_DIR)/cts/$(TOP).odb))
 
 cts: $(FLOW_DIR)/cts/$(TOP).odb
 route: $(FLOW_DIR)/route/$(TOP).odb
@@ -37,7 +55,7 @@ route: $(FLOW_DIR)/route/$(TOP).odb
 FINISH_FROM ?= route
 
 $(FLOW_DIR)/final/inputs.sha256: FORCE | $(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb
-	$(call write_stamp,$(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb flow/finish.tcl $(LAYOUT_INPUTS))
+	$(call write_stamp,$(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb flow/finish.tcl $(BACKEND_INPUTS))
 
 $(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/inputs.sha256
 	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb,$(FLOW_DIR)/final,layout.log)
@@ -53,7 +71,7 @@ VIEW_DIR   = $(FLOW_DIR)/views
 VIEW_FILES = $(VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 
 $(VIEW_DIR)/inputs.sha256: FORCE | $(FLOW_DIR)/final/$(TOP).odb
-	$(call write_stamp,$(FLOW_DIR)/final/$(TOP).odb flow/finish.tcl $(LAYOUT_INPUTS))
+	$(call write_stamp,$(FLOW_DIR)/final/$(TOP).odb flow/finish.tcl $(BACKEND_INPUTS))
 
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256
 	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),abstract.log,FLOW_VIEW=abstract)
@@ -68,10 +86,10 @@ views: $(VIEW_FILES)
 # ===========================================================================
 # Last repairs on the routed design, with the parasitics of the last
 # sign-off run where there are some.
-ECO_PARASITICS ?= build/signoff/pge/parasitics
+ECO_PARASITICS ?= build/signoff-full/parasitics
 
 $(FLOW_DIR)/eco/inputs.sha256: FORCE | $(FLOW_DIR)/route/$(TOP).odb
-	$(call write_stamp,$(FLOW_DIR)/route/$(TOP).odb flow/eco.tcl $(LAYOUT_INPUTS) \
+	$(call write_stamp,$(FLOW_DIR)/route/$(TOP).odb flow/eco.tcl $(BACKEND_INPUTS) \
 	    $(wildcard $(ECO_PARASITICS)/*.spef))
 
 $(FLOW_DIR)/eco/$(TOP).odb: $(FLOW_DIR)/eco/inputs.sha256
@@ -89,3 +107,22 @@ $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(T
 
 signoff-files: $(FLOW_DIR)/final/$(TOP).odb
 	@ls -l $(SIGNOFF_FILES)
+
+# ===========================================================================
+# Checks of the final layout
+# ===========================================================================
+# Clock at the port registers, stall timing, Vt share and utilization,
+# each with its report beside the layout.
+CHECK_DIR = $(FLOW_DIR)/final
+
+.PHONY: backend-checks
+backend-checks: $(FLOW_DIR)/final/$(TOP).odb
+	CHECK_DEF=$(CHECK_DIR)/$(TOP).def CHECK_REPORT=$(CHECK_DIR)/clock.rpt \
+	    openroad -no_splash -exit -threads $(NUM_THREADS) scripts/clock_report.tcl > $(CHECK_DIR)/clock.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/clock.log; exit 1; }
+	CHECK_DEF=$(CHECK_DIR)/$(TOP).def CHECK_REPORT=$(CHECK_DIR)/stall.rpt \
+	    openroad -no_splash -exit -threads $(NUM_THREADS) scripts/stall_path.tcl > $(CHECK_DIR)/stall.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/stall.log; exit 1; }
+	python3 scripts/vt_share.py $(CHECK_DIR)/$(TOP).def | tee $(CHECK_DIR)/vt_share.rpt
+	python3 scripts/utilization.py $(CHECK_DIR)/$(TOP).def | tee $(CHECK_DIR)/utilization.rpt
+	@cat $(CHECK_DIR)/clock.rpt $(CHECK_DIR)/stall.rpt

@@ -180,6 +180,7 @@ foreach term $sinks {
     $term connect [lindex $nearest 1]
 }
 
+# The tree builder keeps the trunk as it stands and builds below it.
 set trunk_cells [concat clock_root [lmap index [lsearch -all $taps *] {format clock_tap_%d $index}]]
 set_dont_touch $trunk_cells
 detailed_placement
@@ -198,10 +199,12 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 # within two cells of its pins. Registers behind a clock gate do not count,
 # because the macro must see every edge. Where those registers stand far
 # off, as the queue's write staging does, the nearest ungated leaf serves.
+#
 # The macro inputs need 50 ps of hold. A macro is therefore clocked at
-# least MACRO_CLOCK_ADVANCE before the leaf of its registers at the fast
-# corner, from higher up the tree but no higher than a tap of the trunk. That saves hold
-# buffers on each of its inputs, and the macro's own setup has room for it.
+# least MACRO_CLOCK_ADVANCE before its leaf at the fast corner, from a net
+# higher up whose driver stands within three times the reach (in the
+# shallow east subtrees, the previous tap of the trunk). That saves hold
+# buffers on every input, and the macro's own setup has room for it.
 proc is_register {inst} {
     set master [$inst getMaster]
     expr {[$master isSequential] && ![$master isBlock] && [$inst findITerm CLK] ne "NULL"
@@ -280,6 +283,15 @@ proc fast_arrival {inst} {
     return $late
 }
 
+# Arrival at a macro clock pin at the fast corner
+proc macro_arrival {macro pin} {
+    sta::with_output_to_variable text {report_arrival -scene ff -digits 2 [$macro getName]/$pin}
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "no clock arrival at [$macro getName]/$pin"
+    }
+    return $late
+}
+
 proc driver_distance {net x y} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
@@ -302,15 +314,6 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
-# Arrival at a macro clock pin at the fast corner
-proc macro_arrival {macro pin} {
-    sta::with_output_to_variable text {report_arrival -scene ff -digits 2 [$macro getName]/$pin}
-    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-        error "no clock arrival at [$macro getName]/$pin"
-    }
-    return $late
-}
-
 set reach  [expr {$::env(MACRO_CLOCK_REACH) * $dbu}]
 set driver_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set hung   {}
@@ -368,10 +371,11 @@ dict for {macro pins} $macros {
     estimate_parasitics -placement
     set target [expr {[fast_arrival [driver_of $leaf]] - $::env(MACRO_CLOCK_ADVANCE)}]
     while {[macro_arrival $macro [lindex $pins 0]] > $target} {
-        if {[[driver_of $net] getName] in $trunk_cells} {
+        set parent [[[driver_of $net] findITerm A] getNet]
+        if {[driver_distance $parent $pin_x $pin_y] > 3 * $reach} {
             break
         }
-        set net [[[driver_of $net] findITerm A] getNet]
+        set net $parent
         [$driver findITerm A] disconnect
         [$driver findITerm A] connect $net
         estimate_parasitics -placement
@@ -405,6 +409,8 @@ report_figures tree
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 report_figures setup
+# The 50 ps of hold at the SRAM inputs and the ports' zero minimum delay
+# take several thousand buffers, over the default cap of 20 % of the cells.
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 40
 report_figures hold
 

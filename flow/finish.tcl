@@ -37,7 +37,7 @@ proc read_view_constraints {} {
     set handle [open $::env(FLOW_SDC)]
     set lines [split [read $handle] \n]
     close $handle
-    set copy $stage_dir/func_views.sdc
+    set copy $stage_dir/func_$::env(FLOW_VIEW).sdc
     set handle [open $copy w]
     puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
     close $handle
@@ -52,7 +52,8 @@ if {[info exists ::env(FLOW_VIEW)]} {
     if {$view eq "abstract"} {
         read_corner_libraries ss
         read_db $stage_input
-        read_view_constraints
+        set ::clock_tree_built 1
+        read_sdc $::env(FLOW_SDC)
         write_abstract_lef -bloat_occupied_layers $stage_dir/$top.lef
         write_sdc -digits 2 $stage_dir/${top}_func.sdc
 
@@ -105,7 +106,6 @@ set ::env(CLOCK_TREE_BUILT) 1
 read_constraints
 connect_supplies
 
-set block [ord::get_db_block]
 check_placement
 set wiring_faults [check_wiring]
 puts "FLOW: wiring faults $wiring_faults"

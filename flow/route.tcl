@@ -99,7 +99,13 @@ report_figures repaired
 # ===========================================================================
 detailed_route -output_drc $stage_dir/drc.rpt -top_routing_layer M7 -verbose 1
 
+utl::teeStringBegin
 detailed_route -check_only -output_drc $stage_dir/drc_check.rpt -verbose 1
+set check_log [utl::teeStringEnd]
+if {![regexp {Number of violations = (\d+)} $check_log -> violations]} {
+    error "the router's check printed no count of violations"
+}
+puts "FLOW: router violations $violations"
 
 # ===========================================================================
 # Fillers and supplies

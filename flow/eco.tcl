@@ -1,0 +1,134 @@
+# ---------------------------------------------------------------------------
+# eco.tcl : last timing repairs on the routed design
+# ---------------------------------------------------------------------------
+source flow/stage.tcl
+read_stage_input
+set ::env(CLOCK_TREE_BUILT) 1
+read_constraints
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
+
+proc report_figures {step} {
+    puts [format "FLOW: %-12s setup ss %7.1f ps (tns %9.1f), hold ff %7.1f ps (tns %9.1f)" $step \
+        [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
+        [sta::worst_slack -min -corner ff] [sta::total_negative_slack -min -corner ff]]
+}
+
+# ===========================================================================
+# Parasitics
+# ===========================================================================
+# Those of the last sign-off run where there are some, so that the repair
+# sees what sign-off saw; else a fresh extraction of the routed design.
+set parasitics $::env(ECO_PARASITICS)
+if {[file exists $parasitics/SS.spef] && [file exists $parasitics/FF.spef]} {
+    read_spef -corner ss $parasitics/SS.spef
+    read_spef -corner ff $parasitics/FF.spef
+    puts "FLOW: parasitics of $parasitics"
+} else {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    puts "FLOW: parasitics extracted afresh"
+}
+report_figures routed
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+# What each cell is and where it stands, to find the nets that the
+# repair touches.
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+# The pins on each signal net, to find the nets whose loads changed
+proc net_states {} {
+    set states {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        dict set states [$net getName] [lsort [lmap term [$net getITerms] {
+            list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+    }
+    return $states
+}
+
+remove_fillers
+set before      [cell_states]
+set nets_before [net_states]
+global_route -start_incremental
+
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+report_figures repaired
+
+# Cells that stood before keep their places while the new ones are legalized.
+set unchanged {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+    }
+}
+detailed_placement
+foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+}
+connect_supplies
+
+# Wires of every net on a new, resized or moved cell are rerouted.
+set touched {}
+set after [cell_states]
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+        continue
+    }
+    foreach term [[$block findInst $name] getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name pins} [net_states] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set touched $name [$block findNet $name]
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "FLOW: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# ===========================================================================
+# Detailed route and fill
+# ===========================================================================
+detailed_route -output_drc $stage_dir/drc.rpt -top_routing_layer M7 -verbose 1
+utl::teeStringBegin
+detailed_route -check_only -output_drc $stage_dir/drc_check.rpt -verbose 1
+set check_log [utl::teeStringEnd]
+if {![regexp {Number of violations = (\d+)} $check_log -> violations]} {
+    error "the router's check printed no count of violations"
+}
+puts "FLOW: router violations $violations"
+
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+check_placement
+write_stage_output
+
+# Written before extraction, which drops the router's patches
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_figures extracted
+report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 -format end

@@ -1,0 +1,156 @@
+# ---------------------------------------------------------------------------
+# clock_report.tcl : clock insertion and skew at the port registers
+# ---------------------------------------------------------------------------
+# openroad -exit scripts/clock_report.tcl, with PLATFORM_DIR set. CHECK_DEF
+# names the routed DEF (build/flow/final/pge.def); its folder holds the
+# SPEF of each corner. The report goes to CHECK_REPORT, or to the output.
+set platform  $::env(PLATFORM_DIR)
+set def       [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/final/pge.def"}]
+set spef_dir  [file dirname $def]
+set corners   {ss tt ff}
+set macros    {fakeram_256x64 fakeram_32x46 fakeregfile_64x64}
+set port_sets {emu* link* stall step_enable}
+
+# ===========================================================================
+# Design
+# ===========================================================================
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [string toupper $corner]
+    foreach vt {LVT SLVT} {
+        foreach family {AO INVBUF OA SIMPLE} {
+            read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib.gz]
+        }
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $def
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+# A corner without parasitics gets no section.
+set timed {}
+foreach corner $corners {
+    if {[file exists $spef_dir/pge_$corner.spef]} {
+        read_spef -corner $corner $spef_dir/pge_$corner.spef
+        lappend timed $corner
+    }
+}
+
+# ===========================================================================
+# Port registers
+# ===========================================================================
+# Registers that capture from an input port or launch to an output port,
+# found from the timed paths of the ports with a budget.
+set inputs  {}
+set outputs {}
+foreach pattern $port_sets {
+    foreach port [get_ports $pattern] {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+}
+
+# Clock gates end gating checks, but they are no registers of the tree.
+proc is_clock_gate {inst} {
+    foreach pin [get_pins -of_objects [get_cells [get_full_name $inst]] -filter "direction == output"] {
+        if {[sta::is_clock $pin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set clock_pins {}
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [[$path pin] instance]
+    if {[is_clock_gate $inst]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [get_full_name $inst]] -filter "is_clock"] {
+        dict set clock_pins [get_full_name $pin] $pin
+    }
+}
+foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$path path] pins] {
+        if {[get_property $pin is_register_clock]} {
+            if {![is_clock_gate [$pin instance]]} {
+                dict set clock_pins [get_full_name $pin] $pin
+            }
+            break
+        }
+    }
+}
+
+# ===========================================================================
+# Report
+# ===========================================================================
+set lines {}
+proc line {text} {
+    global lines
+    lappend lines $text
+}
+
+line "Clock clk at [dict size $clock_pins] port registers of $def"
+set sections 0
+foreach corner $corners {
+    line ""
+    line "Corner $corner"
+    if {$corner ni $timed} {
+        line "    no parasitics"
+        continue
+    }
+    set arrivals {}
+    dict for {name pin} $clock_pins {
+        sta::with_output_to_variable text [list report_arrival -scene $corner -digits 2 $name]
+        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            lappend arrivals [list [expr {($early + $late) / 2}] $name]
+        }
+    }
+    if {![llength $arrivals] || [llength $arrivals] < [dict size $clock_pins]} {
+        line "    no arrival at [expr {[dict size $clock_pins] - [llength $arrivals]}] clock pins"
+        continue
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set times    [lmap arrival $arrivals {lindex $arrival 0}]
+    set mean     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set first    [lindex $arrivals 0]
+    set last     [lindex $arrivals end]
+    if {$mean <= 0} {
+        line "    the clock has no insertion delay: no tree"
+        continue
+    }
+    line [format "    insertion  %7.1f ps (mean of %d)" $mean [llength $times]]
+    line [format "    earliest   %7.1f ps  %s" {*}$first]
+    line [format "    latest     %7.1f ps  %s" {*}$last]
+    line [format "    skew       %7.1f ps" [expr {[lindex $last 0] - [lindex $first 0]}]]
+    line [format "    from mean  %7.1f ps" [expr {max($mean - [lindex $first 0], [lindex $last 0] - $mean)}]]
+    incr sections
+}
+
+set text [join $lines \n]
+if {[info exists ::env(CHECK_REPORT)]} {
+    set handle [open $::env(CHECK_REPORT) w]
+    puts $handle $text
+    close $handle
+}
+puts $text
+
+# Every corner must give its section.
+if {[dict size $clock_pins] == 0 || $sections != [llength $corners]} {
+    puts "FAIL clock report: [expr {[llength $corners] - $sections}] of [llength $corners] corner sections missing"
+    exit 1
+}
+puts "PASS clock report"
