@@ -50,9 +50,9 @@ route: $(FLOW_DIR)/route/$(TOP).odb
 # ===========================================================================
 # Final layout
 # ===========================================================================
-# Database, DEF, netlist, parasitics, GDS and picture of the routed design,
-# or of the ECO once that is part of the flow (FINISH_FROM = eco).
-FINISH_FROM ?= route
+# Database, DEF, netlist, parasitics, GDS and picture of the design after
+# the ECO stage (FINISH_FROM = route takes the routed design as it is).
+FINISH_FROM ?= eco
 
 $(FLOW_DIR)/final/inputs.sha256: FORCE | $(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb
 	$(call write_stamp,$(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb flow/finish.tcl $(BACKEND_INPUTS))
@@ -84,9 +84,10 @@ views: $(VIEW_FILES)
 # ===========================================================================
 # ECO
 # ===========================================================================
-# Last repairs on the routed design, with the parasitics of the last
-# sign-off run where there are some.
-ECO_PARASITICS ?= build/signoff-full/parasitics
+# Last repairs on the routed design. The stage extracts its own parasitics,
+# so that a clean build repeats it; ECO_PARASITICS can name the parasitics
+# folder of a sign-off run instead.
+ECO_PARASITICS ?= none
 
 $(FLOW_DIR)/eco/inputs.sha256: FORCE | $(FLOW_DIR)/route/$(TOP).odb
 	$(call write_stamp,$(FLOW_DIR)/route/$(TOP).odb flow/eco.tcl $(BACKEND_INPUTS) \

@@ -18,6 +18,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 # Rails and vertical straps
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+
+# M2 doubles the rails so that every V1 of the grid lands on a full M2
+# rail. A via stack from M1 straight to M5 left its V1 on a bare landing,
+# which broke the deck's V1 corner spacing (V1.S.3) against signal vias.
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 \
     -pitch $::env(M5_PITCH) -offset 1.000
 
@@ -48,7 +53,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 \
 
 # Vias. The cut pitches on M6 to M7 and M8 to M9 keep the via arrays at
 # the spacing of the kit's rules, which the default arrays break.
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
@@ -58,10 +64,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid
 # ===========================================================================
 # The macros bring their supply on M4 stripes that run in x, which the
-# core grid's M5 straps cross.
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-    -cells $macros -orient {R0 MY} -halo {0.540 0.540 0.540 0.540}
-add_pdn_connect -grid macros -layers {M4 M5}
+# core grid's M5 straps cross. The frame banks are wide enough for three
+# core straps to cross them.
+define_pdn_grid -name banks -voltage_domains CORE -macro \
+    -cells fakeram_256x64 -orient {R0 MY} -halo {0.540 0.540 0.540 0.540}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# A tag or queue macro is only 6 to 8 um wide, so the core straps cross it
+# once and its whole current ran through one via column and one thin strap
+# (6.9% drop at its pins in the first sign-off run). Straps of its own at
+# a fine pitch spread the current over every M4 stripe and up to M6.
+define_pdn_grid -name small_macros -voltage_domains CORE -macro \
+    -cells {fakeram_32x46 fakeregfile_64x64} -orient {R0 MY} \
+    -halo {0.540 0.540 0.540 0.540}
+add_pdn_stripe -grid small_macros -layer M5 -width 0.120 -spacing 0.072 \
+    -pitch $::env(M5_MACRO_PITCH) -offset 0.300
+add_pdn_connect -grid small_macros -layers {M4 M5}
+add_pdn_connect -grid small_macros -layers {M5 M6}
 
 pdngen
 

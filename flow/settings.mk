@@ -76,13 +76,16 @@ export TAP_DISTANCE     = 25
 # ===========================================================================
 # Over a bank row M6 has 42 / 0.064 = 656 tracks. Four strap pairs of
 # 0.16 um at a pitch of 10.368 um take about four tracks each, 32 in all
-# (5%), and leave the rest to the crossbar returns.
+# (5%), and leave the rest to the crossbar returns. M7 to M9 run at half
+# their first pitch: the first sign-off run read 2 to 4% of static drop over
+# the cells with the M9 pins 43.2 um apart, against the 3% limit.
 export M5_PITCH         = 5.400
 export M6_CHANNEL_PITCH = 5.400
 export M6_BANK_PITCH    = 10.368
-export M7_PITCH         = 21.600
-export M8_PITCH         = 21.600
-export M9_PITCH         = 43.200
+export M7_PITCH         = 10.800
+export M8_PITCH         = 10.800
+export M9_PITCH         = 21.600
+export M5_MACRO_PITCH   = 1.080
 
 # ===========================================================================
 # Scan
