@@ -178,5 +178,5 @@ ci: signoff-function xcheck ci-flow equiv signoff-early
 
 # Whole rebuild to GDS and hand-off views, then the full sign-off run and
 # the project's own checks.
-signoff: finish views xcheck
+signoff: finish views xcheck scan-shift backend-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

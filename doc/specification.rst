@@ -35,8 +35,8 @@ Board link             128 bits each way, 136 Gb/s each way
 Miss cost on the link  clean L + 32 cycles, dirty L + 64 cycles (L is the board
                        latency)
 Macros                 22 (16 frame banks, 4 tag macros, 2 queue macros)
-Cells                  about 48,000, about 7,000 um² (estimate)
-Outline                3.5:1 rectangle at 47% utilization
+Cells                  42,337 placed and routed (7,227 um²), planned about 48,000
+Outline                3.5:1, die 362.88 x 103.68 um, frozen at RTL freeze
 =====================  =========================================================
 
 The ports, registers and link packets are specified in *Paging engine
@@ -107,6 +107,12 @@ is taken from address bits. Only 16 banks are built. With 8 banks the bank is
 bits 5:3, the row within the frame is bits 8:6, and there are 32 frames in
 16 sets (bits 12:9) with a 23-bit tag (bits 35:13). Capacity halves and the
 bank conflict rate doubles for random addresses.
+
+The count was set from the trial synthesis. At 16 banks the RTL synthesizes
+to 27,700 cells and the routed design holds 42,337, below the planned 48,000.
+Eight banks would remove about half of the bank registers, crossbar lanes and
+macros and move the count further away, so ``NUM_BANKS`` stays at 16. The
+difference from the plan is not made up by added logic.
 
 4. Hit pipeline
 ===============
@@ -581,6 +587,24 @@ The outline is set at RTL freeze from the cell area of the first full
 synthesis, which the flow measures and enters into the floorplan settings. It
 never grows after that. The west end and the centre column take up any
 difference, and the bank groups keep their size.
+
+The first full synthesis gave 26,025 cells with C = 4,416.5 um², so
+A = (4,416.5 + 11,976.4) / 0.47 = 34,878 um². With the height a multiple of
+2.16 um and a margin of 2.16 um between core and die, the frozen outline is
+listed below. The RTL at freeze synthesizes to 27,700 cells and 4,800 um²,
+which starts placement at 47.1%.
+
+=========  ===================  ==========
+Item       Size (um)            Area (um²)
+=========  ===================  ==========
+Die        362.88 x 103.68      37,623
+Core       358.56 x 99.36       35,626
+=========  ===================  ==========
+
+In the frozen core the west end is 59.4 um wide, each bank group 93.2 um,
+the centre column 107.3 um (154.8 to 262.1 um on the die) and the east scan
+strip 5.4 um. The x positions in section 12 are those of the planned 378 um
+outline and scale accordingly.
 
 16.2 Pin channel
 ----------------

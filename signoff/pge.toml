@@ -41,6 +41,12 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the synchronizer so that the tester controls reset directly"
 
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["emu*_addr[0]", "emu*_addr[1]", "emu*_addr[2]"]
+reason = "accesses are whole 64-bit words, so the byte offset within the word is ignored"
+
 # Modes
 [[mode]]
 name = "func"
