@@ -79,8 +79,17 @@ define_pdn_grid -name small_macros -voltage_domains CORE -macro \
     -halo {0.540 0.540 0.540 0.540}
 add_pdn_stripe -grid small_macros -layer M5 -width 0.120 -spacing 0.072 \
     -pitch $::env(M5_MACRO_PITCH) -offset 0.300
+
+# The tag macros sit in the bank-row bands, where the core's M6 straps are
+# narrow and 10.4 um apart, and the drop from those straps to the nearest
+# M7 strap was the last 1% over the limit at their pins. Full-width M6
+# straps over each small macro join its M5 straps to the M7 strap that
+# crosses it.
+add_pdn_stripe -grid small_macros -layer M6 -width 0.288 -spacing 0.096 \
+    -pitch $::env(M6_MACRO_PITCH) -offset 0.500
 add_pdn_connect -grid small_macros -layers {M4 M5}
 add_pdn_connect -grid small_macros -layers {M5 M6}
+add_pdn_connect -grid small_macros -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 

@@ -86,6 +86,7 @@ export M7_PITCH         = 10.800
 export M8_PITCH         = 10.800
 export M9_PITCH         = 21.600
 export M5_MACRO_PITCH   = 1.080
+export M6_MACRO_PITCH   = 2.160
 
 # ===========================================================================
 # Scan

@@ -4,10 +4,13 @@
 include = "signoff/pge.limits.toml"
 design  = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/pge.v"
-def   = "build/flow/final/pge.def"
-gds   = "build/flow/final/pge.gds"
+synth = "$flow/synth/pge.v"
+def   = "$flow/final/pge.def"
+gds   = "$flow/final/pge.gds"
 
 # Macros
 [[macro]]
@@ -135,3 +138,10 @@ name    = "stall_unknown_after_reset"
 patch   = "tests/faults/stall_unknown_after_reset.patch"
 command = "make xcheck"
 says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "cut_scan_chain"
+build   = "bash tests/faults/cut_scan_chain.sh build/flow/final/pge.v"
+command = "make scan-shift"
+says    = "FAIL chain"
+needs   = ["build/flow/final/pge.v"]

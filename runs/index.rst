@@ -1,0 +1,46 @@
+.. ---------------------------------------------------------------------------
+.. index.rst : table of the layout runs of the paging engine
+.. ---------------------------------------------------------------------------
+
+=====================
+Runs of the layout
+=====================
+
+1. Table of runs
+================
+
+Each run that decided something is listed below with the last stage it
+reached. Setup is the worst slack at SS and hold the worst slack at FF, both
+with the specification's uncertainty and 5% derates. Figures before routing
+use ideal clocks or global-route parasitics, and figures that involve the
+abstract SRAM views are estimates.
+
+===  =========================  ==========  ==========  ==========  ========  =====  ==============
+Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DRC    Cell area
+===  =========================  ==========  ==========  ==========  ========  =====  ==============
+01   Detailed placement         -8.4 ps     -8.4 ps     -14.4 ps    0         n/a    6,634 um²
+02   Clock tree (four trials)   -122 ps     n/a         n/a         n/a       n/a    n/a
+03   Clock tree (SRAM pins)     -3 ps       n/a         +5 ps       n/a       n/a    n/a
+04   Sign-off timing            -75.1 ps    -137 ps     -35.7 ps    0         0      7,252 um²
+05   Final layout               +87.9 ps    0           +2.7 ps     0         0      7,227 um²
+06   Sign-off, new grid, ECO    +70.9 ps    0           +7.3 ps     0         0      7,301 um²
+07   Whole sign-off             see run 07  0           see run 07  0         0      7,301 um²
+===  =========================  ==========  ==========  ==========  ========  =====  ==============
+
+The DRC column counts router violations. Run 04's hold figure is in shift
+mode and its setup figure is the ``rst_n`` bound after a later placement.
+
+2. Records
+==========
+
+* ``01_first_placement.rst``: outline derivation and the RTL paths found
+  at placement.
+* ``02_clock_tree_structure.rst``: choice of the trunk along the channel.
+* ``03_sram_clock_pins.rst``: clocking of the 22 SRAM macros.
+* ``04_reset_bound.rst``: placement and constraints of the reset input.
+* ``05_rtl_freeze_route.rst``: the routed design at RTL freeze.
+* ``06_power_grid_and_eco.rst``: static drop, V1 spacing and the ECO stage.
+* ``07_signoff.rst``: the whole sign-off run.
+
+The figures of the last recorded sign-off run are kept in ``signoff.csv``,
+which the sign-off command writes and compares.

@@ -1,0 +1,40 @@
+name,figure,value
+pge,bench_board_latency_cycles,12
+pge,bench_clean_miss_cycles,44
+pge,bench_clean_miss_stall_cycles,75
+pge,bench_dirty_miss_cycles,76
+pge,bench_dirty_miss_stall_cycles,112
+pge,bench_hit_gbps,271.47
+pge,bench_hit_latency_bank0_cycles,7
+pge,bench_hit_latency_bank10_cycles,7
+pge,bench_hit_latency_bank11_cycles,7
+pge,bench_hit_latency_bank12_cycles,7
+pge,bench_hit_latency_bank13_cycles,7
+pge,bench_hit_latency_bank14_cycles,7
+pge,bench_hit_latency_bank15_cycles,7
+pge,bench_hit_latency_bank1_cycles,7
+pge,bench_hit_latency_bank2_cycles,7
+pge,bench_hit_latency_bank3_cycles,7
+pge,bench_hit_latency_bank4_cycles,7
+pge,bench_hit_latency_bank5_cycles,7
+pge,bench_hit_latency_bank6_cycles,7
+pge,bench_hit_latency_bank7_cycles,7
+pge,bench_hit_latency_bank8_cycles,7
+pge,bench_hit_latency_bank9_cycles,7
+pge,bench_hit_latency_cycles,7
+pge,bench_stall_latency_cycles,3
+pge,bench_workload_end_ns,5752.3
+pge,bench_workload_start_ns,3867.24
+pge,cell_area_um2,7300.96
+pge,core_area_um2,35626.5
+pge,die_area_um2,37623.4
+pge,excepted_endpoints,5
+pge,exceptions,7
+pge,hold_slack_ns,0.006928
+pge,max_delays_ns,0.4
+pge,period_ns,0.943
+pge,power_mw,147.724
+pge,setup_slack_ns,0.076946
+pge,synth_cells,27678
+pge,timed_endpoints,48285
+pge,wire_length_um,653047
