@@ -29,23 +29,23 @@ check are quoted below.
 
 The main figures of the run are listed below.
 
-=============================  ===================
-Figure                         Value
-=============================  ===================
-Setup slack, func, SS          +76.9 ps (est.)
-Hold slack, func and shift, FF +6.9 ps (est.)
-Setup slack, shift, SS         +4.29 ns
-Clock latency, SS              312 ps
-Clock skew                     40.9 ps
-Port register skew             23.7 ps
-Clock slew                     30.3 ps
-Power on the workload          147.7 mW (est.)
-Static drop, VDD               3.92% (est.)
-Placed cells                   43,115
-Cell area                      7,301 um²
-Wire length                    653 mm, 554,288 vias
-DRC markers                    0 (67,164 of the kind stock blocks have)
-=============================  ===================
+==============================  ========================================
+Figure                          Value
+==============================  ========================================
+Setup slack, func, SS           +76.9 ps (est.)
+Hold slack, func and shift, FF  +6.9 ps (est.)
+Setup slack, shift, SS          +4.29 ns
+Clock latency, SS               312 ps
+Clock skew                      40.9 ps
+Port register skew              23.7 ps
+Clock slew                      30.3 ps
+Power on the workload           147.7 mW (est.)
+Static drop, VDD                3.92% (est.)
+Placed cells                    43,115
+Cell area                       7,301 um²
+Wire length                     653 mm, 554,288 vias
+DRC markers                     0 (67,164 of the kind stock blocks have)
+==============================  ========================================
 
 3. Diagnosis
 ============
@@ -67,4 +67,4 @@ the 1 mW that the specification assumes, and a frame bank 3.0 mW plus
 
 The small-macro grid gains full-width M6 straps at a 2.16 um pitch over
 each tag and queue macro, joined to their own M5 straps and to the M7
-strap above. Run 08 judges that layout.
+strap above. Run 08 judges that layout (SIGNOFF PASS).

@@ -24,7 +24,8 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 04   Sign-off timing            -75.1 ps    -137 ps     -35.7 ps    0         0      7,252 um²
 05   Final layout               +87.9 ps    0           +2.7 ps     0         0      7,227 um²
 06   Sign-off, new grid, ECO    +70.9 ps    0           +7.3 ps     0         0      7,301 um²
-07   Whole sign-off             see run 07  0           see run 07  0         0      7,301 um²
+07   Whole sign-off, ir fails   +76.9 ps    0           +6.9 ps     0         0      7,301 um²
+08   Whole sign-off, PASS       +88.2 ps    0           +7.2 ps     0         0      7,264 um²
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -40,7 +41,9 @@ mode and its setup figure is the ``rst_n`` bound after a later placement.
 * ``04_reset_bound.rst``: placement and constraints of the reset input.
 * ``05_rtl_freeze_route.rst``: the routed design at RTL freeze.
 * ``06_power_grid_and_eco.rst``: static drop, V1 spacing and the ECO stage.
-* ``07_signoff.rst``: the whole sign-off run.
+* ``07_signoff.rst``: the first whole sign-off run, with the drop at the
+  tag macros over the limit.
+* ``08_signoff.rst``: the whole sign-off run of the final layout.
 
 The figures of the last recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command writes and compares.
