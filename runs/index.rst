@@ -44,6 +44,7 @@ mode and its setup figure is the ``rst_n`` bound after a later placement.
 * ``07_signoff.rst``: the first whole sign-off run, with the drop at the
   tag macros over the limit.
 * ``08_signoff.rst``: the whole sign-off run of the final layout.
+* ``09_own_checks.rst``: the project's own checks and their bad inputs.
 
 The figures of the last recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command writes and compares.
