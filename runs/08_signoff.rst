@@ -51,3 +51,24 @@ Frozen, rebuilt and levels have nothing to judge, because the block is flat
 and no ECO on a frozen design or committed view is configured. The kit has
 no antenna rules. The record check wrote ``signoff.csv`` and compared
 nothing, since it was the recording run.
+
+4. Known weaknesses
+===================
+
+The mutants check passed its bars with one survivor among the 50 drawn:
+bit 6 of the constant offset in ``valid[{lookup_set[port], 1'b0} +: 2]``
+(``rtl/tag_state.sv``, line 48) inverted. The change moves the selection
+past the end of the 64-bit valid vector, which the simulator used by the
+sign-off command does not distinguish from the original selection, so no
+bench run can catch it. It stays listed here, and no test was changed for
+it.
+
+Hold at FF has 7.2 ps of slack after the ECO stage, and the timing of every
+path that touches an SRAM rests on the kit's typical-only abstract views.
+
+The drop analysis charges each macro its Liberty internal power and, on
+top, the specification's figure from the locked limits (3.5 mW a frame
+bank, 1 mW a tag or queue macro). The kit's abstract views give about
+2.9 mW to every fakeram and 5.7 mW to each fakeregfile, so the macro power
+of 133.7 mW is about twice the specification's assumption of 62 mW, and
+the 1.89% drop is pessimistic.
