@@ -91,6 +91,13 @@ $(FLOW_DIR)/report/summary.txt: $(FLOW_DIR)/report/inputs.sha256
 report: $(FLOW_DIR)/report/summary.txt
 
 ci-flow: $(FLOW_DIR)/report/summary.txt
+	$(MAKE) --no-print-directory check-floorplan
+
+# The placed design against the floorplan, the pin order and the scan
+# targets. It reads the placed DEF as it stands and never rebuilds it.
+.PHONY: check-floorplan
+check-floorplan:
+	@mkdir -p $(FLOW_DIR)/report
 	CHECK_DEF=$(FLOW_DIR)/place_detail/$(TOP).def CHECK_AREA=$(FLOW_DIR)/synth/area.rpt \
 	    openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl \
 	    > $(FLOW_DIR)/report/check_floorplan.log 2>&1 \

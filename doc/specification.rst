@@ -462,44 +462,73 @@ At 8 banks the outline is between 81 and 88 um high for 4,500 to 6,500 um² of
 cells, which is too low for two bank rows and a channel. Each side then holds
 one row of two bank pairs.
 
-The pins are placed by edge as listed below. The exact order on each edge is
-written by the flow's pin script.
+12.1 Pin placement
+------------------
 
-.. list-table::
-   :header-rows: 1
+Every signal pin stands at a track computed by the floorplan script from the
+layer's track grid, never at a place that the placer chooses. The order is
+therefore an interface that the processor arrays and the link controller can
+be drawn against, and it does not move with the netlist or the seed. The
+floorplan check holds the order and side of every pin and fails on a pin out
+of order. The groups on each edge are listed below, with offsets along the
+edge from the die's south-west corner.
 
-   * - Edge
-     - Interfaces
-     - Pins
-     - Layer
-     - Span
-   * - north
-     - port 0 (west half of the centre column), port 1 (east half)
-     - 332
-     - M5
-     - Centre column, 126.7 um
-   * - south
-     - port 2 (west half), port 3 (east half)
-     - 332
-     - M5
-     - Centre column, 126.7 um
-   * - west
-     - link inbound (north third), link outbound (south third), ``clk``,
-       ``rst_n``, ``stall``, ``step_enable`` (middle third)
-     - 264
-     - M4
-     - 108 um
-   * - east
-     - ``scan_in`` and ``scan_out`` of each chain side by side at the
-       chain's height, ``scan_en``, ``test_mode``
-     - 34
-     - M4
-     - 108 um
+==========  ==================  ====  =====  ===============  ==================
+Edge        Group               Pins  Layer  Pitch            Offsets (um)
+==========  ==================  ====  =====  ===============  ==================
+north       port 0              166   M5     6 tracks, 0.288  160.620 to 208.140
+north       port 1              166   M5     6 tracks, 0.288  208.716 to 256.236
+south       port 2              166   M5     6 tracks, 0.288  160.620 to 208.140
+south       port 3              166   M5     6 tracks, 0.288  208.716 to 256.236
+west        link outbound       130   M4     4 tracks, 0.192  9.324 to 34.092
+west        controls            4     M4     24 tracks, 1.152 50.700 to 54.156
+west        link inbound        130   M4     4 tracks, 0.192  69.612 to 94.380
+east        scan                34    M4     one pair a chain 4.764 to 98.892
+==========  ==================  ====  =====  ===============  ==================
 
-A port has 166 pins (valid, write, 36 address, 64 write data and 64 read
-data), so its pins sit about 0.38 um apart over its half of the centre
-column, every eighth M5 track. The densest group, each half of the link in a
-third of the west edge, uses one M4 track in six.
+Each port counts outward from the midpoint of the centre column (208.44 um),
+ports 0 and 2 to the west and ports 1 and 3 to the east, in this order:
+``valid``, ``write``, ``addr[35]`` down to ``addr[0]``, then ``wdata[0]``,
+``rdata[0]``, ``wdata[1]``, ``rdata[1]`` and so on up to ``rdata[63]``. The
+handshake and the address feed the tag lookup, whose macros and logic sit
+about the midpoint, so they take the pins nearest it, with the page number
+closest. The data pins are interleaved by bit because a processor's
+load and store path is sliced by bit, and inside the block ``wdata[i]`` and
+``rdata[i]`` both meet bit i of the bank data buses. A lane of the neighbour
+thus reaches both of its pins side by side. Ports 2 and 3 repeat ports 0 and
+1 at the same offsets, so the south arrays, mirrored about x, see the same
+order as the north ones.
+
+The pitch of the ports follows from the half column of 53.65 um, which holds
+1,117 M5 tracks. With a gap of six tracks on each side of the midpoint, a
+pitch of six tracks places 166 pins over 996 tracks (47.8 um) and leaves five
+free tracks between pins for the escapes into the block. Seven tracks would
+need 1,163 tracks, more than the half holds. The outermost pin stands 5.8 um
+inside the end of the centre column.
+
+On the west edge, ``clk`` stands at the middle of the height (51.852 um), in
+line with the 2.16 um gap between the two queue macros, so the clock's first
+wire runs east between them towards the centre of the block. ``rst_n`` is one
+step below it, and ``step_enable`` and ``stall`` one and two steps above, at
+steps of 24 tracks. Their registers and the reset synchronizer are fixed in
+the rows beside their pins (section 10). The link's inbound group starts 370
+tracks (17.76 um) above the middle and runs north, and the outbound group
+starts 370 tracks below it and runs south. Each group holds ``valid``,
+``ready`` and then ``data[0]`` to ``data[127]`` counting away from the middle,
+so the two groups mirror each other about the middle of the edge and the
+handshake pins stand closest to the link logic, which sits about the middle
+of the height beside the queue macros. A third of the edge holds 720 M4
+tracks, and 130 pins at four tracks take 517 of them (24.8 um), which leaves
+three free tracks between pins and keeps each group 9.3 um from the corners.
+
+On the east edge each chain has its ``scan_in`` ten tracks (0.48 um) above
+and its ``scan_out`` ten tracks below the middle of the band of flops that
+the chain covers (chain c at 2.16 + (c + 0.5) x 6.21 um). ``scan_en`` and
+``test_mode`` stand ten tracks above and below the middle of the edge,
+between chains 7 and 8.
+
+The full order, with the layer and offset of every pin, is generated from
+the block's LEF abstract in the integration notes, section "Pin order".
 
 13. Power grid
 ==============

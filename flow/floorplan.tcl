@@ -157,43 +157,114 @@ foreach box $channels {
 # ===========================================================================
 # Pins
 # ===========================================================================
-# Ports 0 and 1 on the north edge, 2 and 3 on the south, each over its half
-# of the centre column. The link, stall, step_enable, clk and rst_n on the
-# west edge, with the link's inbound half to the north.
-proc port_names {pattern} {
-    lmap port [get_ports $pattern] {get_full_name $port}
+# Every signal pin stands at a computed track, independent of the placement,
+# so that the order is an interface the neighbours can be drawn against.
+# The order and pitches are derived in the specification, section "Pin
+# placement". Ports 0 and 1 go north and 2 and 3 south, each over its half
+# of the centre column and counted from the column's midpoint outward.
+proc track_grid {layer_name} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        lassign [$grid getGridPatternX 0] origin count step
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+    }
+    list $origin $step
 }
 
-foreach port {0 1 2 3} edge {top top bottom bottom} \
-        x1 [list $centre_west $centre_mid $centre_west $centre_mid] \
-        x2 [list $centre_mid $centre_east $centre_mid $centre_east] {
-    set_io_pin_constraint -region $edge:[format %.3f $x1]-[format %.3f $x2] \
-        -pin_names [port_names emu${port}_*]
+proc track_index {layer_name coordinate} {
+    global dbu
+    lassign [track_grid $layer_name] origin step
+    expr {round(($coordinate * $dbu - $origin) / double($step))}
 }
 
-set third [expr {$die_height / 3}]
-set_io_pin_constraint -region left:[format %.3f [expr {2 * $third}]]-$die_height \
-    -pin_names [port_names {link_in_valid link_in_data* link_in_ready}]
-set_io_pin_constraint -region left:0-[format %.3f $third] \
-    -pin_names [port_names {link_out_valid link_out_data* link_out_ready}]
-set_io_pin_constraint -region left:[format %.3f $third]-[format %.3f [expr {2 * $third}]] \
-    -pin_names [port_names {clk rst_n stall step_enable}]
+proc pin_at_track {name layer_name track edge} {
+    global dbu die_width die_height
+    lassign [track_grid $layer_name] origin step
+    set along [expr {($origin + $track * $step) / double($dbu)}]
+    switch $edge {
+        north { set location [list $along $die_height] }
+        south { set location [list $along 0] }
+        west  { set location [list 0 $along] }
+        east  { set location [list $die_width $along] }
+    }
+    if {[get_ports $name] eq ""} {
+        error "no port $name"
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -force_to_die_boundary
+}
 
-# Scan pins on the east edge, in and out of each chain side by side at the
-# height of the band of flops that the chain covers.
+proc emulation_order {port} {
+    set names [list emu${port}_valid emu${port}_write]
+    for {set bit 35} {$bit >= 0} {incr bit -1} {
+        lappend names emu${port}_addr\[$bit\]
+    }
+    for {set bit 0} {$bit < 64} {incr bit} {
+        lappend names emu${port}_wdata\[$bit\] emu${port}_rdata\[$bit\]
+    }
+    return $names
+}
+
+# Emulation ports
+set emulation_pitch [expr {$::env(EMU_PIN_TRACKS)}]
+set centre_track [track_index $::env(PIN_LAYERS_Y) $centre_mid]
+foreach port {0 1 2 3} edge {north north south south} direction {-1 1 -1 1} {
+    set track [expr {$centre_track + $direction * $::env(EMU_PIN_GAP_TRACKS)}]
+    foreach name [emulation_order $port] {
+        pin_at_track $name $::env(PIN_LAYERS_Y) $track $edge
+        incr track [expr {$direction * $emulation_pitch}]
+    }
+}
+
+# Link and controls on the west edge
+set middle_track [track_index $::env(PIN_LAYERS_X) [expr {$die_height / 2}]]
+set control_pitch $::env(CONTROL_PIN_TRACKS)
+foreach name {stall step_enable clk rst_n} offset {2 1 0 -1} {
+    pin_at_track $name $::env(PIN_LAYERS_X) [expr {$middle_track + $offset * $control_pitch}] west
+}
+
+set link_pitch $::env(LINK_PIN_TRACKS)
+set link_start [expr {$::env(LINK_PIN_START_TRACKS)}]
+foreach group {in out} direction {1 -1} {
+    if {$group eq "in"} {
+        set names {link_in_valid link_in_ready}
+    } else {
+        set names {link_out_valid link_out_ready}
+    }
+    for {set bit 0} {$bit < 128} {incr bit} {
+        lappend names link_${group}_data\[$bit\]
+    }
+    set track [expr {$middle_track + $direction * $link_start}]
+    foreach name $names {
+        pin_at_track $name $::env(PIN_LAYERS_X) $track west
+        incr track [expr {$direction * $link_pitch}]
+    }
+}
+
+# Scan on the east edge
+# The in and out pins of each chain stand side by side at the height of the
+# band of flops that the chain covers.
 set chains $::env(SCAN_CHAINS)
 set band [expr {($core_top - $margin) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set y [expr {$margin + ($chain + 0.5) * $band}]
-    place_pin -pin_name scan_in\[$chain\] -layer M4 -location "$die_width [snap [expr {$y + 0.5}] 0.048]" \
-        -force_to_die_boundary
-    place_pin -pin_name scan_out\[$chain\] -layer M4 -location "$die_width [snap [expr {$y - 0.5}] 0.048]" \
-        -force_to_die_boundary
+    set track [track_index $::env(PIN_LAYERS_X) [expr {$margin + ($chain + 0.5) * $band}]]
+    pin_at_track scan_in\[$chain\] $::env(PIN_LAYERS_X) [expr {$track + $::env(SCAN_PIN_SPLIT_TRACKS)}] east
+    pin_at_track scan_out\[$chain\] $::env(PIN_LAYERS_X) [expr {$track - $::env(SCAN_PIN_SPLIT_TRACKS)}] east
 }
-set_io_pin_constraint -region right:* -pin_names {scan_en test_mode}
+pin_at_track scan_en $::env(PIN_LAYERS_X) [expr {$middle_track + $::env(SCAN_PIN_SPLIT_TRACKS)}] east
+pin_at_track test_mode $::env(PIN_LAYERS_X) [expr {$middle_track - $::env(SCAN_PIN_SPLIT_TRACKS)}] east
 
-place_pins -hor_layers $::env(PIN_LAYERS_X) -ver_layers $::env(PIN_LAYERS_Y) \
-    -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    error "ports without a pin: [lrange $unplaced 0 9]"
+}
+puts "FLOW: [llength [$block getBTerms]] ports, every signal pin at a computed track"
 
 # ===========================================================================
 # Registers beside their pins

@@ -194,6 +194,50 @@ report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_cou
     -fields {slew cap fanout} -digits 1 > $stage_dir/hold_ff.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 
+# Interfaces and banks
+# Worst setup at SS and hold at FF of each port group, and of the paths
+# into and out of each frame bank, for comparing floorplans.
+proc worst_of {kind corner args} {
+    set paths [find_timing_paths {*}$args -path_delay $kind -corner $corner -group_path_count 1]
+    if {[llength $paths] == 0} {
+        return "-"
+    }
+    format %.1f [get_property [lindex $paths 0] slack]
+}
+
+set interface_groups {
+    emulation_inputs  {-from {emu?_valid emu?_write emu?_addr[*] emu?_wdata[*]}}
+    emulation_outputs {-to {emu?_rdata[*]}}
+    link_inputs       {-from {link_in_valid link_in_data[*] link_out_ready}}
+    link_outputs      {-to {link_in_ready link_out_valid link_out_data[*]}}
+    step_enable       {-from {step_enable}}
+    stall             {-to {stall}}
+}
+set handle [open $stage_dir/interfaces.rpt w]
+puts $handle [format "%-24s %10s %10s" group setup_ss hold_ff]
+foreach {group selection} $interface_groups {
+    lassign $selection direction ports
+    set objects [get_ports $ports]
+    set setup [worst_of max ss $direction $objects]
+    set hold  [worst_of min ff $direction $objects]
+    puts $handle [format "%-24s %10s %10s" $group $setup $hold]
+    figure ${group}_setup_ss_ps $setup
+}
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        lappend banks [list [$inst getName] [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+    }
+}
+foreach bank [lsort -dictionary -index 0 $banks] {
+    lassign $bank name x y
+    set into [worst_of max ss -to [get_pins $name/*]]
+    set from [worst_of max ss -from [get_pins $name/*]]
+    puts $handle [format "%-40s x %6.1f y %5.1f  into %8s  out of %8s" $name \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $into $from]
+}
+close $handle
+
 # ===========================================================================
 # Congestion
 # ===========================================================================

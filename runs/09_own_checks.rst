@@ -22,10 +22,10 @@ whole sign-off run repeats the bad-input test (run 08: faults 2 of 2).
      - Bad input
      - What it reported
    * - ``make xcheck`` (four-state reset check)
-     - ``tests/faults/stall_unknown_after_reset.patch`` removes the stall register's reset
+     - ``tests/cases/stall_unknown_after_reset.patch`` removes the stall register's reset
      - ``XCHECK FAIL: 64 unknown outputs``
    * - ``make scan-shift``
-     - ``tests/faults/cut_scan_chain.sh`` ties the first SI pin of the final netlist to 0
+     - ``tests/cases/cut_scan_chain.sh`` ties the first SI pin of the final netlist to 0
      - ``FAIL chain 15 stops at ...``, the chain reaches no scan input and no scan_out
    * - ``make scan-shift``
      - one flop's SE tied to 0 (earlier netlist)

@@ -139,19 +139,64 @@ proc side_of {bterm} {
     return inside
 }
 
-set rules {
-    {emu0_*        north west}
-    {emu1_*        north east}
-    {emu2_*        south west}
-    {emu3_*        south east}
-    {link_*        west  any}
-    {stall         west  any}
-    {step_enable   west  any}
-    {clk           west  any}
-    {rst_n         west  any}
-    {scan_*        east  any}
-    {test_mode     east  any}
+# Pin order along each edge, west to east on the north and south edges and
+# south to north on the west and east edges, as the specification's section
+# "Pin placement" gives it.
+proc emulation_pins {port} {
+    set names [list emu${port}_valid emu${port}_write]
+    for {set bit 35} {$bit >= 0} {incr bit -1} {
+        lappend names emu${port}_addr\[$bit\]
+    }
+    for {set bit 0} {$bit < 64} {incr bit} {
+        lappend names emu${port}_wdata\[$bit\] emu${port}_rdata\[$bit\]
+    }
+    return $names
 }
+proc link_pins {group} {
+    set names [list link_${group}_valid link_${group}_ready]
+    for {set bit 0} {$bit < 128} {incr bit} {
+        lappend names link_${group}_data\[$bit\]
+    }
+    return $names
+}
+set scan_pins {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    if {$chain == 8} {
+        lappend scan_pins test_mode scan_en
+    }
+    lappend scan_pins scan_out\[$chain\] scan_in\[$chain\]
+}
+set expected [dict create \
+    north [concat [lreverse [emulation_pins 0]] [emulation_pins 1]] \
+    south [concat [lreverse [emulation_pins 2]] [emulation_pins 3]] \
+    west  [concat [lreverse [link_pins out]] {rst_n clk step_enable stall} [link_pins in]] \
+    east  $scan_pins]
+set pin_layers {north M5 south M5 west M4 east M4}
+
+proc on_track {layer_name coordinate} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        return 0
+    }
+    if {[$layer getDirection] eq "VERTICAL"} {
+        set patterns [$grid getNumGridPatternsX]
+        set getter getGridPatternX
+    } else {
+        set patterns [$grid getNumGridPatternsY]
+        set getter getGridPatternY
+    }
+    for {set index 0} {$index < $patterns} {incr index} {
+        lassign [$grid $getter $index] origin count step
+        set offset [expr {$coordinate - $origin}]
+        if {$offset >= 0 && $offset % $step == 0 && $offset / $step < $count} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set found [dict create north {} south {} west {} east {}]
 set signal_pins 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -166,34 +211,52 @@ foreach bterm [$block getBTerms] {
         continue
     }
     incr signal_pins
-    set matched 0
-    foreach rule $rules {
-        lassign $rule pattern edge half
-        if {![string match $pattern $name]} {
+    set side [side_of $bterm]
+    if {$side eq "inside"} {
+        fail "pin: $name is on no edge"
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    if {$side in {north south}} {
+        set along [expr {([$box xMin] + [$box xMax]) / 2}]
+    } else {
+        set along [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    dict lappend found $side [list $along $name]
+    if {[$layer getName] ne [dict get $pin_layers $side]} {
+        fail "pin: $name on [$layer getName], the $side edge takes [dict get $pin_layers $side]"
+    } elseif {![on_track [$layer getName] $along]} {
+        fail "pin: $name at [format %.3f [um $along]] is off the [$layer getName] tracks"
+    }
+}
+
+foreach side {north south west east} {
+    set placed [lmap pin [lsort -integer -index 0 [dict get $found $side]] {lindex $pin 1}]
+    set wanted [dict get $expected $side]
+    if {$placed eq $wanted} {
+        continue
+    }
+    for {set index 0} {$index < max([llength $placed], [llength $wanted])} {incr index} {
+        if {[lindex $placed $index] ne [lindex $wanted $index]} {
+            fail "pin order: position $index of the $side edge holds '[lindex $placed $index]',\
+                expected '[lindex $wanted $index]' ([llength $placed] pins, [llength $wanted] expected)"
+            break
+        }
+    }
+}
+
+# Ports 0 and 2 over the west half of the centre column, 1 and 3 over the
+# east half
+foreach {pattern half} {emu0_* west emu1_* east emu2_* west emu3_* east} {
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [llength [$bterm getBPins]] == 0} {
             continue
         }
-        set matched 1
-        set side [side_of $bterm]
-        if {$side ne $edge} {
-            fail "pin: $name on the $side edge, expected $edge"
-        } elseif {$half ne "any"} {
-            set box [[lindex [$bterm getBPins] 0] getBBox]
-            set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-            if {($half eq "west") != ($x < $centre_mid)} {
-                fail "pin: $name at x [format %.1f $x], expected over the $half half of the centre"
-            }
-        }
-        break
-    }
-    if {!$matched} {
-        fail "pin: $name is in no rule of the port table"
-    }
-    foreach pin [$bterm getBPins] {
-        foreach box [$pin getBoxes] {
-            set level [[$box getTechLayer] getRoutingLevel]
-            if {$level < 1 || $level > 7} {
-                fail "pin: $name on [[$box getTechLayer] getName], signals stay on M1 to M7"
-            }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {($half eq "west") != ($x < $centre_mid)} {
+            fail "pin: [$bterm getName] at x [format %.1f $x], expected over the $half half of the centre"
         }
     }
 }

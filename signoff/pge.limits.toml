@@ -64,3 +64,19 @@ max = 7
 [[goal]]
 figure = "bench_stall_latency_cycles"
 max = 4
+
+# Miss cost in link cycles beyond the board latency
+[[goal]]
+figure = "clean_miss_link_cycles"
+value = "bench_clean_miss_cycles - bench_board_latency_cycles"
+max = 32
+
+[[goal]]
+figure = "dirty_miss_link_cycles"
+value = "bench_dirty_miss_cycles - bench_board_latency_cycles"
+max = 64
+
+# Outline, frozen at RTL freeze: 362.88 x 103.68 um (3.5:1), 47% at the start
+[[goal]]
+figure = "die_area_um2"
+max = 37624

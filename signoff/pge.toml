@@ -135,13 +135,13 @@ input_ns = [0.0, 4.0]              # the tester drives reset around the synchron
 # Faults for the project's own checks
 [[fault]]
 name    = "stall_unknown_after_reset"
-patch   = "tests/faults/stall_unknown_after_reset.patch"
+patch   = "tests/cases/stall_unknown_after_reset.patch"
 command = "make xcheck"
 says    = "XCHECK FAIL"
 
 [[fault]]
 name    = "cut_scan_chain"
-build   = "bash tests/faults/cut_scan_chain.sh build/flow/final/pge.v"
+build   = "bash tests/cases/cut_scan_chain.sh build/flow/final/pge.v"
 command = "make scan-shift"
 says    = "FAIL chain"
 needs   = ["build/flow/final/pge.v"]
