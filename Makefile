@@ -187,3 +187,20 @@ ci: signoff-function xcheck ci-flow equiv signoff-early
 # the project's own checks.
 signoff: finish views xcheck scan-shift backend-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# ===========================================================================
+# Pictures and pin tables
+# ===========================================================================
+# The layout and density pictures of the final DEF, and the pin order of
+# the abstract in doc/. Neither target rebuilds the layout it reads.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PIN_LEF        ?= views/$(TOP).lef
+
+.PHONY: pictures pin-tables
+
+pictures:
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(FLOW_DIR)/final/$(TOP).def \
+	    --layout $(FLOW_DIR)/final/$(TOP)_layout.png --density $(FLOW_DIR)/final/$(TOP)_density.png
+
+pin-tables:
+	python3 scripts/pin_tables.py $(PIN_LEF) doc/pin_order.rst
