@@ -185,8 +185,12 @@ ci: signoff-function xcheck ci-flow equiv signoff-early
 
 # Whole rebuild to GDS and hand-off views, then the full sign-off run and
 # the project's own checks.
+# SIGNOFF_ARGS can add --record or --release.
+SIGNOFF_ARGS ?=
+
 signoff: finish views xcheck scan-shift backend-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory model-check pictures
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # ===========================================================================
 # Pictures and pin tables

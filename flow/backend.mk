@@ -66,9 +66,17 @@ finish: $(FLOW_DIR)/final/$(TOP).odb
 # Hand-off views
 # ===========================================================================
 # The abstract and each corner's timing model come from sessions of their
-# own, so that no corner takes another's clock-to-output times.
+# own, so that no corner takes another's clock-to-output times. Each timing
+# session also measures the clock arrival that the hand-off constraints of
+# both modes count from. The final layout's GDS, netlist and parasitics are
+# linked beside them.
 VIEW_DIR   = $(FLOW_DIR)/views
-VIEW_FILES = $(VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_MODES = func shift
+VIEW_LINKS = $(TOP).gds $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef)
+VIEW_FILES = $(VIEW_DIR)/$(TOP).lef \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
+             $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc) \
+             $(addprefix $(VIEW_DIR)/,$(VIEW_LINKS))
 
 $(VIEW_DIR)/inputs.sha256: FORCE | $(FLOW_DIR)/final/$(TOP).odb
 	$(call write_stamp,$(FLOW_DIR)/final/$(TOP).odb flow/finish.tcl $(BACKEND_INPUTS))
@@ -76,10 +84,43 @@ $(VIEW_DIR)/inputs.sha256: FORCE | $(FLOW_DIR)/final/$(TOP).odb
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256
 	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),abstract.log,FLOW_VIEW=abstract)
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/inputs.sha256
+$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.arrival: $(VIEW_DIR)/inputs.sha256
 	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),timing_$*.log,FLOW_VIEW=$*)
 
+$(VIEW_DIR)/$(TOP)_%.sdc: constraints/handoff_%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).arrival)
+	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),constraints_$*.log,FLOW_VIEW=$* HANDOFF_SDC=$<)
+
+$(addprefix $(VIEW_DIR)/,$(VIEW_LINKS)): $(VIEW_DIR)/%: | $(FLOW_DIR)/final/$(TOP).odb
+	@test -f $(FLOW_DIR)/final/$* || { echo "views: no $(FLOW_DIR)/final/$*"; exit 1; }
+	@mkdir -p $(@D)
+	ln -sfn ../final/$* $@
+
 views: $(VIEW_FILES)
+
+# ===========================================================================
+# Check of the timing model
+# ===========================================================================
+# Port slacks of the timing model under the hand-off constraints against
+# those of the flat final layout under the sign-off constraints: setup at
+# SS and hold at FF, one session for each design and corner. The check takes
+# the views as they are built (make views model-check), and MODEL_VIEWS can
+# name another folder that holds models and hand-off constraints. A missing
+# file fails the check.
+MODEL_CHECK_DIR = $(FLOW_DIR)/model_check
+MODEL_VIEWS    ?= $(VIEW_DIR)
+
+# $(call check_model,CORNER)
+define check_model
+$(call run_layout_into,scripts/model_check.tcl,$(FLOW_DIR)/final/$(TOP).v,$(MODEL_CHECK_DIR),flat_$(1).log,MODEL_CHECK_DESIGN=flat MODEL_CHECK_CORNER=$(1))
+$(call run_layout_into,scripts/model_check.tcl,$(MODEL_VIEWS)/$(TOP)_$(1).lib,$(MODEL_CHECK_DIR),model_$(1).log,MODEL_CHECK_DESIGN=model MODEL_CHECK_CORNER=$(1) MODEL_CHECK_SDC=$(MODEL_VIEWS)/$(TOP)_func.sdc)
+endef
+
+.PHONY: model-check
+model-check:
+	@rm -rf $(MODEL_CHECK_DIR)
+	$(call check_model,ss)
+	$(call check_model,ff)
+	@cat $(MODEL_CHECK_DIR)/model_check_ss.rpt $(MODEL_CHECK_DIR)/model_check_ff.rpt
 
 # ===========================================================================
 # ECO

@@ -132,6 +132,23 @@ name = "rst_n"
 modes = ["shift"]
 input_ns = [0.0, 4.0]              # the tester drives reset around the synchronizer
 
+# Hand-off views, committed from make views
+[[rebuilt]]
+committed = "views/pge.lef"
+built     = "build/flow/views/pge.lef"
+
+[[rebuilt]]
+committed = "views/pge_ss.lib"
+built     = "build/flow/views/pge_ss.lib"
+
+[[rebuilt]]
+committed = "views/pge_tt.lib"
+built     = "build/flow/views/pge_tt.lib"
+
+[[rebuilt]]
+committed = "views/pge_ff.lib"
+built     = "build/flow/views/pge_ff.lib"
+
 # Faults for the project's own checks
 [[fault]]
 name    = "stall_unknown_after_reset"
@@ -145,3 +162,17 @@ build   = "bash tests/cases/cut_scan_chain.sh build/flow/final/pge.v"
 command = "make scan-shift"
 says    = "FAIL chain"
 needs   = ["build/flow/final/pge.v"]
+
+[[fault]]
+name    = "swapped_pins"
+build   = "python3 tests/cases/swap_pins.py build/flow/place_detail/pge.def emu1_wdata[3] emu1_rdata[3]"
+command = "make check-floorplan"
+says    = "FAIL pin order"
+needs   = ["build/flow/place_detail/pge.def", "build/flow/synth/area.rpt"]
+
+[[fault]]
+name    = "dropped_model_arc"
+build   = "tclsh tests/cases/drop_model_arc.tcl build/flow/views build/flow/views"
+command = "make model-check"
+says    = "FAIL link inputs"
+needs   = ["build/flow/final/pge.v", "build/flow/final/pge_ss.spef", "build/flow/final/pge_ff.spef", "build/flow/views/pge_ss.lib", "build/flow/views/pge_ff.lib", "build/flow/views/pge_func.sdc"]
