@@ -106,3 +106,14 @@ poppy sim $(XCHECK_MODELS) -f $(2) scripts/xcheck_tb.sv --top xcheck_tb --seed 1
 @grep -q '^XCHECK PASS' $(1)/xcheck.log || { echo "xcheck: no pass line in $(1)/xcheck.log"; exit 1; }
 @grep '^XCHECK' $(1)/xcheck.log
 endef
+
+# ===========================================================================
+# Scan shift
+# ===========================================================================
+# $(call run_scan_shift,OUT_DIR,NETLIST,MODELS): the shift bench on the final
+# netlist with the kit's cell models, timing checks and paths off.
+define run_scan_shift
+poppy sim -I $(1) $(1)/cells.v $$(cat $(1)/kit_files.f) $(3) $(2) scripts/scan_shift_tb.sv \
+    --top scan_shift_tb -nospecify +patterns=$(abspath $(1)) \
+    > $(1)/scan_shift.log 2>&1 || { tail -n 20 $(1)/scan_shift.log; exit 1; }
+endef
