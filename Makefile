@@ -154,11 +154,7 @@ scan-shift:
 	@test -f $(NETLIST) || { echo "scan-shift: no netlist $(NETLIST)"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py --netlist $(NETLIST) --kit $(SCAN_KIT) --out $(SCAN_DIR)
-	iverilog -g2012 -s scan_shift_tb -I $(SCAN_DIR) -o $(SCAN_DIR)/scan_shift.vvp \
-	    $(SCAN_DIR)/cells.v $$(cat $(SCAN_DIR)/kit_files.f) $(SCAN_MODELS) $(NETLIST) scripts/scan_shift_tb.sv \
-	    > $(SCAN_DIR)/build.log 2>&1 || { grep -v 'sorry: ifnone' $(SCAN_DIR)/build.log | head -n 20; exit 1; }
-	timeout 300 vvp -n $(SCAN_DIR)/scan_shift.vvp +patterns=$(abspath $(SCAN_DIR)) \
-	    > $(SCAN_DIR)/scan_shift.log 2>&1 || { tail -n 20 $(SCAN_DIR)/scan_shift.log; exit 1; }
+	$(call run_scan_shift,$(SCAN_DIR),$(NETLIST),$(SCAN_MODELS))
 	@grep -e '^scan_shift' -e '^SCAN SHIFT' $(SCAN_DIR)/scan_shift.log
 	@grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log
 
