@@ -16,7 +16,13 @@ export CTS_SETUP_MARGIN    = 10
 export CTS_HOLD_MARGIN     = 5
 export ROUTE_SETUP_MARGIN  = 5
 export ROUTE_HOLD_MARGIN   = 0
-export ECO_HOLD_MARGIN     = 3
+
+# The ECO stage leaves 15 ps of hold at FF on the extracted routes, because
+# flat timing of the block inside a top reads hold a few ps worse than the
+# block alone. That takes about 5,300 buffers, so their cap is 12% of the
+# cells.
+export ECO_HOLD_MARGIN     = 15
+export ECO_HOLD_BUFFERS    = 12
 
 # SRAM clock pins: distance in um and advance in ps at the fast corner
 export MACRO_CLOCK_REACH   = 25

@@ -63,7 +63,7 @@ set nets_before [net_states]
 global_route -start_incremental
 
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFERS)
 report_figures repaired
 
 # Cells that stood before keep their places while the new ones are legalized.
