@@ -203,4 +203,4 @@ pictures:
 	    --layout $(FLOW_DIR)/final/$(TOP)_layout.png --density $(FLOW_DIR)/final/$(TOP)_density.png
 
 pin-tables:
-	python3 scripts/pin_tables.py $(PIN_LEF) doc/pin_order.rst
+	python3 scripts/pin_tables.py $(PIN_LEF) doc/pin_order.inc

@@ -473,18 +473,18 @@ floorplan check holds the order and side of every pin and fails on a pin out
 of order. The groups on each edge are listed below, with offsets along the
 edge from the die's south-west corner.
 
-==========  ==================  ====  =====  ===============  ==================
-Edge        Group               Pins  Layer  Pitch            Offsets (um)
-==========  ==================  ====  =====  ===============  ==================
-north       port 0              166   M5     6 tracks, 0.288  160.620 to 208.140
-north       port 1              166   M5     6 tracks, 0.288  208.716 to 256.236
-south       port 2              166   M5     6 tracks, 0.288  160.620 to 208.140
-south       port 3              166   M5     6 tracks, 0.288  208.716 to 256.236
-west        link outbound       130   M4     4 tracks, 0.192  9.324 to 34.092
-west        controls            4     M4     24 tracks, 1.152 50.700 to 54.156
-west        link inbound        130   M4     4 tracks, 0.192  69.612 to 94.380
-east        scan                34    M4     one pair a chain 4.764 to 98.892
-==========  ==================  ====  =====  ===============  ==================
+==========  ==================  ====  =====  ================  ==================
+Edge        Group               Pins  Layer  Pitch             Offsets (um)
+==========  ==================  ====  =====  ================  ==================
+north       port 0              166   M5     6 tracks, 0.288   160.620 to 208.140
+north       port 1              166   M5     6 tracks, 0.288   208.716 to 256.236
+south       port 2              166   M5     6 tracks, 0.288   160.620 to 208.140
+south       port 3              166   M5     6 tracks, 0.288   208.716 to 256.236
+west        link outbound       130   M4     4 tracks, 0.192   9.324 to 34.092
+west        controls            4     M4     24 tracks, 1.152  50.700 to 54.156
+west        link inbound        130   M4     4 tracks, 0.192   69.612 to 94.380
+east        scan                34    M4     one pair a chain  4.764 to 98.892
+==========  ==================  ====  =====  ================  ==================
 
 Each port counts outward from the midpoint of the centre column (208.44 um),
 ports 0 and 2 to the west and ports 1 and 3 to the east, in this order:
