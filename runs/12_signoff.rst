@@ -50,9 +50,8 @@ Router violations               0                   0
 ==============================  ==================  ==================
 
 The 3,980 more cells are the hold buffers of the ECO stage, which cost
-312 um² and 0.1 mW. Setup did not move, because the buffers sit on short
-paths, most of them scan paths between neighbouring flops and the inputs of
-the frame banks. The worst hold path is now a scan path inside the port
+312 um² and 0.1 mW. Setup did not move, because the hold repair puts buffers
+only on paths with setup slack to spare. The worst hold path is now a scan path inside the port
 output slots (``port[2].u_port_output.slots[1].data[10]``, SI pin), at 14.1
 ps in both modes.
 
@@ -78,7 +77,7 @@ Stall path at SS                 +251.0 ps into the stall register, pin 190.1 ps
 SLVT share                       0.5%
 Utilization                      55.7% of the core
 Timing models against flat       residual +8.2 ps at most at SS, -1.5 ps at FF
-Floorplan, pin order, scan       passed in the CI run of the same commit
+Floorplan, pin order, scan       passed on the placed design of the same build
 ===============================  ==================================================
 
 The continuous integration (``.ci/run``) passed on the same commit in a
