@@ -17,6 +17,41 @@ engines, one per quadrant. The ports and packets are specified in *Paging
 engine interface*. This document lists what the chip, the clock controller,
 the link controller and the board must do for the engine to work.
 
+The views handed to chip integration are listed below. ``make views`` builds
+all of them from the final layout, and the LEF abstract and the three timing
+models are also kept in the repository's ``views/`` folder.
+
+=========================  ================================================
+View                       Contents
+=========================  ================================================
+LEF abstract               Outline, pins, obstructions, ``SYMMETRY X Y``
+Timing models              Liberty at SS, TT and FF, one session a corner
+Hand-off constraints       One SDC for each mode (func and shift)
+Parasitics                 SPEF at SS, TT and FF
+Netlist                    Final Verilog netlist, fill and taps left out
+GDS                        Final layout, cells and macros merged
+=========================  ================================================
+
+The block may be placed in any of the orientations below, so that the four
+quadrants can mirror one another. It must never be turned by 90 degrees,
+because its pins and supply straps would then run across their layers'
+preferred directions.
+
+===========  ======================================================
+Orientation  Use
+===========  ======================================================
+R0           As drawn, link and controls on the west
+MY           Mirrored about y, link and controls on the east
+MX           Mirrored about x, ports 2 and 3 on the north edge
+R180         Both mirrors
+===========  ======================================================
+
+The die is 7,560 M5 tracks wide and 2,160 M4 tracks high at the kit's
+0.048 um pitch, and every pin sits 0.012 um above a multiple of the pitch.
+An unmirrored copy is therefore on the chip's tracks at an origin on a
+multiple of 0.048 um, and a copy mirrored about y (or x) at an x (or y)
+origin of 0.024 um plus a multiple of 0.048 um.
+
 2. Clock controller
 ===================
 
@@ -43,7 +78,14 @@ obeys each engine's ``stall``. Its duties are listed below.
 Both signals have 519 ps of the period outside the block (55%), counted from
 the mean arrival of ``clk`` at the block's registers. The controller sits
 across the quadrant, so the wire from the west edge to it must fit in that
-share.
+share. Inside the block, ``step_enable`` goes straight to a register in the
+row beside its pin, and ``stall`` comes from a register beside its own pin.
+On the signed-off layout ``stall`` reaches its pin 190 ps after the mean
+clock arrival at SS, against the 396 ps that the block may use (run 12).
+After a reset, edge R is an emulation edge only if ``step_enable`` was high
+at R - 1, and ``stall`` is high from the first edge in reset, so a
+controller that follows rule 3 has stopped the emulation before the engine
+leaves reset.
 
 3. Board memory link
 ====================
@@ -109,46 +151,172 @@ effects below.
   stops the whole chip's emulation.
 * The link restarts with SYNC, under the rules of section 3.
 
+The wire from the west pin of ``rst_n`` to the synchronizer's first flop is
+bounded at 400 ps. The chip may drive ``rst_n`` of the engine and of its
+link controller from one source. The controller may leave reset at any edge
+relative to the engine, because the engine's first outbound packet, SYNC,
+waits for ``link_out_ready``, and the engine drops every inbound packet until
+the board's SYNC has arrived (*Paging engine interface*, section 8). The
+board's SYNC must answer a SYNC that the engine sent after its last reset,
+which rule 5 of section 3 ensures.
+
 In test mode the block takes its reset from ``rst_n`` directly, so the tester
 controls it.
 
 5. Pins
 =======
 
-The pins are grouped by edge and interface as listed below. The exact order
-on each edge is written by the flow's pin script and is part of the LEF
-abstract.
+5.1 Placement
+-------------
 
-=====  ==============================================  ====  ===========================================
-Edge   Interface                                       Pins  Position
-=====  ==============================================  ====  ===========================================
-north  Port 0                                          166   West half of the centre column
-north  Port 1                                          166   East half of the centre column
-south  Port 2                                          166   West half of the centre column
-south  Port 3                                          166   East half of the centre column
-west   Link inbound (``link_in_*``)                    130   North third
-west   ``clk``, ``rst_n``, ``stall``, ``step_enable``  4     Middle third
-west   Link outbound (``link_out_*``)                  130   South third
-east   ``scan_in``, ``scan_out``                       32    Each chain's pair at the height of its band
-east   ``scan_en``, ``test_mode``                      2     Anywhere on the edge
-=====  ==============================================  ====  ===========================================
+Every signal pin stands at a track that the floorplan script computes from
+the layer's track grid, so the order below holds for every build of the
+block. The groups are listed below. Their order and pitches are derived in
+*Paging engine specification*, section 12.1.
 
-Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges. The processor arrays connect over the centre column only, about
-a third of the north and south edges (*Paging engine specification*,
-section 12).
+=====  ==============================================  ====  =====  ===================
+Edge   Group                                           Pins  Layer  Offsets (um)
+=====  ==============================================  ====  =====  ===================
+north  Port 0, from the midpoint westward              166   M5     208.140 to 160.620
+north  Port 1, from the midpoint eastward              166   M5     208.716 to 256.236
+south  Port 2, as port 0                               166   M5     208.140 to 160.620
+south  Port 3, as port 1                               166   M5     208.716 to 256.236
+west   Link outbound (``link_out_*``), southward       130   M4     34.092 to 9.324
+west   ``rst_n``, ``clk``, ``step_enable``, ``stall``  4     M4     50.700 to 54.156
+west   Link inbound (``link_in_*``), northward         130   M4     69.612 to 94.380
+east   ``scan_in``, ``scan_out`` and test controls     34    M4     4.764 to 98.892
+=====  ==============================================  ====  =====  ===================
+
+Each port runs ``valid``, ``write``, ``addr[35]`` to ``addr[0]``, then
+``wdata[0]``, ``rdata[0]``, ``wdata[1]`` and so on to ``rdata[63]``, at six M5
+tracks (0.288 um). Each link group runs ``valid``, ``ready``, then ``data[0]``
+to ``data[127]`` away from the middle of the west edge, at four M4 tracks
+(0.192 um). The processor arrays connect over the centre column only, about
+a third of the north and south edges.
+
+The tables in sections 5.2 to 5.7 are generated from the committed LEF
+abstract by ``scripts/pin_tables.py`` (``make pin-tables``).
+
+.. include:: pin_order.inc
 
 6. Power
 ========
 
-The block's supply pins are its VDD and VSS straps on M9, which run in y
-across the whole block, and the chip grid connects to them from above. The
-block uses M1 to M7 for its own signals and M8 and M9 for its supply, so no
-chip signal can cross it.
+The block's supply pins are its VDD and VSS straps on M9, 17 of each, 1.6 um
+wide at a pitch of 21.6 um, which run in y across the whole block (section
+5.7). The chip grid connects to them from above. The block uses M1 to M7 for
+its own signals and M8 and M9 for its supply, so no chip signal can cross it.
 
-The static IR drop limit of the block is 3% of the supply on each rail. This
-is the block's share only. The drop in the chip grid down to the block's M9
-pins adds to it, so the chip must keep its own drop within the remainder of
-the chip's budget. For the chip's analysis the macros draw 62 mW (16 banks at
+The static IR drop limit of the block is 3% of the supply on each rail. The
+block's analysis assumes ideal supplies at its M9 pins, fed at the bump
+pitch over the straps, so it covers the block's share only. The drop in the
+chip grid down to the block's M9 pins adds to it, and the chip must keep its
+own drop within the remainder of the chip's budget. For the chip's analysis the macros draw 62 mW (16 banks at
 3.5 mW and six tag and queue macros at 1 mW). The cells' power comes from the
 sustained workload and is given with the hand-off views.
+
+7. Clock
+========
+
+``clk`` enters at the middle of the west edge and is buffered inside the
+block. The chip's clock tree must reach the block's ``clk`` pin early by the
+block's insertion delay, so that the block's registers are clocked with the
+registers of the processor arrays and the controllers. The insertion delay
+to the 929 port registers of the signed-off layout is listed below (run 12,
+clock report with extracted parasitics).
+
+======  ==============  ============  ===========  ============
+Corner  Mean (ps)       Earliest      Latest       Skew (ps)
+======  ==============  ============  ===========  ============
+SS      303.1           292.2         327.0        34.8
+TT      226.4           214.1         245.8        31.7
+FF      183.5           169.5         200.8        31.3
+======  ==============  ============  ===========  ============
+
+The port budgets of section 8 count from the mean arrival at these
+registers. A chip tree that balances the block's pin to the mean arrival
+above, at each corner, gives the neighbours exactly the budgets of section
+8. The timing models carry the insertion delay inside their arcs.
+
+8. Port budgets
+===============
+
+Each port group has a share of the period outside the block, counted from
+the mean clock arrival at the block's registers, and the block is closed
+with the drivers and loads below. The chip must meet the same shares with
+its own wires and registers.
+
+=====================================  =====  ========  =====================  ==========
+Ports                                  Share  Max (ps)  Driver assumed         Load (fF)
+=====================================  =====  ========  =====================  ==========
+Emulation inputs (``emuN_*``)          40%    377       ``BUFx2_ASAP7_75t_L``
+Emulation outputs (``emuN_rdata``)     40%    377                              4
+Link inputs                            45%    424       ``BUFx4_ASAP7_75t_L``
+Link outputs                           45%    424                              6
+``step_enable``                        55%    519       ``BUFx4_ASAP7_75t_L``
+``stall``                              55%    519                              8
+``scan_in``, ``scan_out``              40%    377       ``BUFx2_ASAP7_75t_L``  4
+``clk``, ``rst_n``                                      ``BUFx4_ASAP7_75t_L``
+=====================================  =====  ========  =====================  ==========
+
+The least input and output delay is 0 ps at every port, so hold is met
+inside the block against a neighbour register that launches at the mean
+arrival. In shift mode (10 ns) the scan and port budgets are 40% and the
+link 45%, as in the functional mode.
+
+9. Timing model
+===============
+
+The timing models are written from the final layout with its extracted
+parasitics, one corner a session, from constraints without the drivers on
+the ports. They are used with the hand-off constraints of each mode, which
+name only ports and clocks and give the budgets of section 8 as numbers.
+The budgets count from a virtual clock whose source latency is the clock
+arrival at the block's register nearest the mean, measured at each corner
+and written into the file. The timer must load one model library at a time.
+The models' clock-to-output arcs are written without on-chip variation and
+their setup and hold arcs with it, so the hand-off constraints carry the
+sign-off's derates of 5% on cells and nets, which reach only the former. A
+timer that leaves the derates out reads the outputs about 24 ps optimistic
+at SS.
+
+``make model-check`` times each model with its constraints and the flat
+final layout with the sign-off constraints, and compares the worst slack of
+each port group. The results on the signed-off layout are listed below
+(run 12, in ps). The difference is the model's slack less the flat one.
+The flat layout has credit for the clock path that a port register shares
+with the register of the mean arrival (CRPR), which a model cannot have, so
+the model reads lower at the outputs. The residual, the difference without
+that credit, comes from the drivers that the sign-off constraints put on
+``clk`` and the inputs, and the check fails beyond 15 ps at any port.
+
+Setup at SS is listed below.
+
+==================  ======  ======  ==========  =====  ========
+Group               Flat    Model   Difference  CRPR   Residual
+==================  ======  ======  ==========  =====  ========
+Emulation inputs     264.2   271.5        +7.3    0.0      +7.9
+Emulation outputs    323.2   301.8       -21.4   34.4      +2.1
+Link inputs          137.4   145.6        +8.2    0.0      +8.2
+Link outputs         185.3   169.4       -15.9   17.2      +1.8
+``stall``            191.9   183.9        -8.1    9.5      +1.4
+``step_enable``      202.1   209.1        +7.1    0.0      +7.1
+==================  ======  ======  ==========  =====  ========
+
+Hold at FF is listed below.
+
+==================  ======  ======  ==========  =====  ========
+Group               Flat    Model   Difference  CRPR   Residual
+==================  ======  ======  ==========  =====  ========
+Emulation inputs      22.9    21.5        -1.4    0.0      -1.5
+Emulation outputs     24.4    14.5        -9.8   10.8      +1.0
+Link inputs           22.8    21.9        -0.9    0.0      -1.2
+Link outputs          33.3    28.7        -4.7   16.7      +1.0
+``stall``             38.8    34.1        -4.6    5.5      +0.9
+``step_enable``       28.0    27.0        -1.0    0.0      -1.0
+==================  ======  ======  ==========  =====  ========
+
+A model of the shift mode is not written. The shift constraints are read
+against the functional models, which is close because the clock gates are
+held open in both modes and the tree is the same, but the shift paths
+inside the block are not in the model.
