@@ -61,3 +61,38 @@ budget at SS, an SLVT share of 0.8%, and 54.6% utilization.
 The bad-input runs of the clock, stall, SLVT and utilization scripts were
 made by hand on copies in the build folder and are not repeated by make.
 The block is flat, so the flat-timing script across levels does not apply.
+
+4. Checks added for the release
+===============================
+
+The checks below came with the fixed pin order and the hand-off views.
+Each was seen to fail on the bad input in the table. The first two are
+planted as faults in ``signoff/pge.toml`` (``swapped_pins`` and
+``dropped_model_arc``), and runs 11 and 12 caught both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Check
+     - Bad input
+     - Seen
+   * - ``scripts/check_floorplan.tcl``, pin order
+     - the placed DEF with ``emu1_wdata[3]`` and ``emu1_rdata[3]`` swapped
+       by ``tests/cases/swap_pins.py``
+     - ``FAIL pin order: position 210 of the north edge holds
+       'emu1_rdata[3]', expected 'emu1_wdata[3]'``
+   * - ``scripts/model_check.tcl``
+     - the SS model without the arcs of ``link_in_data[17]``
+       (``tests/cases/drop_model_arc.tcl``)
+     - ``FAIL link inputs: ports without a path in the model, 1 of 130
+       (link_in_data[17])``
+   * - ``scripts/layout_picture.py``
+     - ``tests/cases/pge_bank_missing.def``, a DEF without bank 15
+     - ``FAIL expected bank 0 to 15, found 15 bank macros``, exit 1
+   * - ``scripts/pin_tables.py``
+     - ``tests/cases/pge_pin_off_edge.lef``, one north pin 0.12 um short of
+       the edge
+     - ``FAIL pin emu0_addr[0] is not on an edge``, exit 1
+
+The last two were run by hand and are not repeated by make.
