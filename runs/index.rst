@@ -26,6 +26,10 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 06   Sign-off, new grid, ECO    +70.9 ps    0           +7.3 ps     0         0      7,301 um²
 07   Whole sign-off, ir fails   +76.9 ps    0           +6.9 ps     0         0      7,301 um²
 08   Whole sign-off, PASS       +88.2 ps    0           +7.2 ps     0         0      7,264 um²
+10   Final layout, fixed pins   +96.6 ps    0           +7.3 ps     0         0      7,343 um²
+11   Whole sign-off, PASS       +100.4 ps   0           +6.6 ps     0         0      7,343 um²
+12   Whole sign-off, PASS       +101.2 ps   0           +14.1 ps    0         0      7,655 um²
+13   Release sign-off, PASS     +101.2 ps   0           +14.1 ps    0         0      7,655 um²
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -45,6 +49,14 @@ mode and its setup figure is the ``rst_n`` bound after a later placement.
   tag macros over the limit.
 * ``08_signoff.rst``: the whole sign-off run of the final layout.
 * ``09_own_checks.rst``: the project's own checks and their bad inputs.
+* ``10_pin_order.rst``: every pin at a computed track, judged at placement
+  and closed again.
+* ``11_signoff.rst``: the whole sign-off of the fixed pin order from a fresh
+  clone.
+* ``12_signoff.rst``: the whole sign-off with 15 ps of hold margin from a
+  fresh clone, the release layout.
+* ``13_release.rst``: the release run of the sign-off on the same build.
 
 The figures of the last recorded sign-off run are kept in ``signoff.csv``,
-which the sign-off command writes and compares.
+which the sign-off command writes and compares. ``images/pge_density.png``
+is the placement density of the release layout, cell area in 5 um bins.
