@@ -176,8 +176,20 @@ signoff-early: ci-flow
 # Landing checks: specification, bench, mutants and coverage; the flow
 # through placement with its floorplan check; equivalence of the placed
 # netlist; constraints and taps on the placed design; the reset check.
-ci: signoff-function xcheck ci-flow equiv signoff-early
-	@echo "ci: 5 passed, 0 failed"
+ci: signoff-function xcheck ci-flow equiv signoff-early hold-buffer-cases
+	@echo "ci: 6 passed, 0 failed"
+
+# The hold buffer count on two small layouts of tests/cases: one with a
+# buffer of each of two classes, and one without a NETS section, which must
+# fail.
+.PHONY: hold-buffer-cases
+hold-buffer-cases:
+	@mkdir -p build
+	python3 scripts/hold_buffers.py --stage cts=tests/cases/hold_buffers_small.def \
+	    | tee build/hold_buffers_small.rpt
+	grep -Eq '^scan +2 +2 ' build/hold_buffers_small.rpt
+	grep -Eq '^input +1 +1 ' build/hold_buffers_small.rpt
+	! python3 scripts/hold_buffers.py --stage cts=tests/cases/hold_buffers_no_nets.def
 
 # Whole rebuild to GDS and hand-off views, then the full sign-off run and
 # the project's own checks.
