@@ -8,20 +8,24 @@
 # ===========================================================================
 # Settings
 # ===========================================================================
-# Margins in ps, in the units of the constraints. Global-route estimates
-# read hold about 6 ps worse than the extracted routes of this block (-15.6
-# against +1.6 ps on the same cells), so the route keeps no hold margin of
-# its own: a margin of 5 ps there padded 2,000 ends that extraction passes.
+# Margins in ps, in the units of the constraints. Hold is repaired where
+# its wires are known (the specification, section 16.7, Hold budget):
+# - The clock tree stage repairs only misses beyond 15 ps on the placement
+#   estimates. These are the SRAM inputs and the input port registers,
+#   which need that much on any wires; smaller misses wait for the routes.
+# - The route stage repairs setup only. Its global-route estimates read
+#   hold far worse than the extracted routes of the same stage (-36.8 ps
+#   and a total of -5,766 ps, against -19.0 and -1,917 ps, run 15).
+# - The ECO stage repairs every miss on the extracted routes and keeps 6 ps
+#   beyond the 8 ps uncertainty of the constraints, because the flow's
+#   extraction reads hold up to 6.1 ps better than sign-off's on the same
+#   endpoints of release 1.0 (99% of them within 2.5 ps, run 14). The cap
+#   on its buffers is 12% of the cells.
 export CTS_SETUP_MARGIN    = 10
-export CTS_HOLD_MARGIN     = 5
+export CTS_HOLD_MARGIN     = -15
 export ROUTE_SETUP_MARGIN  = 5
-export ROUTE_HOLD_MARGIN   = 0
-
-# The ECO stage leaves 15 ps of hold at FF on the extracted routes, because
-# flat timing of the block inside a top reads hold a few ps worse than the
-# block alone. That takes about 5,300 buffers, so their cap is 12% of the
-# cells.
-export ECO_HOLD_MARGIN     = 15
+export ROUTE_HOLD_MARGIN   = none
+export ECO_HOLD_MARGIN     = 6
 export ECO_HOLD_BUFFERS    = 12
 
 # SRAM clock pins: distance in um and advance in ps at the fast corner
@@ -33,7 +37,7 @@ export VIEW_CORNERS        = ss tt ff
 export PYTHON_EXE
 
 # The stamps of these stages also hold this file, whose settings they read.
-BACKEND_INPUTS = $(LAYOUT_INPUTS) flow/backend.mk
+BACKEND_INPUTS = $(LAYOUT_INPUTS) flow/backend.mk flow/scan_order.tcl
 
 # ===========================================================================
 # Clock tree and routing
@@ -173,4 +177,7 @@ backend-checks: $(FLOW_DIR)/final/$(TOP).odb
 	    || { tail -n 20 $(CHECK_DIR)/stall.log; exit 1; }
 	python3 scripts/vt_share.py $(CHECK_DIR)/$(TOP).def | tee $(CHECK_DIR)/vt_share.rpt
 	python3 scripts/utilization.py $(CHECK_DIR)/$(TOP).def | tee $(CHECK_DIR)/utilization.rpt
+	python3 scripts/hold_buffers.py --stage cts=$(FLOW_DIR)/cts/$(TOP).def \
+	    --stage route=$(FLOW_DIR)/route/$(TOP).def --stage eco=$(CHECK_DIR)/$(TOP).def \
+	    | tee $(CHECK_DIR)/hold_buffers.rpt
 	@cat $(CHECK_DIR)/clock.rpt $(CHECK_DIR)/stall.rpt

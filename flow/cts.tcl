@@ -406,11 +406,31 @@ proc report_figures {step} {
 }
 report_figures tree
 
+# ===========================================================================
+# Scan chains in clock order
+# ===========================================================================
+# The chains were stitched by location before the tree existed, so that
+# nearly every shift path ran between flops on different leaves of the
+# tree, and each such path needed hold buffers for the skew between them
+# (10,535 of release 1.0's 13,660 hold buffers served scan data inputs).
+# Now that the leaves are known, the chains are stitched again: the flops
+# of one leaf net follow each other, where the shift path has the whole
+# clock path in common and needs no repair, and the leaves of a chain
+# follow each other from the latest clock arrival at the fast corner to the
+# earliest, so that the path from one leaf to the next is launched no
+# earlier than it is captured. The chains take the leaves from west to
+# east, each the same number of flops.
+source flow/scan_order.tcl
+restitch_scan_chains $::env(SCAN_CHAINS)
+estimate_parasitics -placement
+report_figures stitched
+
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 report_figures setup
-# The 50 ps of hold at the SRAM inputs and the ports' zero minimum delay
-# take several thousand buffers, over the default cap of 20 % of the cells.
+# Only the misses beyond the margin's depth are repaired here (a negative
+# margin): the SRAM inputs' 50 ps of hold and the input port registers
+# need that much on any wires. The rest waits for the extracted routes.
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 40
 report_figures hold
 

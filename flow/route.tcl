@@ -80,7 +80,11 @@ report_figures global
 # Repair on the wires of the global route, then route again
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 40
+# Hold waits for the extracted routes of the ECO stage unless a margin is
+# set (flow/backend.mk gives the reason).
+if {$::env(ROUTE_HOLD_MARGIN) ne "none"} {
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 40
+}
 detailed_placement
 check_placement
 connect_supplies

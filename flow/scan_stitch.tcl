@@ -1,6 +1,9 @@
 # ---------------------------------------------------------------------------
-# scan_stitch.tcl : scan chains stitched by location
+# scan_stitch.tcl : scan chains stitched by location, for placement
 # ---------------------------------------------------------------------------
+# The placement sees the shift paths through this first stitch. Once the
+# clock tree is built, the clock tree stage stitches the chains again in
+# the order of the tree's leaves (flow/scan_order.tcl).
 source flow/stage.tcl
 read_stage_input
 

@@ -132,6 +132,13 @@ name = "rst_n"
 modes = ["shift"]
 input_ns = [0.0, 4.0]              # the tester drives reset around the synchronizer
 
+# Cells of the layout: the hold budget of the specification (section 16.7)
+# plans about 3,000 hold buffers, which brings the placed cells under
+# 40,000 (release 1.0 had 47,554 with 13,660 hold buffers)
+[[goal]]
+figure = "placed_cells"
+max = 40000
+
 # Hand-off views, committed from make views
 [[rebuilt]]
 committed = "views/pge.lef"
