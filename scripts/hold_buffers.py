@@ -13,8 +13,10 @@ endpoints that it delays:
     sram        a data, address or enable pin of an SRAM macro
     scan        the scan data input SI of a scan flop
     functional  the data input D of a register, from inside the block
-    input       the data input D of a register, from an input port (the
-                path runs back to the port through buffers only)
+    input       the data input D of a register on a path from an input
+                port (the buffer's input runs back to the port through at
+                most three combinational cells, such as the input buffer
+                and the register's enable multiplexer)
     port        an output port
     other       anything else: a clock gate's enable, a scan enable
 
@@ -41,7 +43,7 @@ import sys
 
 CLASSES = ["sram", "scan", "functional", "input", "port", "other", "mixed"]
 DEPTH = 8
-BUFFER = re.compile(r"^(BUF|INV|HB)")
+BACK_DEPTH = 3
 
 
 class InputError(Exception):
@@ -164,12 +166,12 @@ class Layout:
                 else:
                     loads.append((inst, pin))
             self.loads[net] = loads
-        # Input net of every buffer and inverter, by its pin A
+        # Input nets of every cell
         self.inputs = {}
         for net, pins in nets.items():
             for inst, pin in pins:
-                if pin == "A" and inst != "PIN" and BUFFER.match(components[inst]):
-                    self.inputs[inst] = net
+                if inst != "PIN" and pin not in masters[components[inst]]["outputs"]:
+                    self.inputs.setdefault(inst, []).append(net)
 
     def is_sequential(self, master):
         info = self.masters[master]
@@ -214,22 +216,21 @@ class Layout:
                     found.add("other")
         return found
 
-    def from_input_port(self, inst):
-        """True if the buffer's input runs back to an input port through
-        buffers and inverters only."""
-        seen = set()
-        while inst not in seen:
-            seen.add(inst)
-            net = self.inputs.get(inst)
-            if net is None:
-                return False
+    def from_input_port(self, inst, depth=0):
+        """True if an input of the cell runs back to an input port through
+        at most BACK_DEPTH combinational cells (buffers, inverters and the
+        gate in front of a register, such as its enable multiplexer)."""
+        for net in self.inputs.get(inst, []):
             driver = self.driver.get(net)
             if driver is None:
-                # No cell drives the net: a port does
-                return any(load == "PIN" for load, _ in self.loads.get(net, []))
-            if not BUFFER.match(self.components[driver]):
-                return False
-            inst = driver
+                # No cell drives the net: a port does, unless it is the clock
+                if any(load == "PIN" for load, _ in self.loads.get(net, [])):
+                    return True
+                continue
+            if self.is_sequential(self.components[driver]) or depth >= BACK_DEPTH:
+                continue
+            if self.from_input_port(driver, depth + 1):
+                return True
         return False
 
     def hold_buffers(self):

@@ -117,6 +117,19 @@ proc endpoint_class {pin} {
     return other
 }
 
+proc from_input_port {pins} {
+    set port 0
+    foreach pin $pins {
+        if {[get_property $pin is_register_clock]} {
+            return 0
+        }
+        if {[$pin is_top_level_port]} {
+            set port 1
+        }
+    }
+    return $port
+}
+
 set classes {sram scan functional input port other}
 # OpenROAD names a corner a scene; the layout tool takes either word
 set ::scene_option [expr {[string match *openroad* [info nameofexecutable]] ? "scene" : "corner"}]
@@ -139,8 +152,10 @@ foreach path $paths {
     # The path object gives seconds; the report is in ps
     set slack [expr {[$path slack] * 1e12}]
     set kind [endpoint_class $pin]
-    # A register's data input on a path from an input port
-    if {$kind eq "functional" && [[lindex [[$path path] pins] 0] is_top_level_port]} {
+    # A register's data input on a path from an input port: the path meets
+    # a port and no register's clock pin (the pins may include the clock
+    # path, in either order)
+    if {$kind eq "functional" && [from_input_port [[$path path] pins]]} {
         set kind input
     }
     puts $tsv [join [list [get_full_name $pin] $kind [format %.2f $slack]] \t]
