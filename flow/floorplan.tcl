@@ -18,6 +18,16 @@ proc macros_of {master} {
     return [lsort -dictionary $found]
 }
 
+# Width and height of a macro master in um, as its view gives them
+proc master_size {master} {
+    set found [[ord::get_db] findMaster $master]
+    if {$found eq "NULL"} {
+        error "no macro master $master"
+    }
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    list [expr {[$found getWidth] / double($dbu)}] [expr {[$found getHeight] / double($dbu)}]
+}
+
 # ===========================================================================
 # Outline
 # ===========================================================================
@@ -34,8 +44,7 @@ source $platform/openRoad/make_tracks.tcl
 # ===========================================================================
 # Columns
 # ===========================================================================
-set bank_width   16.720
-set bank_height  42.000
+lassign [master_size fakeram_256x64] bank_width bank_height
 set channel      $::env(PIN_CHANNEL)
 set pair_width   [expr {2 * $bank_width + $channel}]
 set group_width  [expr {2 * $pair_width + $::env(PAIR_GAP)}]
@@ -85,8 +94,7 @@ foreach group_x [list $west_group $east_group] {
 # ===========================================================================
 # One per port, in the centre column on the side of the port's pins, with
 # their pins facing the lookup logic between them.
-set tag_width  6.080
-set tag_height 11.200
+lassign [master_size fakeram_32x46] tag_width tag_height
 set tags [macros_of fakeram_32x46]
 if {[llength $tags] != 4} {
     error "expected 4 tag macros, found [llength $tags]"
@@ -105,7 +113,7 @@ foreach name $tags x [list $tag_west $tag_east $tag_west $tag_east] \
 # ===========================================================================
 # At the west end beside the miss handler, stacked about the middle, with
 # their pins facing east.
-set queue_height 28.000
+set queue_height [lindex [master_size fakeregfile_64x64] 1]
 set queues [macros_of fakeregfile_64x64]
 if {[llength $queues] != 2} {
     error "expected 2 queue macros, found [llength $queues]"

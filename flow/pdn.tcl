@@ -12,7 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ===========================================================================
 set block       [ord::get_db_block]
 set height      [expr {[[$block getCoreArea] dy] / double([$block getDbUnitsPerMicron])}]
-set bank_height 42.000
+# Height of a frame bank, as its view gives it
+set bank_master [[ord::get_db] findMaster fakeram_256x64]
+if {$bank_master eq "NULL"} {
+    error "no macro master fakeram_256x64"
+}
+set bank_height [expr {[$bank_master getHeight] / double([$block getDbUnitsPerMicron])}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
