@@ -12,9 +12,8 @@ Paging engine release notes
 Release 1.0 delivers the paging engine ``pge`` as a hard block for the
 quadrants of the emulation compute chip: a flat ASAP7 layout at 943 ps with
 16 frame banks, 4 tag macros and 2 replay queue macros, 362.88 x 103.68 um.
-The layout is built from the sources of commit 4f2b375, which the
-repository tags ``v1.0``, and every view below is rebuilt from them by
-``make views``. Run 12, a whole ``make signoff`` from a fresh clone of
+The layout is built from the sources of commit 4f2b375, and every view
+below is rebuilt from them by ``make views``. Run 12, a whole ``make signoff`` from a fresh clone of
 that commit, gave SIGNOFF PASS, and run 13, ``signoff run
 signoff/pge.toml --release`` on the same build, gave SIGNOFF PASS with
 nothing open.
