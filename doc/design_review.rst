@@ -127,7 +127,9 @@ Where a later finding changed an earlier fix, the earlier row says so.
      - The cell estimate and the pin channel density include about 4,000 hold
        buffers.
      - Hold repair count at FF after clock tree synthesis, recorded in
-       ``runs/``
+       ``runs/``; the hold budget of the specification (section 16.7)
+       replaces the estimate, with the counts of each class in runs 14
+       and 15
    * - R12
      - Serious
      - ``step_enable``, high in the cycle before edge E, arrives 519 ps into

@@ -523,7 +523,7 @@ three free tracks between pins and keeps each group 9.3 um from the corners.
 
 On the east edge each chain has its ``scan_in`` ten tracks (0.48 um) above
 and its ``scan_out`` ten tracks below the middle of the band of flops that
-the chain covers (chain c at 2.16 + (c + 0.5) x 6.21 um). ``scan_en`` and
+the first stitch gives the chain (chain c at 2.16 + (c + 0.5) x 6.21 um). ``scan_en`` and
 ``test_mode`` stand ten tracks above and below the middle of the edge,
 between chains 7 and 8.
 
@@ -582,11 +582,18 @@ enable is ``scan_en``, so every gated flop shifts. They gate the return slots,
 the bank input registers, the staging rows, the fill and writeback registers
 and the link data registers.
 
-The chains are stitched by location after the first global placement. Each
-chain covers a band of the block's height, and its ``scan_in`` and
-``scan_out`` pins sit side by side on the east edge at that band. The design
-holds about 11,000 flops (estimate), so a chain is about 700 flops long and a
-full load takes about 7 us at 100 MHz.
+The chains are stitched by location after the first global placement, so
+that the placement sees the shift paths, and stitched again once the clock
+tree is built, in the order of its leaves. The flops of one leaf buffer
+follow each other, so that a shift path between them has its whole clock
+path in common and needs no hold repair. The leaves of a chain follow each
+other from the latest clock arrival at the fast corner to the earliest, so
+that a shift path from one leaf to the next is launched no earlier than it
+is captured. The chains take the leaves from west to east, each the same
+number of flops to within one. The ``scan_in`` and ``scan_out`` pins of the
+chains stay where section 12.1 places them on the east edge. The design holds
+about 11,000 flops (estimate), so a chain is about 700 flops long and a full
+load takes about 7 us at 100 MHz.
 
 16. Sizes and margins
 =====================
@@ -810,15 +817,57 @@ not depend on the write. The queue holds at most those 28 entries, because
 the stall does not fall until the queue is empty, which leaves 36 of its 64
 entries unused.
 
-16.7 Hold cells
----------------
+16.7 Hold budget
+----------------
 
-The SRAM views require 50 ps of hold at every corner. A flop beside a macro
-gives about 28 ps at FF after the 8 ps uncertainty, so each macro input needs
-two or three hold buffers (``BUFx2``, 14 ps at FF). The macros have 1,680
-inputs (16 x 74, 4 x 53 and 2 x 142). The 128 write-mask inputs of the queue
-macros are constant, which leaves about 1,550 inputs and about 4,000 hold
-buffers. The cell estimate and the pin channel density include them.
+Hold is checked at FF with the 8 ps uncertainty of the constraints and the
+derates of 5% on cells and nets (10% on the SRAMs), early on the launching
+clock path and late on the capturing one; the timer credits the clock path
+that both share (CRPR). A scan flop at FF gives about 35 ps from its clock
+to ``QN`` and needs about 7 ps of hold at ``D`` and ``SI``. The table gives,
+for each class of endpoint, the hold that it needs and how the layout
+provides it.
+
+==============================  =================  ==========================================================
+Endpoint class                  Hold needed at FF  How the layout provides it
+==============================  =================  ==========================================================
+SRAM inputs (about 1,550        50 ps of the SRAM  The macro's clock pin hangs on the register tree at least
+live pins)                      view + 8 ps        30 ps before the leaf of the registers that drive it, which
+                                                   with their clock-to-output leaves up to about 30 ps for
+                                                   one to three buffers an input, beside the pins.
+Scan data inputs (11,075)       7 + 8 ps           Chains in the order of the tree's leaves (section 15): a
+                                                   shift path inside a leaf has 35 ps of clock-to-output
+                                                   against 15 ps, and a path between leaves is launched no
+                                                   earlier than it is captured. Buffers only at the chain
+                                                   inputs and at a few steps between leaves.
+Register inputs from input      7 + 8 ps           The input changes at the mean clock arrival with no
+ports (about 470)                                  minimum delay, on an early clock path without a shared
+                                                   part, and the port registers are clocked up to about
+                                                   15 ps after the mean. One to four buffers a register.
+Register to register            7 + 8 ps           Clock-to-output and logic against the skew between
+                                                   leaves that part high in the tree. Buffers where the
+                                                   parting is high.
+Output ports                    0 ps               Clock-to-output and the port buffer against a neighbour
+                                                   register clocked at the mean arrival. No buffer.
+==============================  =================  ==========================================================
+
+The flow repairs hold where its wires are known. The clock tree stage,
+on wires estimated from the placement, repairs only misses beyond 15 ps,
+which the SRAM inputs and the input port registers have on any wires. The
+route stage repairs setup only, because its global-route estimates read
+hold much worse than the extracted routes. The ECO stage repairs every
+miss on its extraction of the routed design and keeps 6 ps beyond the
+8 ps uncertainty, because that extraction reads hold up to 6.1 ps better
+than sign-off's on the same endpoints (99% of them within 2.5 ps). Margins
+beyond the uncertainty are not added anywhere else.
+
+The integration notes promise the chip's flat timing no margin beyond the
+uncertainty inside the block: a top that times the block flat with its
+parasitics reads the internal paths as the block's sign-off does, since
+their clock paths run below the ``clk`` pin and a different driver at that
+pin moves launch and capture alike. At the ports a top reading the timing
+models sees the model's residual against the flat layout, which the model
+check bounds; the block keeps at least that much at every port.
 
 17. Verification
 ================

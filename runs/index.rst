@@ -30,6 +30,8 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 11   Whole sign-off, PASS       +100.4 ps   0           +6.6 ps     0         0      7,343 um²
 12   Whole sign-off, PASS       +101.2 ps   0           +14.1 ps    0         0      7,655 um²
 13   Release sign-off, PASS     +101.2 ps   0           +14.1 ps    0         0      7,655 um²
+14   Hold buffers measured      +101.2 ps   0           +14.1 ps    0         0      7,655 um²
+15   Sign-off timing, trial D   +96.5 ps    0           +9.4 ps     0         0      n/a
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -56,6 +58,11 @@ mode and its setup figure is the ``rst_n`` bound after a later placement.
 * ``12_signoff.rst``: the whole sign-off with 15 ps of hold margin from a
   fresh clone, the release layout.
 * ``13_release.rst``: the release run of the sign-off on the same build.
+* ``14_hold_measure.rst``: the hold buffers of release 1.0 by endpoint
+  class and stage, hold slack before repair in the flow's and sign-off's
+  timers, and the flow's extraction against sign-off's.
+* ``15_hold_repair.rst``: scan chains in clock order and hold repaired on
+  the extracted routes, judged in five trials.
 
 The figures of the last recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command writes and compares. ``images/pge_density.png``
