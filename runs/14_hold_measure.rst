@@ -47,15 +47,16 @@ Class         Clock tree  Route  ECO    Total   Area (um²)
 ============  ==========  =====  =====  ======  ==========
 sram          484         2      302    788     62.4
 scan          4,618       1,134  4,783  10,535  846.2
-functional    748         990    139    1,877   151.9
-input         321         13     49     383     32.2
+functional    158         839    149    1,146   90.0
+input         911         164    39     1,114   94.1
 port          0           0      0      0       0
 mixed         0           15     62     77      6.4
 Total         6,171       2,154  5,335  13,660  1,099.1
 ============  ==========  =====  =====  ======  ==========
 
 They are 10,119 ``BUFx2`` and 3,541 ``BUFx4``, 29% of the 47,554 placed
-cells. Scan data inputs take 77% of them.
+cells. Scan data inputs take 77% of them. The script's output and the
+hold slack reports are kept in ``reports/14_hold.txt``.
 
 3. Hold slack at FF before any repair
 =====================================
