@@ -77,11 +77,12 @@ input         470, -31.1, -6,770    482, -31.5, -7,952
 On the same estimated wires the flow's timer reads each endpoint within a
 few ps of sign-off's (mean difference -0.1 to +2.3 ps by class), and no
 more pessimistically on the whole: it finds fewer failing endpoints. Both
-timers credit the clock path that launch and capture share (CRPR); the
-layout tool's note that with derates set "skew holds their difference
-too, without CRPR" concerns the skew figure of its clock latency report,
-not the timing checks. The repair therefore pays for no pessimism that
-sign-off does not see on the same wires.
+timers credit the clock path that launch and capture share (CRPR). The
+layout tool's remark in the clock tree stage's log, that its skew figure
+carries the derates' difference without that credit, concerns the clock
+latency report only, not the timing checks: its hold reports show the
+credit (about 20 ps on a bank input). The repair therefore pays for no
+pessimism that sign-off does not see on the same wires.
 
 4. The flow's extraction against sign-off's
 ============================================
