@@ -859,7 +859,10 @@ hold much worse than the extracted routes. The ECO stage repairs every
 miss on its extraction of the routed design and keeps 6 ps beyond the
 8 ps uncertainty, because that extraction reads hold up to 6.1 ps better
 than sign-off's on the same endpoints (99% of them within 2.5 ps). Margins
-beyond the uncertainty are not added anywhere else.
+beyond the uncertainty are not added anywhere else. Hold repair may use
+the kit's hold delay cells (``HB1xp67`` to ``HB4xp67``), which the flow
+otherwise keeps out with the other small ``xp`` cells: one gives the delay
+of two or three ``BUFx2`` on less area.
 
 The integration notes promise the chip's flat timing no margin beyond the
 uncertainty inside the block: a top that times the block flat with its

@@ -21,12 +21,24 @@
 #   extraction reads hold up to 6.1 ps better than sign-off's on the same
 #   endpoints of release 1.0 (99% of them within 2.5 ps, run 14). The cap
 #   on its buffers is 12% of the cells.
-export CTS_SETUP_MARGIN    = 10
+# - Setup: the stages' repairs stop at their margin, and the routes move
+#   the worst paths (the replay queue macro's read data into the miss
+#   handler's state) by up to 20 ps afterwards. With margins of 10 and 5 ps
+#   at the tree and route stages, run 15's trials ended between +70 and
+#   +93 ps on the extraction; with 40 and 30 ps, run 18 ended at +113 ps.
+export CTS_SETUP_MARGIN    = 40
 export CTS_HOLD_MARGIN     = -15
-export ROUTE_SETUP_MARGIN  = 5
+export ROUTE_SETUP_MARGIN  = 30
 export ROUTE_HOLD_MARGIN   = none
 export ECO_HOLD_MARGIN     = 6
 export ECO_HOLD_BUFFERS    = 12
+
+# The kit's hold delay cells fall under the *xp* cells of DONT_USE_CELLS,
+# which keeps the small cells out of the flow. Hold repair alone may use
+# them: one gives the delay of two or three BUFx2 on less area (HB1xp67
+# takes 4 sites, BUFx2 5). In run 18 they took the hold cells from 2,954
+# to 1,984 and their area from 242 to 127 um², with no router violation.
+export HOLD_CELLS          = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # SRAM clock pins: distance in um and advance in ps at the fast corner
 export MACRO_CLOCK_REACH   = 25

@@ -431,7 +431,10 @@ report_figures setup
 # Only the misses beyond the margin's depth are repaired here (a negative
 # margin): the SRAM inputs' 50 ps of hold and the input port registers
 # need that much on any wires. The rest waits for the extracted routes.
+# The kit's hold delay cells serve hold repair alone (flow/backend.mk)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 40
+set_dont_use $::env(HOLD_CELLS)
 report_figures hold
 
 detailed_placement

@@ -63,7 +63,10 @@ set nets_before [net_states]
 global_route -start_incremental
 
 repair_timing -setup -setup_margin 0
+# The kit's hold delay cells serve hold repair alone (flow/backend.mk)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFERS)
+set_dont_use $::env(HOLD_CELLS)
 report_figures repaired
 
 # Cells that stood before keep their places while the new ones are legalized.
