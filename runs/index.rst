@@ -32,6 +32,9 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 13   Release sign-off, PASS     +101.2 ps   0           +14.1 ps    0         0      7,655 um²
 14   Hold buffers measured      +101.2 ps   0           +14.1 ps    0         0      7,655 um²
 15   Sign-off timing, trial D   +96.5 ps    0           +9.4 ps     0         0      n/a
+16   Whole sign-off, PASS       +96.5 ps    0           +9.4 ps     0         0      6,801 um²
+17   Release sign-off, PASS     +96.5 ps    0           +9.4 ps     0         0      6,801 um²
+18   Sign-off timing, trial F   +114.5 ps   0           +10.9 ps    0         0      n/a
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -63,7 +66,13 @@ mode and its setup figure is the ``rst_n`` bound after a later placement.
   timers, and the flow's extraction against sign-off's.
 * ``15_hold_repair.rst``: scan chains in clock order and hold repaired on
   the extracted routes, judged in five trials.
+* ``16_signoff.rst``: the whole sign-off of release 1.1 from a fresh clone,
+  against release 1.0.
+* ``17_release.rst``: the release run of the sign-off on the same build.
+* ``18_hold_cells.rst``: the kit's hold delay cells for hold repair, and
+  the setup margins of the tree and route stages.
 
 The figures of the last recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command writes and compares. ``images/pge_density.png``
-is the placement density of the release layout, cell area in 5 um bins.
+is the placement density of the release 1.1 layout, cell area in 5 um
+bins.
