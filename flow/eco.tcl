@@ -62,6 +62,10 @@ set before      [cell_states]
 set nets_before [net_states]
 global_route -start_incremental
 
+# Slew and load limits first: a repair of an earlier stage can leave a net
+# that breaks them (release 1.1's first layout with the route stage's
+# setup margin of 30 ps had a 153 um net at 370 ps of slew, against 320).
+repair_design
 repair_timing -setup -setup_margin 0
 # The kit's hold delay cells serve hold repair alone (flow/backend.mk)
 unset_dont_use $::env(HOLD_CELLS)
@@ -133,5 +137,8 @@ write_stage_output
 # Written before extraction, which drops the router's patches
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_figures extracted
+# Limits that the routed design still breaks, for the log
+sta::with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+puts "FLOW: slew and load limits broken after the ECO: [regexp -all -line {VIOLATED} $limits] pins"
 report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 -format end
