@@ -80,8 +80,8 @@ the mean arrival of ``clk`` at the block's registers. The controller sits
 across the quadrant, so the wire from the west edge to it must fit in that
 share. Inside the block, ``step_enable`` goes straight to a register in the
 row beside its pin, and ``stall`` comes from a register beside its own pin.
-On the signed-off layout ``stall`` reaches its pin 190 ps after the mean
-clock arrival at SS, against the 396 ps that the block may use (run 12).
+On the signed-off layout ``stall`` reaches its pin 161 ps after the mean
+clock arrival at SS, against the 396 ps that the block may use (run 20).
 After a reset, edge R is an emulation edge only if ``step_enable`` was high
 at R - 1, and ``stall`` is high from the first edge in reset, so a
 controller that follows rule 3 has stopped the emulation before the engine
@@ -222,15 +222,15 @@ sustained workload and is given with the hand-off views.
 block. The chip's clock tree must reach the block's ``clk`` pin early by the
 block's insertion delay, so that the block's registers are clocked with the
 registers of the processor arrays and the controllers. The insertion delay
-to the 929 port registers of the signed-off layout is listed below (run 12,
+to the 929 port registers of the signed-off layout is listed below (run 20,
 clock report with extracted parasitics).
 
 ======  ==============  ============  ===========  ============
 Corner  Mean (ps)       Earliest      Latest       Skew (ps)
 ======  ==============  ============  ===========  ============
-SS      303.1           292.2         327.0        34.8
-TT      226.4           214.1         245.8        31.7
-FF      183.5           169.5         200.8        31.3
+SS      303.4           293.2         324.9        31.7
+TT      226.5           214.9         243.6        28.7
+FF      183.5           170.2         197.9        27.8
 ======  ==============  ============  ===========  ============
 
 The port budgets of section 8 count from the mean arrival at these
@@ -261,8 +261,24 @@ Link outputs                           45%    424                              6
 
 The least input and output delay is 0 ps at every port, so hold is met
 inside the block against a neighbour register that launches at the mean
-arrival. In shift mode (10 ns) the scan and port budgets are 40% and the
-link 45%, as in the functional mode.
+arrival.
+
+Hold margin. The block meets hold at FF with the 8 ps uncertainty of the
+constraints and the sign-off's derates, and promises a chip that times it
+flat no further margin inside the block: its internal paths have their
+clock paths below the ``clk`` pin, so a different driver or slew at that
+pin moves launch and capture alike, and a flat timer with the block's
+parasitics reads them as the block's sign-off does. The chip keeps its
+own uncertainty for its own paths. At the ports, a chip that reads the
+timing models sees them within the residuals of section 9, at most 1.3 ps
+lower than flat at FF, and every port group keeps more than that: the
+least flat hold slack at FF of a port group is 19.9 ps (emulation and
+link inputs; run 20). The block's own repair keeps 6 ps beyond the
+uncertainty on its extraction, which reads hold up to 6.1 ps better than
+the sign-off's (specification, section 16.7).
+
+In shift mode (10 ns) the scan and port budgets are 40% and the link 45%,
+as in the functional mode.
 
 9. Timing model
 ===============
@@ -283,7 +299,7 @@ at SS.
 ``make model-check`` times each model with its constraints and the flat
 final layout with the sign-off constraints, and compares the worst slack of
 each port group. The results on the signed-off layout are listed below
-(run 12, in ps). The difference is the model's slack less the flat one.
+(run 20, in ps). The difference is the model's slack less the flat one.
 The flat layout has credit for the clock path that a port register shares
 with the register of the mean arrival (CRPR), which a model cannot have, so
 the model reads lower at the outputs. The residual, the difference without
@@ -295,12 +311,12 @@ Setup at SS is listed below.
 ==================  ======  ======  ==========  =====  ========
 Group               Flat    Model   Difference  CRPR   Residual
 ==================  ======  ======  ==========  =====  ========
-Emulation inputs     264.2   271.5        +7.3    0.0      +7.9
-Emulation outputs    323.2   301.8       -21.4   34.4      +2.1
-Link inputs          137.4   145.6        +8.2    0.0      +8.2
-Link outputs         185.3   169.4       -15.9   17.2      +1.8
-``stall``            191.9   183.9        -8.1    9.5      +1.4
-``step_enable``      202.1   209.1        +7.1    0.0      +7.1
+Emulation inputs     243.6   250.0        +6.5    0.0      +8.1
+Emulation outputs    307.7   280.7       -27.1   45.5      +2.1
+Link inputs          143.7   151.9        +8.2    0.0      +8.2
+Link outputs         200.0   184.0       -15.9   17.2      +1.8
+``stall``            219.0   211.4        -7.6    9.5      +1.9
+``step_enable``      183.0   189.5        +6.6    0.0      +6.6
 ==================  ======  ======  ==========  =====  ========
 
 Hold at FF is listed below.
@@ -308,12 +324,12 @@ Hold at FF is listed below.
 ==================  ======  ======  ==========  =====  ========
 Group               Flat    Model   Difference  CRPR   Residual
 ==================  ======  ======  ==========  =====  ========
-Emulation inputs      22.9    21.5        -1.4    0.0      -1.5
-Emulation outputs     24.4    14.5        -9.8   10.8      +1.0
-Link inputs           22.8    21.9        -0.9    0.0      -1.2
-Link outputs          33.3    28.7        -4.7   16.7      +1.0
-``stall``             38.8    34.1        -4.6    5.5      +0.9
-``step_enable``       28.0    27.0        -1.0    0.0      -1.0
+Emulation inputs      19.9    19.3        -0.6    0.0      -1.3
+Emulation outputs     25.6    15.8        -9.8   10.8      +1.0
+Link inputs           19.9    19.0        -0.9    0.0      -1.2
+Link outputs          43.2    38.5        -4.7   16.8      +1.0
+``stall``             26.9    22.3        -4.7    5.5      +0.9
+``step_enable``       33.4    32.5        -0.9    0.0      -0.9
 ==================  ======  ======  ==========  =====  ========
 
 A model of the shift mode is not written. The shift constraints are read

@@ -834,21 +834,21 @@ Endpoint class                  Hold needed at FF  How the layout provides it
 SRAM inputs (about 1,550        50 ps of the SRAM  The macro's clock pin hangs on the register tree at least
 live pins)                      view + 8 ps        30 ps before the leaf of the registers that drive it, which
                                                    with their clock-to-output leaves up to about 30 ps for
-                                                   one to three buffers an input, beside the pins.
+                                                   one to three hold cells an input, beside the pins.
 Scan data inputs (11,075)       7 + 8 ps           Chains in the order of the tree's leaves (section 15): a
                                                    shift path inside a leaf has 35 ps of clock-to-output
                                                    against 15 ps, and a path between leaves is launched no
-                                                   earlier than it is captured. Buffers only at the chain
-                                                   inputs and at a few steps between leaves.
+                                                   earlier than it is captured. Hold cells only at the
+                                                   chain inputs and at a few steps between leaves.
 Register inputs from input      7 + 8 ps           The input changes at the mean clock arrival with no
 ports (about 470)                                  minimum delay, on an early clock path without a shared
                                                    part, and the port registers are clocked up to about
-                                                   15 ps after the mean. One to four buffers a register.
+                                                   15 ps after the mean. One to four hold cells each.
 Register to register            7 + 8 ps           Clock-to-output and logic against the skew between
-                                                   leaves that part high in the tree. Buffers where the
-                                                   parting is high.
+                                                   leaves that part high in the tree. Hold cells where
+                                                   the parting is high.
 Output ports                    0 ps               Clock-to-output and the port buffer against a neighbour
-                                                   register clocked at the mean arrival. No buffer.
+                                                   register clocked at the mean arrival. No hold cell.
 ==============================  =================  ==========================================================
 
 The flow repairs hold where its wires are known. The clock tree stage,

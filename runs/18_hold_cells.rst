@@ -55,5 +55,6 @@ F      1,984       169    1,749  127.0       35,669  +113.0 ps     +11.1 ps
 +114.5 ps at SS, hold +10.9 ps at FF, 36 of 36 items passed (trial D:
 +96.5 and +9.4 ps).
 
-Trial F is the layout of release 1.1. The whole sign-off of it from a fresh
-clone is run 19.
+The whole sign-off of trial F from a fresh clone is run 19, which failed
+the slew limit on two pins. Trial F with the ECO stage's slew repair is the
+layout of release 1.1 (runs 20 and 21).
