@@ -27,29 +27,29 @@ timing, clock, drop, DRC, goal, fault and view checks are kept in
 the recorded figures in ``signoff.csv``. The main figures are listed below,
 against run 12 (release 1.0).
 
-==============================  ==================  ==================
-Figure                          Run 12              Run 16
-==============================  ==================  ==================
-Setup slack, func, SS           +101.2 ps (est.)    +96.5 ps (est.)
-Hold slack, func and shift, FF  +14.1 ps            +9.4 ps
-Hold slack, func, TT and SS     +19.3, +25.8 ps     +16.4, +25.0 ps
-Setup slack, shift, SS          +4.28 ns            +4.28 ns
-Output setup, func, SS          +214 ps             +206 ps
-Output hold, func, FF           +40.2 ps            +40.2 ps
-Port register skew, SS          24.0 ps             27.2 ps
-Clock latency, skew at SS       307 ps, 50.5 ps     310 ps, 51.7 ps
-Clock slew at TT                31.4 ps             37.5 ps
-Static drop, VDD and VSS        1.89%, 1.81% (est.) 1.89%, 1.81% (est.)
-Power on the workload           147.8 mW (est.)     147.7 mW (est.)
-Standard-cell power             14.14 mW            14.01 mW
-Leakage                         2.92 mW             2.90 mW
-Hold buffers                    13,660              2,954
-Placed cells                    47,554              36,892
-Cell area, utilization          7,655 um², 55.7%    6,801 um², 53.3%
-Wire length                     656,379 um          671,139 um
-DRC markers, new kinds          0                   0
-Router violations               0                   0
-==============================  ==================  ==================
+==============================  ====================  ====================
+Figure                          Run 12                Run 16
+==============================  ====================  ====================
+Setup slack, func, SS           +101.2 ps (est.)      +96.5 ps (est.)
+Hold slack, func and shift, FF  +14.1 ps              +9.4 ps
+Hold slack, func, TT and SS     +19.3, +25.8 ps       +16.4, +25.0 ps
+Setup slack, shift, SS          +4.28 ns              +4.28 ns
+Output setup, func, SS          +214 ps               +206 ps
+Output hold, func, FF           +40.2 ps              +40.2 ps
+Port register skew, SS          24.0 ps               27.2 ps
+Clock latency, skew at SS       307 ps, 50.5 ps       310 ps, 51.7 ps
+Clock slew at TT                31.4 ps               37.5 ps
+Static drop, VDD and VSS        1.89%, 1.81% (est.)   1.89%, 1.81% (est.)
+Power on the workload           147.8 mW (est.)       147.7 mW (est.)
+Standard-cell power             14.14 mW              14.01 mW
+Leakage                         2.92 mW               2.90 mW
+Hold buffers                    13,660                2,954
+Placed cells                    47,554                36,892
+Cell area, utilization          7,655 um², 55.7%      6,801 um², 53.3%
+Wire length                     656,379 um            671,139 um
+DRC markers, new kinds          0                     0
+Router violations               0                     0
+==============================  ====================  ====================
 
 The standard-cell power is the sign-off's per-instance power summed by
 ``scripts/power_split.py`` (run 14 for release 1.0): hold buffers 0.51 to

@@ -25,18 +25,18 @@ pge,bench_hit_latency_cycles,7
 pge,bench_stall_latency_cycles,3
 pge,bench_workload_end_ns,5752.3
 pge,bench_workload_start_ns,3867.24
-pge,cell_area_um2,6801.12
+pge,cell_area_um2,6661.51
 pge,clean_miss_link_cycles,32
 pge,core_area_um2,35626.5
 pge,die_area_um2,37623.4
 pge,dirty_miss_link_cycles,64
 pge,excepted_endpoints,5
 pge,exceptions,7
-pge,hold_slack_ns,0.009381
+pge,hold_slack_ns,0.010936
 pge,max_delays_ns,0.4
 pge,period_ns,0.943
-pge,power_mw,147.688
-pge,setup_slack_ns,0.096482
+pge,power_mw,147.296
+pge,setup_slack_ns,0.114451
 pge,synth_cells,27678
 pge,timed_endpoints,48285
-pge,wire_length_um,671139
+pge,wire_length_um,666042
