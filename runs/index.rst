@@ -35,6 +35,9 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 16   Whole sign-off, PASS       +96.5 ps    0           +9.4 ps     0         0      6,801 um²
 17   Release sign-off, PASS     +96.5 ps    0           +9.4 ps     0         0      6,801 um²
 18   Sign-off timing, trial F   +114.5 ps   0           +10.9 ps    0         0      n/a
+19   Whole sign-off, slew FAIL  +114.5 ps   0           +10.9 ps    0         0      6,662 um²
+20   Whole sign-off, PASS       +114.5 ps   0           +10.9 ps    0         0      6,662 um²
+21   Release sign-off, PASS     +114.5 ps   0           +10.9 ps    0         0      6,662 um²
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -71,6 +74,11 @@ mode and its setup figure is the ``rst_n`` bound after a later placement.
 * ``17_release.rst``: the release run of the sign-off on the same build.
 * ``18_hold_cells.rst``: the kit's hold delay cells for hold repair, and
   the setup margins of the tree and route stages.
+* ``19_signoff.rst``: the whole sign-off of run 18's layout from a fresh
+  clone, which failed the slew limit on two pins.
+* ``20_signoff.rst``: the whole sign-off of release 1.1 from a fresh clone,
+  with the ECO stage's slew repair, against release 1.0.
+* ``21_release.rst``: the release run of the sign-off on the same build.
 
 The figures of the last recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command writes and compares. ``images/pge_density.png``
