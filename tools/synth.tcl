@@ -80,7 +80,8 @@ foreach folder $includes {
     lappend read_options -include $folder
 }
 read_rtl {*}$read_options {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The functional constraints of the speed grade (flow/grade_*.mk)
+read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
 # ===========================================================================
 # Build and reports
