@@ -6,10 +6,17 @@ SHELL       := bash
 
 TOP         := pge
 NUM_THREADS ?= 4
-FLOW_DIR    ?= build/flow
 SOURCE_LIST ?= rtl/files.f
 
+# Speed grade: 1g06 (1.06 GHz, the default) or 1g25 (1.25 GHz). Each
+# builds into its own folder with its own constraints and sign-off file.
+GRADE       ?= 1g06
+ifeq ($(wildcard flow/grade_$(GRADE).mk),)
+$(error no speed grade $(GRADE): flow/grade_$(GRADE).mk is missing)
+endif
+
 include flow/settings.mk
+include flow/grade_$(GRADE).mk
 include tools/tools.mk
 
 export NUM_THREADS
@@ -33,13 +40,13 @@ SOURCES    = $(filter-out +% -%,$(call list_words,$(SOURCE_LIST)))
 INCLUDES   = $(foreach dir,$(patsubst +incdir+%,%,$(filter +incdir+%,$(call list_words,$(SOURCE_LIST)))), \
                  $(wildcard $(dir)/*.svh $(dir)/*.vh))
 
-LAYOUT_INPUTS = flow/settings.mk flow/stage.tcl constraints/func.sdc tools/tools.mk
+LAYOUT_INPUTS = flow/settings.mk flow/grade_$(GRADE).mk flow/stage.tcl $(FLOW_SDC) tools/tools.mk
 
 # ===========================================================================
 # Synthesis
 # ===========================================================================
 $(FLOW_DIR)/synth/inputs.sha256: FORCE
-	$(call write_stamp,$(SOURCE_LIST) $(SOURCES) $(INCLUDES) tools/synth.tcl tools/tools.mk constraints/func.sdc)
+	$(call write_stamp,$(SOURCE_LIST) $(SOURCES) $(INCLUDES) tools/synth.tcl tools/tools.mk $(FLOW_SDC))
 
 $(FLOW_DIR)/synth/$(TOP).v: $(FLOW_DIR)/synth/inputs.sha256
 	$(call run_synthesis,$(FLOW_DIR)/synth)
@@ -134,7 +141,7 @@ include flow/backend.mk
 .PHONY: bench model xcheck signoff-function signoff-early ci signoff
 
 bench:
-	tb/run_bench.sh
+	PERIOD_NS=$(BENCH_PERIOD_NS) tb/run_bench.sh
 
 model:
 	$(MAKE) -f formal/model.mk model
@@ -145,7 +152,6 @@ xcheck:
 # Scan shift through every chain of a netlist, on the kit's cell models.
 # The chains and the expected stream come from the netlist itself.
 NETLIST     ?= $(FLOW_DIR)/final/$(TOP).v
-SCAN_DIR    ?= build/scan_shift
 SCAN_KIT     = $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MODELS  = sim/fakeram_256x64.sv sim/fakeram_32x46.sv sim/fakeregfile_64x64.sv
 
@@ -161,7 +167,6 @@ scan-shift:
 # ===========================================================================
 # Sign-off
 # ===========================================================================
-SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_CORES ?= 8
 
 signoff-function:
@@ -175,13 +180,21 @@ signoff-early: ci-flow
 
 # Landing checks: specification, bench, mutants and coverage; the flow
 # through placement with its floorplan check; equivalence of the placed
-# netlist; constraints and taps on the placed design; the reset check.
-ci: signoff-function xcheck ci-flow equiv signoff-early hold-buffer-cases
-	@echo "ci: 6 passed, 0 failed"
+# netlist; constraints and taps on the placed design; the reset check; the
+# 1.25 GHz grade's specification and bench at its period.
+ci: signoff-function xcheck ci-flow equiv signoff-early hold-buffer-cases grade-function
+	@echo "ci: 7 passed, 0 failed"
+
+# The 1.25 GHz grade's lock, design and bench checks: the same RTL and
+# bench at 800 ps. Its mutants and coverage run in its whole sign-off.
+.PHONY: grade-function
+grade-function:
+	signoff run signoff/$(TOP)_1g25.toml --only lock,design,bench \
+	    -j $(SIGNOFF_CORES) --out build/signoff-function-1g25
 
 # The hold buffer count on two small layouts of tests/cases: one with a
 # buffer of each of two classes, and one without a NETS section, which must
-# fail.
+# fail; a limit below the count must fail too.
 .PHONY: hold-buffer-cases
 hold-buffer-cases:
 	@mkdir -p build
@@ -190,6 +203,7 @@ hold-buffer-cases:
 	grep -Eq '^scan +2 +2 ' build/hold_buffers_small.rpt
 	grep -Eq '^input +1 +1 ' build/hold_buffers_small.rpt
 	! python3 scripts/hold_buffers.py --stage cts=tests/cases/hold_buffers_no_nets.def
+	! python3 scripts/hold_buffers.py --stage cts=tests/cases/hold_buffers_small.def --limit 2
 
 # Whole rebuild to GDS and hand-off views, then the full sign-off run and
 # the project's own checks.

@@ -8,30 +8,8 @@
 # ===========================================================================
 # Settings
 # ===========================================================================
-# Margins in ps, in the units of the constraints. Hold is repaired where
-# its wires are known (the specification, section 16.7, Hold budget):
-# - The clock tree stage repairs only misses beyond 15 ps on the placement
-#   estimates. These are the SRAM inputs and the input port registers,
-#   which need that much on any wires; smaller misses wait for the routes.
-# - The route stage repairs setup only. Its global-route estimates read
-#   hold far worse than the extracted routes of the same stage (-36.8 ps
-#   and a total of -5,766 ps, against -19.0 and -1,917 ps, run 15).
-# - The ECO stage repairs every miss on the extracted routes and keeps 6 ps
-#   beyond the 8 ps uncertainty of the constraints, because the flow's
-#   extraction reads hold up to 6.1 ps better than sign-off's on the same
-#   endpoints of release 1.0 (99% of them within 2.5 ps, run 14). The cap
-#   on its buffers is 12% of the cells.
-# - Setup: the stages' repairs stop at their margin, and the routes move
-#   the worst paths (the replay queue macro's read data into the miss
-#   handler's state) by up to 20 ps afterwards. With margins of 10 and 5 ps
-#   at the tree and route stages, run 15's trials ended between +70 and
-#   +93 ps on the extraction; with 40 and 30 ps, run 18 ended at +113 ps.
-export CTS_SETUP_MARGIN    = 40
-export CTS_HOLD_MARGIN     = -15
-export ROUTE_SETUP_MARGIN  = 30
-export ROUTE_HOLD_MARGIN   = none
-export ECO_HOLD_MARGIN     = 6
-export ECO_HOLD_BUFFERS    = 12
+# Margins, the SRAM clock advance and the placement density differ by grade
+# and are set in flow/grade_$(GRADE).mk.
 
 # The kit's hold delay cells fall under the *xp* cells of DONT_USE_CELLS,
 # which keeps the small cells out of the flow. Hold repair alone may use
@@ -40,16 +18,12 @@ export ECO_HOLD_BUFFERS    = 12
 # to 1,984 and their area from 242 to 127 um², with no router violation.
 export HOLD_CELLS          = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
-# SRAM clock pins: distance in um and advance in ps at the fast corner
-export MACRO_CLOCK_REACH   = 25
-export MACRO_CLOCK_ADVANCE = 30
-
 export FILL_CELLS          = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export VIEW_CORNERS        = ss tt ff
 export PYTHON_EXE
 
 # The stamps of these stages also hold this file, whose settings they read.
-BACKEND_INPUTS = $(LAYOUT_INPUTS) flow/backend.mk flow/scan_order.tcl
+BACKEND_INPUTS = $(LAYOUT_INPUTS) flow/backend.mk flow/scan_order.tcl scripts/setup_paths.tcl
 
 # ===========================================================================
 # Clock tree and routing
@@ -109,8 +83,14 @@ $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256
 $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.arrival: $(VIEW_DIR)/inputs.sha256
 	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),timing_$*.log,FLOW_VIEW=$*)
 
-$(VIEW_DIR)/$(TOP)_%.sdc: constraints/handoff_%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).arrival)
-	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),constraints_$*.log,FLOW_VIEW=$* HANDOFF_SDC=$<)
+# The hand-off constraints of each mode: the functional one is the grade's
+VIEW_ARRIVALS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).arrival)
+
+$(VIEW_DIR)/$(TOP)_func.sdc: $(HANDOFF_FUNC_SDC) $(VIEW_ARRIVALS)
+	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),constraints_func.log,FLOW_VIEW=func HANDOFF_SDC=$<)
+
+$(VIEW_DIR)/$(TOP)_shift.sdc: constraints/handoff_shift.sdc $(VIEW_ARRIVALS)
+	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),constraints_shift.log,FLOW_VIEW=shift HANDOFF_SDC=$<)
 
 $(addprefix $(VIEW_DIR)/,$(VIEW_LINKS)): $(VIEW_DIR)/%: | $(FLOW_DIR)/final/$(TOP).odb
 	@test -f $(FLOW_DIR)/final/$* || { echo "views: no $(FLOW_DIR)/final/$*"; exit 1; }
@@ -181,15 +161,15 @@ CHECK_DIR = $(FLOW_DIR)/final
 
 .PHONY: backend-checks
 backend-checks: $(FLOW_DIR)/final/$(TOP).odb
-	CHECK_DEF=$(CHECK_DIR)/$(TOP).def CHECK_REPORT=$(CHECK_DIR)/clock.rpt \
+	CHECK_DEF=$(CHECK_DIR)/$(TOP).def CHECK_REPORT=$(CHECK_DIR)/clock.rpt CHECK_SDC=$(FLOW_SDC) \
 	    openroad -no_splash -exit -threads $(NUM_THREADS) scripts/clock_report.tcl > $(CHECK_DIR)/clock.log 2>&1 \
 	    || { tail -n 20 $(CHECK_DIR)/clock.log; exit 1; }
-	CHECK_DEF=$(CHECK_DIR)/$(TOP).def CHECK_REPORT=$(CHECK_DIR)/stall.rpt \
+	CHECK_DEF=$(CHECK_DIR)/$(TOP).def CHECK_REPORT=$(CHECK_DIR)/stall.rpt CHECK_SDC=$(FLOW_SDC) \
 	    openroad -no_splash -exit -threads $(NUM_THREADS) scripts/stall_path.tcl > $(CHECK_DIR)/stall.log 2>&1 \
 	    || { tail -n 20 $(CHECK_DIR)/stall.log; exit 1; }
 	python3 scripts/vt_share.py $(CHECK_DIR)/$(TOP).def | tee $(CHECK_DIR)/vt_share.rpt
 	python3 scripts/utilization.py $(CHECK_DIR)/$(TOP).def | tee $(CHECK_DIR)/utilization.rpt
 	python3 scripts/hold_buffers.py --stage cts=$(FLOW_DIR)/cts/$(TOP).def \
-	    --stage route=$(FLOW_DIR)/route/$(TOP).def --stage eco=$(CHECK_DIR)/$(TOP).def \
+	    --stage route=$(FLOW_DIR)/route/$(TOP).def --stage eco=$(CHECK_DIR)/$(TOP).def --limit $(HOLD_BUFFER_LIMIT) \
 	    | tee $(CHECK_DIR)/hold_buffers.rpt
 	@cat $(CHECK_DIR)/clock.rpt $(CHECK_DIR)/stall.rpt

@@ -405,6 +405,8 @@ proc report_figures {step} {
         [sta::worst_slack -min -corner ff] [sta::total_negative_slack -min -corner ff]]
 }
 report_figures tree
+source scripts/setup_paths.tcl
+setup_classes $stage_dir/setup_tree.rpt
 
 # ===========================================================================
 # Scan chains in clock order
@@ -442,6 +444,7 @@ check_placement
 connect_supplies
 estimate_parasitics -placement
 report_figures placed
+setup_classes $stage_dir/setup_placed.rpt
 
 report_clock_latency -digits 1
 report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format end

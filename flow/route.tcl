@@ -8,6 +8,7 @@ read_constraints
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer M5
+source scripts/setup_paths.tcl
 
 proc report_figures {step} {
     puts [format "FLOW: %-12s setup ss %7.1f ps (tns %9.1f), hold ff %7.1f ps (tns %9.1f)" $step \
@@ -76,6 +77,7 @@ if {$overflow > 0} {
 
 estimate_parasitics -global_routing
 report_figures global
+setup_classes $stage_dir/setup_global.rpt
 
 # Repair on the wires of the global route, then route again
 repair_design
@@ -97,6 +99,7 @@ if {$overflow > 0} {
 }
 estimate_parasitics -global_routing
 report_figures repaired
+setup_classes $stage_dir/setup_repaired.rpt
 
 # ===========================================================================
 # Detailed route
@@ -127,5 +130,6 @@ write_stage_output
 # The database is written first: extraction drops the router's patches.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_figures extracted
+setup_classes $stage_dir/setup_extracted.rpt
 report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -format end

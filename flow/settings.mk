@@ -8,7 +8,6 @@
 # ===========================================================================
 export PLATFORM_DIR          = $(FLOW_HOME)/platforms/asap7
 export TOP
-export FLOW_SDC              = constraints/func.sdc
 export DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDFL*
 
 # The flow times the functional mode with the scan enable free, so that it
@@ -104,5 +103,5 @@ export SCAN_EXCLUDE          = u_reset_sync.*
 # ===========================================================================
 # Placement
 # ===========================================================================
-export PLACE_DENSITY         = 0.62
+# The density is the grade's (flow/grade_$(GRADE).mk).
 export PLACE_SEED            = 1

@@ -3,13 +3,21 @@
 # ---------------------------------------------------------------------------
 # openroad -exit scripts/clock_report.tcl, with PLATFORM_DIR set. CHECK_DEF
 # names the routed DEF (build/flow/final/pge.def); its folder holds the
-# SPEF of each corner. The report goes to CHECK_REPORT, or to the output.
+# SPEF of each corner. CHECK_SDC names the functional constraints of the
+# grade (constraints/func.sdc). The report goes to CHECK_REPORT, or to the
+# output. The skew of the port registers' clock may be at most
+# CHECK_SKEW_LIMIT ps at every corner (30 unless set): the ports' budgets
+# count from the mean arrival, so a register away from it takes that time
+# from the neighbour's budget.
 set platform  $::env(PLATFORM_DIR)
 set def       [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/final/pge.def"}]
 set spef_dir  [file dirname $def]
 set corners   {ss tt ff}
 set macros    {fakeram_256x64 fakeram_32x46 fakeregfile_64x64}
 set port_sets {emu* link* stall step_enable}
+set sdc       [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/func.sdc"}]
+set skew_limit [expr {[info exists ::env(CHECK_SKEW_LIMIT)] ? $::env(CHECK_SKEW_LIMIT) : 30}]
+set skew_failures {}
 
 # ===========================================================================
 # Design
@@ -36,7 +44,7 @@ foreach macro $macros {
 read_def $def
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc
 # A corner without parasitics gets no section.
 set timed {}
 foreach corner $corners {
@@ -135,7 +143,11 @@ foreach corner $corners {
     line [format "    insertion  %7.1f ps (mean of %d)" $mean [llength $times]]
     line [format "    earliest   %7.1f ps  %s" {*}$first]
     line [format "    latest     %7.1f ps  %s" {*}$last]
-    line [format "    skew       %7.1f ps" [expr {[lindex $last 0] - [lindex $first 0]}]]
+    set skew [expr {[lindex $last 0] - [lindex $first 0]}]
+    line [format "    skew       %7.1f ps (at most %s)" $skew $skew_limit]
+    if {$skew > $skew_limit} {
+        lappend skew_failures [format "%s %.1f ps" $corner $skew]
+    }
     line [format "    from mean  %7.1f ps" [expr {max($mean - [lindex $first 0], [lindex $last 0] - $mean)}]]
     incr sections
 }
@@ -151,6 +163,10 @@ puts $text
 # Every corner must give its section.
 if {[dict size $clock_pins] == 0 || $sections != [llength $corners]} {
     puts "FAIL clock report: [expr {[llength $corners] - $sections}] of [llength $corners] corner sections missing"
+    exit 1
+}
+if {[llength $skew_failures]} {
+    puts "FAIL clock report: port register skew over $skew_limit ps at [join $skew_failures {, }]"
     exit 1
 }
 puts "PASS clock report"

@@ -243,6 +243,7 @@ def main():
                         help="NAME=DEF, in flow order; the last is classified")
     parser.add_argument("--lef", action="append", help="LEF file (repeatable)")
     parser.add_argument("--pattern", default=r"hold[0-9]+", help="name of a hold buffer, a regular expression")
+    parser.add_argument("--limit", type=int, help="most hold buffers allowed; more fail")
     options = parser.parse_args()
 
     try:
@@ -306,6 +307,11 @@ def main():
     sums = [sum(table.get((kind, name), 0) for kind in CLASSES) for name in stage_names]
     print(f"{'total':<12}" + "".join(f"{count:>9}" for count in sums)
           + f"{total:>9}{sum(area.values()):>10.1f}")
+    if options.limit is not None:
+        if total > options.limit:
+            print(f"FAIL hold buffers: {total} is over {options.limit}")
+            return 1
+        print(f"PASS hold buffers: {total} (at most {options.limit})")
     return 0
 
 

@@ -3,12 +3,13 @@
 # ---------------------------------------------------------------------------
 # openroad -exit scripts/stall_path.tcl, with PLATFORM_DIR set. CHECK_DEF
 # names the routed DEF (build/flow/final/pge.def); its folder holds
-# pge_ss.spef. The report goes to CHECK_REPORT, or to the output.
+# pge_ss.spef. CHECK_SDC names the functional constraints of the grade
+# (constraints/func.sdc). The report goes to CHECK_REPORT, or to the output.
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : ""}]
 set def      [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/final/pge.def"}]
 set spef     [file dirname $def]/pge_ss.spef
+set sdc      [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/func.sdc"}]
 set macros   {fakeram_256x64 fakeram_32x46 fakeregfile_64x64}
-set budget   519
 
 # ===========================================================================
 # Design at SS
@@ -31,8 +32,13 @@ foreach macro $macros {
 read_def $def
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc
 read_spef $spef
+
+# The stall output's budget outside the block is 55% of the period (the
+# constraints' share for the clock controller across the quadrant)
+set period [get_property [get_clocks clk] period]
+set budget [expr {round(0.55 * $period)}]
 
 # ===========================================================================
 # Paths
@@ -95,7 +101,7 @@ foreach pin [[$input_path path] pins] {
 
 set mean    [mean_clock_arrival clk]
 set inside  [expr {$output_arrival - $mean}]
-set allowed [expr {943 - $budget - 28}]
+set allowed [expr {round($period) - $budget - 28}]
 
 line "Stall timing at SS on $def"
 line ""
@@ -106,7 +112,7 @@ line ""
 line "Stall output"
 line [format "    clock arrival   %.1f ps (mean at the registers)" $mean]
 line [format "    data at the pin %.1f ps, %.1f ps after the mean" $output_arrival $inside]
-line "    inside budget   $allowed ps (943 less $budget outside and 28 uncertainty)"
+line "    inside budget   $allowed ps ([format %.0f $period] less $budget outside and 28 uncertainty)"
 line [format "    slack           %.1f ps" $output_slack]
 if {$input_slack < 0} {
     lappend failures [format "slack into the stall register is %.1f ps" $input_slack]

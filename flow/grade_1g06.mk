@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------------
+# grade_1g06.mk : settings of the 1.06 GHz grade (943 ps)
+# ---------------------------------------------------------------------------
+# The settings in which the two speed grades differ. The Makefile reads the
+# file of GRADE (make GRADE=1g25 ...); without it, this one. Every other
+# setting is common (flow/settings.mk, flow/backend.mk).
+
+GRADE_CLOCK          = 1.06 GHz
+FLOW_DIR            ?= build/flow
+SIGNOFF_CONFIG       = signoff/$(TOP).toml
+SCAN_DIR            ?= build/scan_shift
+BENCH_PERIOD_NS      = 0.943
+HANDOFF_FUNC_SDC     = constraints/handoff_func.sdc
+export FLOW_SDC      = constraints/func.sdc
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+export PLACE_DENSITY = 0.62
+
+# ===========================================================================
+# Margins in ps, in the units of the constraints
+# ===========================================================================
+# Hold is repaired where its wires are known (the specification, section
+# 16.7, Hold budget):
+# - The clock tree stage repairs only misses beyond 15 ps on the placement
+#   estimates. These are the SRAM inputs and the input port registers,
+#   which need that much on any wires; smaller misses wait for the routes.
+# - The route stage repairs setup only. Its global-route estimates read
+#   hold far worse than the extracted routes of the same stage (-36.8 ps
+#   and a total of -5,766 ps, against -19.0 and -1,917 ps, run 15).
+# - The ECO stage repairs every miss on the extracted routes and keeps 6 ps
+#   beyond the 8 ps uncertainty of the constraints, because the flow's
+#   extraction reads hold up to 6.1 ps better than sign-off's on the same
+#   endpoints of release 1.0 (99% of them within 2.5 ps, run 14). The cap
+#   on its buffers is 12% of the cells.
+# - Setup: the stages' repairs stop at their margin, and the routes move
+#   the worst paths (the replay queue macro's read data into the miss
+#   handler's state) by up to 20 ps afterwards. With margins of 10 and 5 ps
+#   at the tree and route stages, run 15's trials ended between +70 and
+#   +93 ps on the extraction; with 40 and 30 ps, run 18 ended at +113 ps.
+export CTS_SETUP_MARGIN    = 40
+export CTS_HOLD_MARGIN     = -15
+export ROUTE_SETUP_MARGIN  = 30
+export ROUTE_HOLD_MARGIN   = none
+export ECO_HOLD_MARGIN     = 6
+export ECO_HOLD_BUFFERS    = 12
+
+# Hold cells of the final layout at most (backend-checks): the hold budget
+# of the specification, section 16.7
+HOLD_BUFFER_LIMIT          = 5000
+
+# SRAM clock pins: distance in um and advance in ps at the fast corner
+export MACRO_CLOCK_REACH   = 25
+export MACRO_CLOCK_ADVANCE = 30

@@ -1,0 +1,190 @@
+# ---------------------------------------------------------------------------
+# pge_1g25.toml : sign-off configuration of the paging engine, 1.25 GHz grade
+# ---------------------------------------------------------------------------
+# The same design as signoff/pge.toml, built by make GRADE=1g25 into its own
+# folder: the grade's clock (800 ps) in the design file and the functional
+# constraints, the same outline, macros, pins and shift mode.
+include = "signoff/pge_1g25.limits.toml"
+design  = "design_1g25.json"
+
+[vars]
+flow = "build/flow_1g25"
+
+[files]
+synth = "$flow/synth/pge.v"
+def   = "$flow/final/pge.def"
+gds   = "$flow/final/pge.gds"
+
+# Macros
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["sim/fakeram_32x46.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# Scan and reset
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin into the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the synchronizer so that the tester controls reset directly"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["emu*_addr[0]", "emu*_addr[1]", "emu*_addr[2]"]
+reason = "accesses are whole 64-bit words, so the byte offset within the word is ignored"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_1g25.sdc"]
+
+# Scan shift runs at 10 ns in both grades, so the shift constraints are
+# common to them
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Ports that the locked limits leave open, functional mode
+[[timing.port]]
+name = "step_enable"
+modes = ["func"]
+input_ns = [0.0, 0.440]            # 55%, clock controller across the quadrant
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.320]            # 40%, as the emulation ports
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.320]
+load_ff = 4
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+# Shift mode: the same shares of the 10 ns period
+[[timing.port]]
+name = "emu*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "link*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
+
+[[timing.port]]
+name = "stall"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+load_ff = 8
+
+[[timing.port]]
+name = "step_enable"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]              # the tester drives reset around the synchronizer
+
+# Cells of the layout: at most 40,000 placed cells, as in the 1.06 GHz grade
+[[goal]]
+figure = "placed_cells"
+max = 40000
+
+# Hand-off views, committed from make views GRADE=1g25. The abstract is
+# that of the 1.06 GHz grade, byte for byte, so that a chip's floorplan
+# takes either grade.
+[[rebuilt]]
+committed = "views/pge.lef"
+built     = "build/flow_1g25/views/pge.lef"
+
+[[rebuilt]]
+committed = "views/pge_1g25_ss.lib"
+built     = "build/flow_1g25/views/pge_ss.lib"
+
+[[rebuilt]]
+committed = "views/pge_1g25_tt.lib"
+built     = "build/flow_1g25/views/pge_tt.lib"
+
+[[rebuilt]]
+committed = "views/pge_1g25_ff.lib"
+built     = "build/flow_1g25/views/pge_ff.lib"
+
+# Faults for the project's own checks
+[[fault]]
+name    = "stall_unknown_after_reset"
+patch   = "tests/cases/stall_unknown_after_reset.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "cut_scan_chain"
+build   = "bash tests/cases/cut_scan_chain.sh build/flow_1g25/final/pge.v"
+command = "make scan-shift GRADE=1g25"
+says    = "FAIL chain"
+needs   = ["build/flow_1g25/final/pge.v"]
+
+[[fault]]
+name    = "swapped_pins"
+build   = "python3 tests/cases/swap_pins.py build/flow_1g25/place_detail/pge.def emu1_wdata[3] emu1_rdata[3]"
+command = "make check-floorplan GRADE=1g25"
+says    = "FAIL pin order"
+needs   = ["build/flow_1g25/place_detail/pge.def", "build/flow_1g25/synth/area.rpt"]
+
+[[fault]]
+name    = "dropped_model_arc"
+build   = "tclsh tests/cases/drop_model_arc.tcl build/flow_1g25/views build/flow_1g25/views"
+command = "make model-check GRADE=1g25"
+says    = "FAIL link inputs"
+needs   = ["build/flow_1g25/final/pge.v", "build/flow_1g25/final/pge_ss.spef", "build/flow_1g25/final/pge_ff.spef", "build/flow_1g25/views/pge_ss.lib", "build/flow_1g25/views/pge_ff.lib", "build/flow_1g25/views/pge_func.sdc"]
