@@ -38,10 +38,13 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 19   Whole sign-off, slew FAIL  +114.5 ps   0           +10.9 ps    0         0      6,662 um²
 20   Whole sign-off, PASS       +114.5 ps   0           +10.9 ps    0         0      6,662 um²
 21   Release sign-off, PASS     +114.5 ps   0           +10.9 ps    0         0      6,662 um²
+22   1.25 GHz grade, ECO        +52.5 ps    0           +7.4 ps     0         0      n/a
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
 mode and its setup figure is the ``rst_n`` bound after a later placement.
+From run 22 on, a run of the 1.25 GHz grade is timed at 800 ps; its
+figures in this table are the flow's, on its own extraction.
 
 2. Records
 ==========
@@ -79,6 +82,9 @@ mode and its setup figure is the ``rst_n`` bound after a later placement.
 * ``20_signoff.rst``: the whole sign-off of release 1.1 from a fresh clone,
   with the ECO stage's slew repair, against release 1.0.
 * ``21_release.rst``: the release run of the sign-off on the same build.
+* ``22_grade_timing.rst``: the 1.25 GHz grade (800 ps): release 1.1's
+  layout timed at 800 ps, and the grade's flow through placement, the
+  tree and global route, failing endpoints by class of path.
 
 The figures of the last recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command writes and compares. ``images/pge_density.png``
