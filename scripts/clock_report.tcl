@@ -5,10 +5,11 @@
 # names the routed DEF (build/flow/final/pge.def); its folder holds the
 # SPEF of each corner. CHECK_SDC names the functional constraints of the
 # grade (constraints/func.sdc). The report goes to CHECK_REPORT, or to the
-# output. The skew of the port registers' clock may be at most
-# CHECK_SKEW_LIMIT ps at every corner (30 unless set): the ports' budgets
-# count from the mean arrival, so a register away from it takes that time
-# from the neighbour's budget.
+# output. At every corner each port register's clock must lie within
+# CHECK_SKEW_LIMIT ps of the mean arrival at the port registers (30 unless
+# set; the smaller of 5% of the period and 30 ps at both grades): the ports'
+# budgets count from the mean arrival, so a register away from it takes that
+# time from the neighbour's budget.
 set platform  $::env(PLATFORM_DIR)
 set def       [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/final/pge.def"}]
 set spef_dir  [file dirname $def]
@@ -143,12 +144,12 @@ foreach corner $corners {
     line [format "    insertion  %7.1f ps (mean of %d)" $mean [llength $times]]
     line [format "    earliest   %7.1f ps  %s" {*}$first]
     line [format "    latest     %7.1f ps  %s" {*}$last]
-    set skew [expr {[lindex $last 0] - [lindex $first 0]}]
-    line [format "    skew       %7.1f ps (at most %s)" $skew $skew_limit]
-    if {$skew > $skew_limit} {
-        lappend skew_failures [format "%s %.1f ps" $corner $skew]
+    line [format "    skew       %7.1f ps" [expr {[lindex $last 0] - [lindex $first 0]}]]
+    set from_mean [expr {max($mean - [lindex $first 0], [lindex $last 0] - $mean)}]
+    line [format "    from mean  %7.1f ps (at most %s)" $from_mean $skew_limit]
+    if {$from_mean > $skew_limit} {
+        lappend skew_failures [format "%s %.1f ps" $corner $from_mean]
     }
-    line [format "    from mean  %7.1f ps" [expr {max($mean - [lindex $first 0], [lindex $last 0] - $mean)}]]
     incr sections
 }
 
@@ -166,7 +167,7 @@ if {[dict size $clock_pins] == 0 || $sections != [llength $corners]} {
     exit 1
 }
 if {[llength $skew_failures]} {
-    puts "FAIL clock report: port register skew over $skew_limit ps at [join $skew_failures {, }]"
+    puts "FAIL clock report: a port register's clock over $skew_limit ps from the mean at [join $skew_failures {, }]"
     exit 1
 }
 puts "PASS clock report"
