@@ -13,12 +13,15 @@ The engine has one clock, ``clk``, and every port is synchronous to its
 rising edge except ``rst_n``. The ports are listed below. A budget is the part
 of the 943 ps period that the outside world uses, counted from the mean
 arrival of the clock at the block's registers. Inputs end at registers beside
-their pins, and outputs come from registers beside their pins.
+their pins, and outputs come from registers beside their pins. In the
+1.25 GHz grade (800 ps) the ports, pins and cycle behaviour are the same and
+each budget keeps its share of the period: 320 ps where 377 ps stands
+below, 360 ps for 424 ps and 440 ps for 519 ps.
 
 ==================  ===  =====  ============  ======  =============================================
 Port                Dir  Width  Edge          Budget  Function
 ==================  ===  =====  ============  ======  =============================================
-``clk``             in   1      west                  Core clock (943 ps, 10 ns in scan shift)
+``clk``             in   1      west                  Core clock (943 or 800 ps, 10 ns in shift)
 ``rst_n``           in   1      west                  Asynchronous reset, active low (section 8)
 ``emuN_valid``      in   1      north, south  377 ps  Request at this emulation edge
 ``emuN_write``      in   1      north, south  377 ps  1 for a write, 0 for a read

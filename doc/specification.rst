@@ -23,15 +23,18 @@ kit's abstract SRAM views or on the plan before synthesis.
 =====================  =========================================================
 Item                   Value
 =====================  =========================================================
-Clock                  1.06 GHz (943 ps), one domain
+Clock                  1.06 GHz (943 ps), one domain; the 1.25 GHz grade at
+                       800 ps (section 11.1)
 Emulation ports        4, each one 64-bit access per cycle
 Hit latency            7 cycles from port input register to port output register
 Stall latency          3 cycles from capture to the stall register (limit 4)
 Hit throughput         4 x 64 bits x 1.06 GHz = 271 Gb/s without bank conflicts
+                       (320 Gb/s at 1.25 GHz)
 Frame store            64 frames of 512 bytes (32 KB) in 16 banks
 Translation            2 ways, 32 sets, 22-bit tags, one tag macro per port
 Replay queue           64 entries, at most 28 in use
-Board link             128 bits each way, 136 Gb/s each way
+Board link             128 bits each way, 136 Gb/s each way (160 Gb/s at
+                       1.25 GHz)
 Miss cost on the link  clean L + 32 cycles, dirty L + 64 cycles (L is the board
                        latency)
 Macros                 22 (16 frame banks, 4 tag macros, 2 queue macros)
@@ -399,6 +402,47 @@ below. Every port path starts or ends at a register beside its pins.
 a maximum delay of 400 ps, which keeps the wire from the west pin short, and
 no hold check, because the input is asynchronous.
 
+11.1 The 1.25 GHz grade
+-----------------------
+
+The faster version of the chip runs the quadrant clock at 1.25 GHz and
+places the same block: the same outline, macros, pins and cycle behaviour.
+The 1.25 GHz grade is a second implementation of the same RTL, synthesized
+and laid out against 800 ps (``make ... GRADE=1g25``). The modes, corners,
+uncertainty (28 ps setup, 8 ps hold) and derates are those above, and the
+ports keep their shares of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside at 800 ps
+     - Inside, less uncertainty
+   * - ``emu*``, ``scan_in``, ``scan_out``
+     - 320 ps (40%)
+     - 452 ps
+   * - ``link_*``
+     - 360 ps (45%)
+     - 412 ps
+   * - ``stall``, ``step_enable``
+     - 440 ps (55%)
+     - 332 ps
+
+Shift mode runs at 10 ns in both grades, with the same constraints. The
+hit throughput at 1.25 GHz is 4 x 64 bits x 1.25 GHz = 320 Gb/s without
+bank conflicts (at least 318 Gb/s on the workload). The fixed latencies
+(seven cycles a hit, the stall at three) and the miss costs in link
+cycles are those of the 1.06 GHz grade, because the RTL is the same. The
+frame banks are then accessed at 1.25 GHz, so the power of a bank is taken
+as 4.13 mW and that of a tag or queue macro as 1.18 mW.
+
+The stage margins, the SRAM clock advance and the placement density are
+set for each grade in its settings file (``flow/grade_1g25.mk``). The
+1.25 GHz grade uses the values of the 1.06 GHz grade, with the reasons
+given in section 16.7 and in the settings file: the grade's flow closed
+with them (setup +52.5 ps at SS on the flow's extraction of the routed
+layout before the ECO stage, run 22).
+
 12. Floorplan
 =============
 
@@ -727,8 +771,8 @@ The figures used are listed below.
      - Value
      - Source
    * - Period less setup uncertainty
-     - 915 ps
-     - 943 - 28
+     - 915 ps (772 ps at 1.25 GHz)
+     - 943 - 28 (800 - 28)
    * - Scan flop clock to output, setup
      - 67 ps, 24 ps
      - ``SDFHx1`` at 20 ps slew
@@ -773,6 +817,11 @@ Step                        67      80     330        182   48     26   403    5
 Queue head to port input    240     80     300        165   24     34   543    372
 Queue write to macro        67      58     230        127   50     23   325    590
 ==========================  ======  =====  =========  ====  =====  ===  =====  =====
+
+At the 1.25 GHz grade every slack above is 143 ps smaller, and the lookup
+decision keeps about 50 ps by this estimate. The estimate counts 40 ps a
+gate level; synthesis against 800 ps builds the wide compares and adders
+with fewer levels (run 22).
 
 The rows that start or end at a macro (the tag address, the lookup decision,
 both bank stages and both queue paths) rest on the abstract SRAM views and
@@ -851,7 +900,8 @@ Output ports                    0 ps               Clock-to-output and the port 
                                                    register clocked at the mean arrival. No hold cell.
 ==============================  =================  ==========================================================
 
-The flow repairs hold where its wires are known. The clock tree stage,
+The hold budget and its margins are the same in both speed grades. The
+flow repairs hold where its wires are known. The clock tree stage,
 on wires estimated from the placement, repairs only misses beyond 15 ps,
 which the SRAM inputs and the input port registers have on any wires. The
 route stage repairs setup only, because its global-route estimates read
