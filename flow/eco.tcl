@@ -31,6 +31,46 @@ if {[file exists $parasitics/SS.spef] && [file exists $parasitics/FF.spef]} {
 }
 report_figures routed
 
+# The port budgets count from the register nearest the mean clock arrival.
+# Sign-off times one corner at a time, so at each corner that register is
+# the one nearest that corner's mean; with both corners loaded, the
+# constraints take the one register nearest both. For hold, each corner's
+# own register is added as a second reference of the least port delays, so
+# that hold repair sees every reference that sign-off uses. At FF the two
+# registers' early clock arrivals differed by 7 ps on the 1.25 GHz grade's
+# first layout, which left the emulation inputs with 0.45 ps of hold in
+# sign-off's reading against 7.4 ps in the flow's (run 23). clk, rst_n and
+# the test inputs have no budget.
+proc add_corner_hold_references {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk rst_n scan_en test_mode}} {
+            lappend inputs $port
+        }
+    }
+    set outputs [all_outputs]
+    dict for {corner pins} [::clock_arrival::sinks clk] {
+        set mean [::clock_arrival::mean $pins]
+        set nearest ""
+        set gap Inf
+        dict for {pin time} $pins {
+            if {abs($time - $mean) < $gap} {
+                set gap [expr {abs($time - $mean)}]
+                set nearest $pin
+            }
+        }
+        if {$nearest eq ""} {
+            error "no register is clocked at $corner"
+        }
+        set_input_delay  -min 0 -clock clk -reference_pin $nearest -add_delay $inputs
+        set_output_delay -min 0 -clock clk -reference_pin $nearest -add_delay $outputs
+        puts "FLOW: hold reference at $corner: [get_full_name $nearest]"
+    }
+}
+
+add_corner_hold_references
+report_figures references
+
 # ===========================================================================
 # Repair
 # ===========================================================================
