@@ -39,6 +39,7 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 20   Whole sign-off, PASS       +114.5 ps   0           +10.9 ps    0         0      6,662 um²
 21   Release sign-off, PASS     +114.5 ps   0           +10.9 ps    0         0      6,662 um²
 22   1.25 GHz grade, ECO        +52.5 ps    0           +7.4 ps     0         0      n/a
+23   1.25 GHz trial, hold FAIL  n/a         n/a         -2.45 ps    0         n/a    n/a
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -85,6 +86,9 @@ figures in this table are the flow's, on its own extraction.
 * ``22_grade_timing.rst``: the 1.25 GHz grade (800 ps): release 1.1's
   layout timed at 800 ps, and the grade's flow through placement, the
   tree and global route, failing endpoints by class of path.
+* ``23_grade_trial.rst``: the first sign-off trial of the 1.25 GHz grade,
+  which missed hold at one emulation input by 2.45 ps, its cause (the
+  port reference register of each corner) and the ECO stage's fix.
 
 The figures of the last recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command writes and compares. ``images/pge_density.png``
