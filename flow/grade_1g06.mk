@@ -5,7 +5,6 @@
 # file of GRADE (make GRADE=1g25 ...); without it, this one. Every other
 # setting is common (flow/settings.mk, flow/backend.mk).
 
-GRADE_CLOCK          = 1.06 GHz
 FLOW_DIR            ?= build/flow
 SIGNOFF_CONFIG       = signoff/$(TOP).toml
 SCAN_DIR            ?= build/scan_shift
@@ -16,6 +15,8 @@ export FLOW_SDC      = constraints/func.sdc
 # ===========================================================================
 # Placement
 # ===========================================================================
+# Global placement's target density, the same since the first placement
+# (run 01) in every signed-off layout.
 export PLACE_DENSITY = 0.62
 
 # ===========================================================================
@@ -50,6 +51,9 @@ export ECO_HOLD_BUFFERS    = 12
 # of the specification, section 16.7
 HOLD_BUFFER_LIMIT          = 5000
 
-# SRAM clock pins: distance in um and advance in ps at the fast corner
+# SRAM clock pins: each SRAM hangs on its own buffer on a leaf within the
+# reach (um) of its registers, clocked at least the advance (ps, at the fast
+# corner) before them, because its inputs need 50 ps of hold at every
+# corner (run 03).
 export MACRO_CLOCK_REACH   = 25
 export MACRO_CLOCK_ADVANCE = 30

@@ -2,10 +2,9 @@
 # grade_1g25.mk : settings of the 1.25 GHz grade (800 ps)
 # ---------------------------------------------------------------------------
 # The settings in which the two speed grades differ. The Makefile reads the
-# file of GRADE (make GRADE=1g25 ...); without it, this one. Every other
-# setting is common (flow/settings.mk, flow/backend.mk).
+# file of GRADE (make GRADE=1g25 ...); without it, flow/grade_1g06.mk.
+# Every other setting is common (flow/settings.mk, flow/backend.mk).
 
-GRADE_CLOCK          = 1.25 GHz
 FLOW_DIR            ?= build/flow_1g25
 SIGNOFF_CONFIG       = signoff/$(TOP)_1g25.toml
 SCAN_DIR            ?= build/scan_shift_1g25
@@ -16,6 +15,8 @@ export FLOW_SDC      = constraints/func_1g25.sdc
 # ===========================================================================
 # Placement
 # ===========================================================================
+# Global placement's target density, the 1.06 GHz grade's. The grade's
+# layout with it routed with no overflow and no violation (run 22).
 export PLACE_DENSITY = 0.62
 
 # ===========================================================================
@@ -39,6 +40,9 @@ export PLACE_DENSITY = 0.62
 #   handler's state) by up to 20 ps afterwards. With margins of 10 and 5 ps
 #   at the tree and route stages, run 15's trials ended between +70 and
 #   +93 ps on the extraction; with 40 and 30 ps, run 18 ended at +113 ps.
+# The 1.25 GHz grade keeps the 1.06 GHz grade's margins: with them its
+# routed layout had +52.5 ps of setup before the ECO stage (run 22), and
+# +67.2 ps of setup and +7.0 ps of hold in sign-off (run 24).
 export CTS_SETUP_MARGIN    = 40
 export CTS_HOLD_MARGIN     = -15
 export ROUTE_SETUP_MARGIN  = 30
@@ -50,6 +54,11 @@ export ECO_HOLD_BUFFERS    = 12
 # of the specification, section 16.7
 HOLD_BUFFER_LIMIT          = 2500
 
-# SRAM clock pins: distance in um and advance in ps at the fast corner
+# SRAM clock pins: each SRAM hangs on its own buffer on a leaf within the
+# reach (um) of its registers, clocked at least the advance (ps, at the fast
+# corner) before them, because its inputs need 50 ps of hold at every
+# corner (run 03).
+# The grade keeps both: the hold of the SRAM inputs does not depend on the
+# period, and no SRAM read path failed setup after the tree (run 22).
 export MACRO_CLOCK_REACH   = 25
 export MACRO_CLOCK_ADVANCE = 30
