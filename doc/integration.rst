@@ -10,7 +10,7 @@ Paging engine integration notes
 ========
 
 The paging engine ``pge`` is a flat hard block with one clock, ``clk``, at
-1.06 GHz. It sits between the two processor arrays of a quadrant, which abut
+1.06 GHz, or at 1.25 GHz in the faster speed grade (section 10). It sits between the two processor arrays of a quadrant, which abut
 its north and south edges. The board memory link and the clock controller
 connect at its west edge, and scan at its east edge. The chip carries four
 engines, one per quadrant. The ports and packets are specified in *Paging
@@ -81,7 +81,8 @@ across the quadrant, so the wire from the west edge to it must fit in that
 share. Inside the block, ``step_enable`` goes straight to a register in the
 row beside its pin, and ``stall`` comes from a register beside its own pin.
 On the signed-off layout ``stall`` reaches its pin 161 ps after the mean
-clock arrival at SS, against the 396 ps that the block may use (run 20).
+clock arrival at SS, against the 396 ps that the block may use (run 24;
+at 1.25 GHz 189 ps against 332 ps, section 10).
 After a reset, edge R is an emulation edge only if ``step_enable`` was high
 at R - 1, and ``stall`` is high from the first edge in reset, so a
 controller that follows rule 3 has stopped the emulation before the engine
@@ -211,9 +212,11 @@ The static IR drop limit of the block is 3% of the supply on each rail. The
 block's analysis assumes ideal supplies at its M9 pins, fed at the bump
 pitch over the straps, so it covers the block's share only. The drop in the
 chip grid down to the block's M9 pins adds to it, and the chip must keep its
-own drop within the remainder of the chip's budget. For the chip's analysis the macros draw 62 mW (16 banks at
-3.5 mW and six tag and queue macros at 1 mW). The cells' power comes from the
-sustained workload and is given with the hand-off views.
+own drop within the remainder of the chip's budget. For the chip's analysis
+the macros draw 62 mW (16 banks at 3.5 mW and six tag and queue macros at
+1 mW), and 73 mW in the 1.25 GHz grade (4.13 and 1.18 mW). The cells' power
+on the sustained workload is 13.6 mW at 1.06 GHz and 15.9 mW at 1.25 GHz
+(run 24, the sign-off's power less the macros).
 
 7. Clock
 ========
@@ -222,15 +225,16 @@ sustained workload and is given with the hand-off views.
 block. The chip's clock tree must reach the block's ``clk`` pin early by the
 block's insertion delay, so that the block's registers are clocked with the
 registers of the processor arrays and the controllers. The insertion delay
-to the 929 port registers of the signed-off layout is listed below (run 20,
-clock report with extracted parasitics).
+to the 929 port registers of the signed-off layout is listed below (run 24,
+clock report with extracted parasitics). Section 10 gives the 1.25 GHz
+grade's.
 
 ======  ==============  ============  ===========  ============
 Corner  Mean (ps)       Earliest      Latest       Skew (ps)
 ======  ==============  ============  ===========  ============
 SS      303.4           293.2         324.9        31.7
 TT      226.5           214.9         243.6        28.7
-FF      183.5           170.2         197.9        27.8
+FF      183.5           170.2         197.9        27.7
 ======  ==============  ============  ===========  ============
 
 The port budgets of section 8 count from the mean arrival at these
@@ -270,12 +274,14 @@ clock paths below the ``clk`` pin, so a different driver or slew at that
 pin moves launch and capture alike, and a flat timer with the block's
 parasitics reads them as the block's sign-off does. The chip keeps its
 own uncertainty for its own paths. At the ports, a chip that reads the
-timing models sees them within the residuals of section 9, at most 1.3 ps
+timing models sees them within the residuals of section 9, at most 2.0 ps
 lower than flat at FF, and every port group keeps more than that: the
-least flat hold slack at FF of a port group is 19.9 ps (emulation and
-link inputs; run 20). The block's own repair keeps 6 ps beyond the
-uncertainty on its extraction, which reads hold up to 6.1 ps better than
-the sign-off's (specification, section 16.7).
+least flat hold slack at FF of a port group is 16.3 ps (emulation inputs;
+run 24). The block's own repair keeps 6 ps beyond the uncertainty on its
+extraction, which reads hold up to 6.1 ps better than the sign-off's
+(specification, section 16.7), and it repairs the ports against the
+register nearest the mean arrival of each corner, as sign-off times them
+one corner at a time.
 
 In shift mode (10 ns) the scan and port budgets are 40% and the link 45%,
 as in the functional mode.
@@ -299,7 +305,7 @@ at SS.
 ``make model-check`` times each model with its constraints and the flat
 final layout with the sign-off constraints, and compares the worst slack of
 each port group. The results on the signed-off layout are listed below
-(run 20, in ps). The difference is the model's slack less the flat one.
+(run 24, in ps). The difference is the model's slack less the flat one.
 The flat layout has credit for the clock path that a port register shares
 with the register of the mean arrival (CRPR), which a model cannot have, so
 the model reads lower at the outputs. The residual, the difference without
@@ -311,12 +317,12 @@ Setup at SS is listed below.
 ==================  ======  ======  ==========  =====  ========
 Group               Flat    Model   Difference  CRPR   Residual
 ==================  ======  ======  ==========  =====  ========
-Emulation inputs     243.6   250.0        +6.5    0.0      +8.1
-Emulation outputs    307.7   280.7       -27.1   45.5      +2.1
-Link inputs          143.7   151.9        +8.2    0.0      +8.2
-Link outputs         200.0   184.0       -15.9   17.2      +1.8
-``stall``            219.0   211.4        -7.6    9.5      +1.9
-``step_enable``      183.0   189.5        +6.6    0.0      +6.6
+Emulation inputs     237.4   245.3        +7.9    0.0      +9.1
+Emulation outputs    308.7   281.6       -27.1   38.8      +2.1
+Link inputs          144.7   152.9        +8.2    0.0      +8.2
+Link outputs         200.9   185.0       -15.9   17.2      +1.8
+``stall``            219.9   212.3        -7.6    9.5      +1.9
+``step_enable``      184.0   190.5        +6.5    0.0      +6.5
 ==================  ======  ======  ==========  =====  ========
 
 Hold at FF is listed below.
@@ -324,9 +330,9 @@ Hold at FF is listed below.
 ==================  ======  ======  ==========  =====  ========
 Group               Flat    Model   Difference  CRPR   Residual
 ==================  ======  ======  ==========  =====  ========
-Emulation inputs      19.9    19.3        -0.6    0.0      -1.3
+Emulation inputs      16.3    15.3        -1.0    0.0      -2.0
 Emulation outputs     25.6    15.8        -9.8   10.8      +1.0
-Link inputs           19.9    19.0        -0.9    0.0      -1.2
+Link inputs           21.4    20.4        -1.0    0.0      -1.2
 Link outputs          43.2    38.5        -4.7   16.8      +1.0
 ``stall``             26.9    22.3        -4.7    5.5      +0.9
 ``step_enable``       33.4    32.5        -0.9    0.0      -0.9
@@ -336,3 +342,83 @@ A model of the shift mode is not written. The shift constraints are read
 against the functional models, which is close because the clock gates are
 held open in both modes and the tree is the same, but the shift paths
 inside the block are not in the model.
+
+10. The 1.25 GHz grade
+======================
+
+The 1.25 GHz grade is the same block built again at 800 ps: the same RTL
+and cycle behaviour, outline, macros, pins, orientations, supply pins and
+scan chains. Its LEF abstract is byte-identical to the 1.06 GHz grade's
+(``views/pge.lef``), so a chip's floorplan takes either grade. What the
+chip must do differently is listed below; sections 2 to 6 apply unchanged.
+
+Views. A chip clocked at 1.06 GHz takes ``views/pge_ss.lib``,
+``pge_tt.lib`` and ``pge_ff.lib`` with the 1.06 GHz grade's GDS, netlist
+and parasitics (``make views``). A chip clocked at 1.25 GHz takes
+``views/pge_1g25_ss.lib``, ``pge_1g25_tt.lib`` and ``pge_1g25_ff.lib``
+with the 1.25 GHz grade's GDS, netlist and parasitics (``make views
+GRADE=1g25``, in ``build/flow_1g25/views``). Both grades' models name the
+cell ``pge``, so one chip loads one grade only. The 1.25 GHz grade may
+also serve a chip at 1.06 GHz, with the 1.06 GHz hand-off constraints: it
+meets the shorter period and therefore the longer one, with more power per
+cycle than the 1.06 GHz grade. The 1.06 GHz grade cannot serve a chip at
+1.25 GHz (it misses 800 ps by 30 ps, run 22).
+
+Port budgets. The shares of section 8 stay the same, so the budgets at
+800 ps are 320 ps for the emulation and scan ports, 360 ps for the link
+and 440 ps for ``stall`` and ``step_enable``, counted from the mean clock
+arrival at the block's registers. Drivers and loads are those of section
+8. The shift mode (10 ns) is the same in both grades.
+
+Clock. The insertion delay to the 929 port registers is listed below (run
+24, clock report with extracted parasitics). A chip tree that balances the
+block's pin to the mean arrival at each corner gives the neighbours the
+budgets above.
+
+======  ==============  ============  ===========  ============
+Corner  Mean (ps)       Earliest      Latest       Skew (ps)
+======  ==============  ============  ===========  ============
+SS      300.8           281.8         312.1        30.3
+TT      225.7           210.2         235.9        25.7
+FF      183.4           169.8         193.3        23.5
+======  ==============  ============  ===========  ============
+
+Stall timing (run 24, SS, extracted). ``stall`` reaches its pin 189.2 ps
+after the mean clock arrival at the registers (299.5 ps), 181.1 ps inside
+the 332 ps that the 440 ps budget leaves with the uncertainty. The worst path into the stall register keeps 210.5 ps. The
+clock controller's rule of section 2 is the same in cycles.
+
+Hold margin. As section 8: no margin beyond the uncertainty inside the
+block, and at the ports the model's residual, at most 1.3 ps lower than
+flat at FF, against at least 10.3 ps of flat port hold at FF (emulation
+inputs). The block's worst hold at FF is 7.0 ps, inside the block.
+
+Timing model. The model check of the 1.25 GHz grade's models against its
+flat layout (run 24, in ps, as section 9) is listed below: setup at SS,
+then hold at FF.
+
+==================  ======  ======  ==========  =====  ========
+Group               Flat    Model   Difference  CRPR   Residual
+==================  ======  ======  ==========  =====  ========
+Emulation inputs     177.4   184.2        +6.9    0.0      +8.1
+Emulation outputs    155.1   126.8       -28.3   45.2      +2.1
+Link inputs           66.5    73.6        +7.2    0.0      +7.2
+Link outputs         113.0   101.2       -11.8   13.6      +2.3
+``stall``            129.4   121.4        -8.0    9.5      +1.5
+``step_enable``      124.1   130.6        +6.6    0.0      +6.6
+==================  ======  ======  ==========  =====  ========
+
+==================  ======  ======  ==========  =====  ========
+Group               Flat    Model   Difference  CRPR   Residual
+==================  ======  ======  ==========  =====  ========
+Emulation inputs      10.3     9.7        -0.6    0.0      -1.3
+Emulation outputs     27.9    20.5        -7.4    8.3      +1.0
+Link inputs           17.9    17.1        -0.8    0.0      -1.0
+Link outputs          32.9    24.4        -8.5   15.9      +1.0
+``stall``             38.7    34.2        -4.6    5.5      +1.0
+``step_enable``       34.2    33.3        -0.9    0.0      -0.9
+==================  ======  ======  ==========  =====  ========
+
+The link inputs keep the least setup margin of the ports at 1.25 GHz:
+66.5 ps flat at SS beyond the 360 ps budget. A chip that gives the link
+controller more of the period takes it from there.

@@ -38,7 +38,9 @@ Board link             128 bits each way, 136 Gb/s each way (160 Gb/s at
 Miss cost on the link  clean L + 32 cycles, dirty L + 64 cycles (L is the board
                        latency)
 Macros                 22 (16 frame banks, 4 tag macros, 2 queue macros)
-Cells                  42,337 placed and routed (7,227 um²), planned about 48,000
+Cells                  35,660 placed and routed (6,661 um²) at 1.06 GHz and
+                       36,105 (6,629 um²) at 1.25 GHz (run 24), planned about
+                       48,000
 Outline                3.5:1, die 362.88 x 103.68 um, frozen at RTL freeze
 =====================  =========================================================
 
@@ -441,7 +443,7 @@ set for each grade in its settings file (``flow/grade_1g25.mk``). The
 1.25 GHz grade uses the values of the 1.06 GHz grade, with the reasons
 given in section 16.7 and in the settings file: the grade's flow closed
 with them (setup +52.5 ps at SS on the flow's extraction of the routed
-layout before the ECO stage, run 22).
+layout before the ECO stage, run 22; +67.2 ps in sign-off, run 24).
 
 12. Floorplan
 =============

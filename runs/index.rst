@@ -40,6 +40,8 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 21   Release sign-off, PASS     +114.5 ps   0           +10.9 ps    0         0      6,662 um²
 22   1.25 GHz grade, ECO        +52.5 ps    0           +7.4 ps     0         0      n/a
 23   1.25 GHz trial, hold FAIL  n/a         n/a         -2.45 ps    0         n/a    n/a
+24   1.06 GHz, whole, PASS      +114.7 ps   0           +10.9 ps    0         0      6,661 um²
+24   1.25 GHz, whole, PASS      +67.2 ps    0           +7.0 ps     0         0      6,629 um²
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -89,8 +91,12 @@ figures in this table are the flow's, on its own extraction.
 * ``23_grade_trial.rst``: the first sign-off trial of the 1.25 GHz grade,
   which missed hold at one emulation input by 2.45 ps, its cause (the
   port reference register of each corner) and the ECO stage's fix.
+* ``24_signoff.rst``: the whole sign-off of both speed grades from a fresh
+  clone, release 1.2, with the cost of the 1.25 GHz grade against release
+  1.1.
 
-The figures of the last recorded sign-off run are kept in ``signoff.csv``,
+The figures of the last recorded sign-off run of each grade are kept in
+``signoff.csv`` (rows ``pge`` from run 20, rows ``pge_1g25`` from run 24),
 which the sign-off command writes and compares. ``images/pge_density.png``
-is the placement density of the release 1.1 layout, cell area in 5 um
-bins.
+and ``images/pge_1g25_density.png`` are the placement densities of the two
+grades' release 1.2 layouts (run 24), cell area in 5 um bins.

@@ -40,3 +40,44 @@ pge,setup_slack_ns,0.114451
 pge,synth_cells,27678
 pge,timed_endpoints,48285
 pge,wire_length_um,666042
+pge_1g25,bench_board_latency_cycles,12
+pge_1g25,bench_clean_miss_cycles,44
+pge_1g25,bench_clean_miss_stall_cycles,75
+pge_1g25,bench_dirty_miss_cycles,76
+pge_1g25,bench_dirty_miss_stall_cycles,112
+pge_1g25,bench_hit_gbps,320
+pge_1g25,bench_hit_latency_bank0_cycles,7
+pge_1g25,bench_hit_latency_bank10_cycles,7
+pge_1g25,bench_hit_latency_bank11_cycles,7
+pge_1g25,bench_hit_latency_bank12_cycles,7
+pge_1g25,bench_hit_latency_bank13_cycles,7
+pge_1g25,bench_hit_latency_bank14_cycles,7
+pge_1g25,bench_hit_latency_bank15_cycles,7
+pge_1g25,bench_hit_latency_bank1_cycles,7
+pge_1g25,bench_hit_latency_bank2_cycles,7
+pge_1g25,bench_hit_latency_bank3_cycles,7
+pge_1g25,bench_hit_latency_bank4_cycles,7
+pge_1g25,bench_hit_latency_bank5_cycles,7
+pge_1g25,bench_hit_latency_bank6_cycles,7
+pge_1g25,bench_hit_latency_bank7_cycles,7
+pge_1g25,bench_hit_latency_bank8_cycles,7
+pge_1g25,bench_hit_latency_bank9_cycles,7
+pge_1g25,bench_hit_latency_cycles,7
+pge_1g25,bench_stall_latency_cycles,3
+pge_1g25,bench_workload_end_ns,4880
+pge_1g25,bench_workload_start_ns,3280.8
+pge_1g25,cell_area_um2,6629.34
+pge_1g25,clean_miss_link_cycles,32
+pge_1g25,core_area_um2,35626.5
+pge_1g25,die_area_um2,37623.4
+pge_1g25,dirty_miss_link_cycles,64
+pge_1g25,excepted_endpoints,5
+pge_1g25,exceptions,7
+pge_1g25,hold_slack_ns,0.006999
+pge_1g25,max_delays_ns,0.4
+pge_1g25,period_ns,0.8
+pge_1g25,power_mw,173.076
+pge_1g25,setup_slack_ns,0.067191
+pge_1g25,synth_cells,28272
+pge_1g25,timed_endpoints,48285
+pge_1g25,wire_length_um,646359
