@@ -8,7 +8,8 @@ Paging engine pge
 
 The paging engine caches pages of emulated DRAM models for one quadrant of
 the emulation compute chip. Four emulation ports read and write 64-bit words
-at 1.06 GHz. A page on chip returns its data seven cycles after capture, and
+at 1.06 GHz, or at 1.25 GHz in the faster speed grade, which is the same
+block laid out again against 800 ps. A page on chip returns its data seven cycles after capture, and
 a page that is not on chip stops the emulation clock while it is fetched over
 the 128-bit board memory link. The block is flat on ASAP7, with 16 frame
 banks around a crossbar, 22 SRAM macros and about 48,000 cells.

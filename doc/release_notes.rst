@@ -6,7 +6,148 @@
 Paging engine release notes
 ==============================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 adds the 1.25 GHz speed grade: the same design synthesized and
+laid out against 800 ps, in the same outline and with the same pins, as a
+second signed-off implementation beside the 1.06 GHz grade. Both layouts
+are built from the sources of commit 90d1796, one flow and one set of stage
+scripts, the grade chosen by ``GRADE=1g25``. Run 24, from a fresh clone of
+that commit with an empty build folder, gave SIGNOFF PASS for both grades
+(``make signoff`` and ``make signoff GRADE=1g25 SIGNOFF_ARGS=--record``),
+and run 25, ``--release`` on the same builds, gave SIGNOFF PASS with
+nothing open for both. Later commits change only records, documents and
+the comments of the grade settings files, after which both grades rebuilt
+to byte-identical layouts (run 25). The RTL, the outline, the macros, the
+pins and the 1.06 GHz constraints are unchanged.
+
+1.1 What changed and why
+------------------------
+
+* The specification's limits for the grade are locked in
+  ``signoff/pge_1g25.limits.toml``: 800 ps with the same uncertainty, the
+  port budgets at the same shares (320, 360 and 440 ps), macro power at the
+  higher access rate, 318 Gb/s of hit throughput, the same latencies, miss
+  costs, outline, layers and drop.
+* ``flow/grade_1g06.mk`` and ``flow/grade_1g25.mk`` hold what differs by
+  grade; everything else is common. ``make`` without ``GRADE`` builds the
+  1.06 GHz grade as before. The grade has its own constraints
+  (``constraints/func_1g25.sdc``, ``handoff_func_1g25.sdc``; shift mode is
+  common), design file (``design_1g25.json``: every bench and gate-level
+  run at 0.8 ns), sign-off file (``signoff/pge_1g25.toml``, with the goal of
+  at most 40,000 placed cells) and build folder. Its margins, SRAM clock
+  advance and placement density are those of the 1.06 GHz grade: the
+  grade's flow closed with them (run 22).
+* Run 22 timed release 1.1's routed layout at 800 ps: 13 endpoints failed
+  by up to 30.0 ps, all in the miss handler, where synthesis against 943 ps
+  had built the window compare and the page adders as ripple chains. The
+  grade is synthesized against 800 ps, which shortens those chains (7
+  full adders on the worst adder path instead of 14) with 2% more cells
+  and no RTL change. Its flow then failed only transiently (after the tree
+  by 9.6 ps at a link input, at global route by 36.9 ps on the forward bus
+  to the west-end banks) and the routed layout had +52.5 ps.
+* The ECO stage repairs port hold against the register nearest the mean
+  clock arrival of each corner. Sign-off times one corner at a time and
+  takes that corner's register as the ports' reference; the flow, with two
+  corners loaded, took one register nearest both, 7 ps later at FF. The
+  grade's first layout met hold in the flow by 7.4 ps and missed it by
+  2.45 ps at one emulation input in sign-off (run 23). This changes the
+  1.06 GHz grade's ECO stage and final layout too (hold cells 1,974
+  instead of 1,984), whose timing models were rebuilt.
+* ``scripts/setup_paths.tcl`` reports failing setup endpoints by class of
+  path with the parts of each class's worst path; the tree and route stages
+  write it at each step.
+* The clock report fails when a port register lies more than 30 ps from
+  the mean arrival at any corner; the stall check reads the period and
+  budget of the grade's constraints; ``hold_buffers.py --limit`` fails
+  over a count (5,000 at 1.06 GHz, 2,500 at 1.25 GHz, in the backend
+  checks). CI also runs the grade's design and bench checks at 800 ps.
+* The specification (section 11.1), the interface and the integration
+  notes (section 10) state the grade's clock, budgets and views.
+
+1.2 Figures
+-----------
+
+The main figures of run 24 against release 1.1 (run 20). Figures that rest
+on the kit's abstract SRAM views are estimates (est.). ``runs/24_signoff.rst``
+has the full table.
+
+===============================  ==================  ==================  ==================
+Figure                           1.06 GHz, run 20    1.06 GHz, run 24    1.25 GHz, run 24
+===============================  ==================  ==================  ==================
+Setup slack, func, SS            +114.5 ps (est.)    +114.7 ps (est.)    +67.2 ps (est.)
+Hold slack, func and shift, FF   +10.9 ps            +10.9 ps            +7.0 ps
+Setup slack, shift, SS           +4.26 ns            +4.26 ns            +4.26 ns
+Port register skew (sign-off)    27.1 ps             27.1 ps             32.4 ps
+Hit throughput                   271.47 Gb/s         271.47 Gb/s         320 Gb/s
+Placed cells                     35,670              35,660              36,105
+Hold cells                       1,984               1,974               1,675
+Cell area, utilization           6,662 um², 52.9%    6,661 um², 52.9%    6,629 um², 52.9%
+SLVT share                       0.7%                0.7%                1.6%
+Wire length                      666,042 um          666,038 um          646,359 um
+Standard-cell power              13.62 mW            13.63 mW            15.87 mW
+Power on the workload            147.3 mW (est.)     147.3 mW (est.)     173.1 mW (est.)
+Static drop, VDD                 1.88% (est.)        1.88% (est.)        2.22% (est.)
+===============================  ==================  ==================  ==================
+
+The cost of the 1.25 GHz grade against release 1.1: 435 more placed cells
+(+1.2%), 0.5% less cell area, 3.0% less wire, 16.5% more standard-cell
+power for an 18% faster clock, 0.34 points more static drop, and setup and
+hold slacks of 67.2 and 7.0 ps against 114.7 and 10.9 ps. The bench's
+latencies (seven-cycle hits on every bank, the stall at three cycles) and
+miss costs are the same in both grades, on the RTL and on each final
+netlist.
+
+1.3 Views
+---------
+
+Both grades' LEF abstracts are byte-identical to ``views/pge.lef``
+(release 1.1's). The 1.06 GHz grade's three timing models were rebuilt
+with its new ECO; the 1.25 GHz grade's are ``views/pge_1g25_ss.lib``,
+``pge_1g25_tt.lib`` and ``pge_1g25_ff.lib``. All seven are held by
+``[[rebuilt]]`` entries. The integration notes give each grade's insertion
+delays, model residuals and stall timing, and which views a chip takes.
+
+1.4 What was not rerun
+----------------------
+
+The RTL did not change. The bench, coverage and mutants ran in both
+grades' whole sign-offs (at 0.943 and 0.8 ns) and the grade's design and
+bench checks run in CI; the Murphi models were not rerun. The bad-input
+demonstrations of earlier releases were not repeated by hand; the
+committed faults ran in both sign-offs. The changed clock report was seen
+to fail with a limit of 10 ps on the grade's layout (run 23), and
+``hold_buffers.py --limit`` fails in the CI case ``hold-buffer-cases``.
+``setup_paths.tcl`` is a report, run in the flow and by hand for run 22;
+it stops on a path it cannot read, but no bad input was shown to it. The
+TT and FF setup of the grade and the shift mode were judged by sign-off
+only. CI does not build the grade's layout.
+
+1.5 Known weaknesses of release 1.2
+-----------------------------------
+
+* The 1.25 GHz grade's hold at FF is +7.0 ps, less than the 1.06 GHz
+  grade's 10.9 ps; the ECO's 6 ps beyond the uncertainty rest on the
+  extraction difference that run 14 measured on release 1.0's layout.
+* The grade's setup at SS is 67.2 ps, on estimated SRAM timing: the replay
+  queue and frame bank read paths rest on the abstract views' typical
+  clock-to-output with a 10% derate.
+* The input port registers still take the largest share of hold cells
+  (800 of 1,675 at 1.25 GHz, 835 of 1,974 at 1.06 GHz), for the reason
+  given in section 2.5.
+* The link inputs keep the least setup margin of the ports at 1.25 GHz,
+  66.5 ps flat at SS.
+* The grade's margins, SRAM clock advance and placement density are the
+  1.06 GHz grade's; they were not tuned for 800 ps because the grade closed
+  with them.
+* The surviving mutant of release 1.0 still survives in both grades
+  (``rtl/tag_state.sv``, line 48; section 7).
+* As in earlier releases: abstract typical-only SRAM views, pessimistic
+  macro power in the drop analysis, a cut-down Murphi model, functional-mode
+  timing models only, and picture shading by inference.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with its hold repair done at the cause. The RTL,
@@ -21,7 +162,7 @@ work (commit 23cadd5, without the hold delay cells) was signed off in runs
 failed the sign-off's slew limit on two pins (run 19), which the ECO
 stage now repairs.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 Release 1.0 carried 13,660 hold buffers, 29% of its 47,554 placed cells,
@@ -58,7 +199,7 @@ sign-off's on the same wires. The changes:
 * The README and these notes no longer claim a tag: each release is named
   by its commit.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main figures of run 20 against run 12 (release 1.0) are listed below.
@@ -93,33 +234,33 @@ registers now take the largest share: their inputs change at the mean
 clock arrival with no minimum delay, and they are clocked 10 to 15 ps
 after the mean.
 
-1.3 Views
+2.3 Views
 ---------
 
 The LEF abstract is byte-identical to release 1.0's, pins included. The
 three timing models were rebuilt and committed. The integration notes give
 the new insertion delays, model residuals and stall timing (run 20).
 
-1.4 What was not rerun
+2.4 What was not rerun
 ----------------------
 
 The RTL did not change, so the bench, coverage and mutants were rerun
 only as parts of the whole sign-off runs and of the landing checks, with
 the same results as release 1.0, and the Murphi models were not rerun. The checks of section
-5.2 that did not apply to release 1.0 do not apply to release 1.1 either.
-The bad-input demonstrations of section 5.1 were not repeated by hand; the
+6.2 that did not apply to release 1.0 do not apply to release 1.1 either.
+The bad-input demonstrations of section 6.1 were not repeated by hand; the
 committed faults ran in runs 16, 19 and 20. The new scripts ``hold_buffers.py``
 (CI case ``hold-buffer-cases``, a DEF without NETS) and ``power_split.py``
 (a file without its columns, by hand) were seen to fail on a bad input.
 ``hold_slack.tcl`` is a measurement, run by hand for run 14, with no bad
 input shown.
 
-1.5 Known weaknesses of release 1.1
+2.5 Known weaknesses of release 1.1
 -----------------------------------
 
 * The mutant of release 1.0 still survives (bit 6 of the offset in
   ``valid[{lookup_set[port], 1'b0} +: 2]``, ``rtl/tag_state.sv``, line 48;
-  section 6). The RTL did not change and no test was changed for it.
+  section 7). The RTL did not change and no test was changed for it.
 * Hold at FF has +10.9 ps of slack, less than release 1.0's 14.1 ps. The
   ECO stage's 6 ps cover the largest difference between the flow's
   extraction and sign-off's that run 14 found on release 1.0's layout; a
@@ -143,9 +284,9 @@ input shown.
   about 134 mW of macro power against the specification's 62 mW, the Murphi
   model is cut down, the timing models cover the functional mode only, and
   the pictures shade unnamed cells by inference, as in release 1.0
-  (section 6).
+  (section 7).
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 delivers the paging engine ``pge`` as a hard block for the
@@ -157,7 +298,7 @@ that commit, gave SIGNOFF PASS, and run 13, ``signoff run
 signoff/pge.toml --release`` on the same build, gave SIGNOFF PASS with
 nothing open.
 
-3. Delivered views
+4. Delivered views
 ==================
 
 The views are listed below. The LEF abstract and the timing models are
@@ -184,7 +325,7 @@ orientations, the clock insertion delay at each corner and the comparison
 of the timing models with the flat layout are given in *Paging engine
 integration notes*.
 
-4. Figures of release 1.0
+5. Figures of release 1.0
 =========================
 
 The main figures of run 12 are listed below. Figures that rest on the
@@ -214,10 +355,10 @@ Router violations               0
 Mutants caught                  29 of 30, and 20 of 20 in control
 ==============================  =======================================
 
-5. Checks of release 1.0
+6. Checks of release 1.0
 ========================
 
-5.1 Run and passed
+6.1 Run and passed
 ------------------
 
 The sign-off passed 30 checks in run 12: lock, rebuilt, size,
@@ -241,7 +382,7 @@ Layout pictures                    ``make pictures``                            
 Pin tables                         ``make pin-tables``                          a pin off the edge, by hand, run 09
 =================================  ===========================================  =======================================
 
-5.2 Not applicable or not run
+6.2 Not applicable or not run
 -----------------------------
 
 The checks below had nothing to judge, or were left out, for the reasons
@@ -269,7 +410,7 @@ given.
   three requests in flight, one word a page, edges 0 to 4). *Model
   checking* lists what it leaves out.
 
-6. Known weaknesses of release 1.0
+7. Known weaknesses of release 1.0
 ==================================
 
 * One mutant survives of the 50 drawn, within the bars: bit 6 of the offset
@@ -285,7 +426,7 @@ given.
 * The drop analysis adds the limits' per-macro power to the Liberty power of
   the abstract macros, so it charges about 134 mW of macro power against
   the specification's 62 mW. The drop of 1.89% is therefore pessimistic.
-* The Murphi replay model is cut down, as listed in section 5.2.
+* The Murphi replay model is cut down, as listed in section 6.2.
 * With the fixed pin order the link outputs kept less margin at placement
   (82 ps, against 151 ps with pins that followed the placement), because
   the outbound data pins now spread down the west edge.

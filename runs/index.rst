@@ -42,6 +42,8 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 23   1.25 GHz trial, hold FAIL  n/a         n/a         -2.45 ps    0         n/a    n/a
 24   1.06 GHz, whole, PASS      +114.7 ps   0           +10.9 ps    0         0      6,661 um²
 24   1.25 GHz, whole, PASS      +67.2 ps    0           +7.0 ps     0         0      6,629 um²
+25   Release, 1.06 GHz, PASS    +114.7 ps   0           +10.9 ps    0         0      6,661 um²
+25   Release, 1.25 GHz, PASS    +67.2 ps    0           +7.0 ps     0         0      6,629 um²
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -94,6 +96,8 @@ figures in this table are the flow's, on its own extraction.
 * ``24_signoff.rst``: the whole sign-off of both speed grades from a fresh
   clone, release 1.2, with the cost of the 1.25 GHz grade against release
   1.1.
+* ``25_release.rst``: the release runs of the sign-off on both grades'
+  builds.
 
 The figures of the last recorded sign-off run of each grade are kept in
 ``signoff.csv`` (rows ``pge`` from run 20, rows ``pge_1g25`` from run 24),
