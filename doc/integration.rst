@@ -358,11 +358,11 @@ and parasitics (``make views``). A chip clocked at 1.25 GHz takes
 ``views/pge_1g25_ss.lib``, ``pge_1g25_tt.lib`` and ``pge_1g25_ff.lib``
 with the 1.25 GHz grade's GDS, netlist and parasitics (``make views
 GRADE=1g25``, in ``build/flow_1g25/views``). Both grades' models name the
-cell ``pge``, so one chip loads one grade only. The 1.25 GHz grade may
-also serve a chip at 1.06 GHz, with the 1.06 GHz hand-off constraints: it
-meets the shorter period and therefore the longer one, with more power per
-cycle than the 1.06 GHz grade. The 1.06 GHz grade cannot serve a chip at
-1.25 GHz (it misses 800 ps by 30 ps, run 22).
+cell ``pge``, so one chip loads one grade only. The 1.06 GHz grade cannot
+serve a chip at 1.25 GHz (it misses 800 ps by 30 ps, run 22). The 1.25 GHz
+grade at 1.06 GHz was not signed off: its setup would gain the 143 ps of
+the longer period and its hold does not depend on the period, but no run
+has timed it with the 1.06 GHz constraints.
 
 Port budgets. The shares of section 8 stay the same, so the budgets at
 800 ps are 320 ps for the emulation and scan ports, 360 ps for the link

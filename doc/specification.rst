@@ -910,8 +910,12 @@ route stage repairs setup only, because its global-route estimates read
 hold much worse than the extracted routes. The ECO stage repairs every
 miss on its extraction of the routed design and keeps 6 ps beyond the
 8 ps uncertainty, because that extraction reads hold up to 6.1 ps better
-than sign-off's on the same endpoints (99% of them within 2.5 ps). Margins
-beyond the uncertainty are not added anywhere else. Hold repair may use
+than sign-off's on the same endpoints (99% of them within 2.5 ps). At the
+ports it repairs against the register nearest the mean clock arrival of
+each corner as well as against the one nearest both, because sign-off
+times one corner at a time and takes that corner's register as the ports'
+reference (7 ps apart at FF on the 1.25 GHz grade's first layout, run 23).
+Margins beyond the uncertainty are not added anywhere else. Hold repair may use
 the kit's hold delay cells (``HB1xp67`` to ``HB4xp67``), which the flow
 otherwise keeps out with the other small ``xp`` cells: one gives the delay
 of two or three ``BUFx2`` on less area.
