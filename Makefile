@@ -181,9 +181,10 @@ signoff-early: ci-flow
 # Landing checks: specification, bench, mutants and coverage; the flow
 # through placement with its floorplan check; equivalence of the placed
 # netlist; constraints and taps on the placed design; the reset check; the
-# 1.25 GHz grade's specification and bench at its period.
-ci: signoff-function xcheck ci-flow equiv signoff-early hold-buffer-cases grade-function
-	@echo "ci: 7 passed, 0 failed"
+# hold buffer and setup path reports on their cases; the 1.25 GHz grade's
+# specification and bench at its period.
+ci: signoff-function xcheck ci-flow equiv signoff-early hold-buffer-cases setup-path-cases grade-function
+	@echo "ci: 8 passed, 0 failed"
 
 # The 1.25 GHz grade's lock, design and bench checks: the same RTL and
 # bench at 800 ps. Its mutants and coverage run in its whole sign-off.
@@ -204,6 +205,21 @@ hold-buffer-cases:
 	grep -Eq '^input +1 +1 ' build/hold_buffers_small.rpt
 	! python3 scripts/hold_buffers.py --stage cts=tests/cases/hold_buffers_no_nets.def
 	! python3 scripts/hold_buffers.py --stage cts=tests/cases/hold_buffers_small.def --limit 2
+
+# Setup paths by class (scripts/setup_paths.tcl) on the placed design with
+# the grade's constraints, and with constraints that time no path, which
+# must fail.
+SETUP_PATHS_DIR = $(FLOW_DIR)/setup_paths
+
+.PHONY: setup-paths setup-path-cases
+setup-paths:
+	$(call run_layout_into,scripts/setup_paths.tcl,$(SETUP_DESIGN),$(SETUP_PATHS_DIR),$(SETUP_TAG).log,SETUP_DESIGN=$(SETUP_DESIGN) SETUP_REPORT=$(SETUP_PATHS_DIR)/$(SETUP_TAG).rpt)
+	@head -n 3 $(SETUP_PATHS_DIR)/$(SETUP_TAG).rpt
+
+setup-path-cases: $(FLOW_DIR)/place_detail/$(TOP).odb
+	$(MAKE) --no-print-directory setup-paths SETUP_DESIGN=$< SETUP_TAG=placed
+	! $(MAKE) --no-print-directory setup-paths SETUP_DESIGN=$< SETUP_TAG=no_clock \
+	    FLOW_SDC=tests/cases/setup_paths_no_clock.sdc
 
 # Whole rebuild to GDS and hand-off views, then the full sign-off run and
 # the project's own checks.

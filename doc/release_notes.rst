@@ -120,7 +120,9 @@ committed faults ran in both sign-offs. The changed clock report was seen
 to fail with a limit of 10 ps on the grade's layout (run 23), and
 ``hold_buffers.py --limit`` fails in the CI case ``hold-buffer-cases``.
 ``setup_paths.tcl`` is a report, run in the flow and by hand for run 22;
-it stops on a path it cannot read, but no bad input was shown to it. The
+it fails on constraints that time no path (CI case ``setup-path-cases``,
+``tests/cases/setup_paths_no_clock.sdc``) and stops on a path it cannot
+read. The
 TT and FF setup of the grade and the shift mode were judged by sign-off
 only. CI does not build the grade's layout.
 
