@@ -17,9 +17,10 @@ scripts, the grade chosen by ``GRADE=1g25``. Run 24, from a fresh clone of
 that commit with an empty build folder, gave SIGNOFF PASS for both grades
 (``make signoff`` and ``make signoff GRADE=1g25 SIGNOFF_ARGS=--record``),
 and run 25, ``--release`` on the same builds, gave SIGNOFF PASS with
-nothing open for both. Later commits change only records, documents and
+nothing open for both. Of the layout's inputs, later commits change only
 the comments of the grade settings files, after which both grades rebuilt
-to byte-identical layouts (run 25). The RTL, the outline, the macros, the
+to byte-identical layouts (run 25); the rest are records, documents and a
+CI check. The RTL, the outline, the macros, the
 pins and the 1.06 GHz constraints are unchanged.
 
 1.1 What changed and why
