@@ -42,3 +42,12 @@ inputs of every layout stage. Both grades were rebuilt from it in a working
 build (``make finish`` and ``make finish GRADE=1g25``, every stage from the
 floorplan on): the placed, tree, routed, ECO and final DEFs and the final
 netlists are byte-identical to run 24's.
+
+4. Landing checks
+=================
+
+``.ci/run`` in a fresh clone of commit 8961efb, with an empty home folder:
+``make ci`` printed ``ci: 8 passed, 0 failed`` in 15 minutes (the 1.06 GHz
+grade's function checks, reset check, flow through placement with its
+floorplan check, equivalence, early sign-off, the hold buffer and setup
+path cases, and the 1.25 GHz grade's lock, design and bench at 800 ps).
