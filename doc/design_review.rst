@@ -192,3 +192,156 @@ Where a later finding changed an earlier fix, the earlier row says so.
        tracks, which the track budget deducts.
      - Static IR-drop record and global-route congestion record in
        ``runs/``
+
+3. Review of the clear counters change
+======================================
+
+The clear counters action of release 1.3 (CONFIG bit 5) was reviewed once
+against the project at release 1.2, before its RTL was written and before the
+change was made on the routed layouts of both grades. The findings below were
+accepted and the plan was changed as stated. Edge A is the edge at which the
+ACK header is loaded into the link output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 34 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - Serious
+     - The clear cases were planned as new bench runs, but the sign-off bench
+       takes at most twelve runs in 40 s in all, and the design file of the
+       1.25 GHz grade would keep the old list of runs.
+     - The clear cases are added to the config, reset, review and random
+       runs of both design files, inside the same 40 s. The bench is no
+       longer locked.
+     - Both design files list the same twelve runs; sign-off bench on the
+       RTL and both ECO netlists (runs/28_signoff.rst)
+   * - E2
+     - Serious
+     - The ACK reported the status after all of the CONFIG's actions, so a
+       clear among the ordered actions made it report zeros. A clear taken
+       from ``link_out_ready`` would put a port pin on a path into 48 counter
+       bits.
+     - The clear is not an ordered action. It acts one edge after the ACK
+       has taken the status and is decoded from registers only. The ACK rows
+       of the interface were amended, and the events of edges A and A + 1
+       are carried into the new count.
+     - ``+test=config`` (clearing CONFIG whose ACK is held back by
+       ``link_out_ready`` while events are counted)
+   * - E3
+     - Serious
+     - The ECO must start from layouts identical to those of release 1.2,
+       but no checksum of them was kept, and a build from the changed RTL
+       would lay out the new RTL from scratch.
+     - Both grades are rebuilt from the release before the RTL changes, and
+       the SHA-256 sums of their routed and final DEF files and final
+       netlists are committed. The start is built in its own folder from the
+       release RTL and must match them.
+     - Start layouts and checksums (runs/26_start_layouts.rst), with the
+       failing comparison
+   * - E4
+     - Serious
+     - Registers copied from the new synthesis would hang on the clock root
+       net, about 300 ps ahead of the leaves, or a repair would resize a leaf
+       buffer of the frozen clock tree.
+     - Each added register joins the existing leaf net nearest it. Clock
+       nets are kept out of repair, and only the added registers are
+       excepted. Port register arrivals and FF hold are measured again after
+       routing.
+     - ECO record (runs/27_function_eco.rst): clock leaf of each added
+       register, clock report and FF hold of both grades
+   * - E5
+     - Serious
+     - The new logic loads existing drivers, which repair would upsize. A
+       resized start cell moves in legalization, and the sweep would remove
+       repair buffers that the cone search of the new synthesis cannot name.
+     - Start cells are locked during the ECO. Repairs use new cells or sizes
+       that fit in place, and the list of excepted cells is the difference
+       between the start and ECO databases.
+     - [frozen] placement in the sign-off of both grades with cells_moved 0
+       (runs/28_signoff.rst)
+   * - C1
+     - Serious
+     - The added registers (``pending_action[5]``, ``action[5]`` and the
+       held events) come from synthesis as plain DFFHQNx1 cells. The scan
+       chain check rejects a netlist with flops without scan, and full scan
+       is lost for them.
+     - Every added register is placed as the matching SDFH cell with its
+       scan enable on ``scan_en`` and is spliced into the chain link nearest
+       it at the west end. The new chain lengths are recorded in the ECO
+       record.
+     - Scan shift check (``make scan-shift``) on both ECO netlists in
+       runs/28_signoff.rst. No bench run covers it, since the bench runs in
+       functional mode.
+   * - C2
+     - Serious
+     - The ECO rewrites the next-state logic of all 48 counter bits by hand
+       in each grade. A wrong bit there, such as a held register wired to
+       the wrong event or a clear that overrides reset, is seen in
+       simulation only if a run reaches that case.
+     - Each ECO netlist (scan outputs removed, ``scan_en`` at 0) is proven
+       equivalent to the synthesis of the release 1.3 RTL, and the same
+       check is seen to fail on the release 1.2 netlist.
+     - ECO record (runs/27_function_eco.rst) with both proofs and the failing
+       one. ``+test=config`` on both ECO netlists must clear all three
+       counts from nonzero values and read them back with a status read.
+   * - C3
+     - Serious
+     - The board sees neither edge A nor the edge at which an event is
+       counted. A dropped header that transfers at edge X is counted at
+       X + 1. When ``link_out_ready`` holds the last WRITEBACK beat of a
+       flush, edge A is the edge at which that beat transfers. A bench written
+       from the interface cannot place a drop on either side of the clear.
+     - The interface defines edge A at the ports and states that a dropped
+       packet is counted one edge after its header transfers. The bench
+       checks the split at A and that the ACK and the next status read add
+       up to the drops sent.
+     - ``+test=config`` must hold ``link_out_ready`` low over the last
+       WRITEBACK beat and the ACK of a flushing, clearing CONFIG while
+       unknown-opcode headers arrive at every edge from A - 3 to A + 3.
+   * - C4
+     - Serious
+     - The interface says that no ACK is sent on a reset before edge A + 1.
+       The ACK is in the output register from edge A, so if the logic enters
+       reset at edge A + 1 with ``link_out_ready`` high, the ACK transfers at
+       that edge, followed by SYNC.
+     - The reset row of the interface is split at edge A, and the bench
+       expects the ACK by the same rule.
+     - ``+test=reset`` must put the reset at edges A, A + 1 and A + 2 with
+       ``link_out_ready`` high and low, then check the ACK and the counts
+       after SYNC.
+   * - C5
+     - Minor
+     - No out-of-window or disabled access can be counted at edge A or A + 1.
+       An out-of-window count rises at least three edges before the ACK
+       state, and disabled accesses are counted by s + 7, while an action
+       waits for the drain of 8 cycles after s. Four of the five held
+       registers and two adders serve a case that no run can reach.
+     - Only the dropped count keeps a held register. The window and disabled
+       counts load their increment of edge A + 1 at the clear, and the
+       interface limits the carried case to dropped packets.
+     - ``+test=config``, whose status read after a clear reports window and
+       disabled counts of 0
+   * - C6
+     - Minor
+     - The count is 65,535 before edge A and a packet is dropped at A. If the
+       held register took the applied increment, which saturation makes 0,
+       that drop would be neither in the ACK nor in the new count.
+     - The held register takes the raw event (``drop`` or a second CONFIG),
+       not the increment.
+     - ``+test=review``, with the dropped count saturated by single-beat
+       unknown headers before a clearing CONFIG, inside the 40 s
+   * - C7
+     - Minor
+     - A board that breaks the rule of one CONFIG outstanding sends a
+       clearing CONFIG that reaches the pending register at edge A or A + 1.
+       The interface gives no outcome for it.
+     - The case is added to the interface. The new CONFIG waits in the
+       pending register, and its bit 5 acts only after its own ACK, because
+       the action register changes only when a CONFIG is taken.
+     - ``+test=review``, with a second clearing CONFIG at edges A and A + 1

@@ -203,7 +203,8 @@ Opcode  Packet     Direction  Beats   Use
 0x3     WRITE      out        1 + 32  Fetch of a page, then the dirty victim's data
 0x4     WRITEBACK  out        1 + 32  Dirty frame written back by a flush, then its
                                       data
-0x5     ACK        out        1       End of a CONFIG, with the status register
+0x5     ACK        out        1       End of a CONFIG, with the status register as
+                                      it stood before its clear (section 6.3)
 0x8     FILL       in         1 + 32  Fetched page, header echoing its address, then
                                       its data
 0x9     CONFIG     in         1       Configuration actions and window fields
@@ -227,10 +228,11 @@ READ       39:0    Board address of the page to fetch
 WRITE      39:0    Board address of the page to fetch
 WRITE      103:64  Board address of the victim
 WRITEBACK  103:64  Board address of the victim
-ACK        63:0    Status register after the CONFIG's actions (section 7)
+ACK        63:0    Status register after the CONFIG's ordered actions and
+                   before its clear counters action (sections 6.3 and 7)
 FILL       39:0    Board address of the page, as sent in the READ or WRITE
-CONFIG     4:0     Actions: 0 window, 1 enable, 2 disable, 3 flush, 4
-                   invalidate
+CONFIG     5:0     Actions: 0 window, 1 enable, 2 disable, 3 flush, 4
+                   invalidate, 5 clear counters
 CONFIG     58:32   Window size in pages, 27 bits
 CONFIG     94:64   Window base page number, 31 bits
 =========  ======  =======================================================
@@ -316,12 +318,80 @@ The order of the WRITEBACK packets within a flush is free. The ACK follows the
 last of them. Disable keeps every frame, so data written before it is still on
 chip after a later enable.
 
+6.3 Clear counters
+------------------
+
+Bit 5 clears the three status counters (section 7). It is not one of the
+ordered actions of section 6.2: it acts after the CONFIG's ACK has taken its
+status, so that the ACK reports the counts before the clear and the counters
+start again from zero. The system software can thus read and restart the
+counters in one CONFIG, with bit 5 alone or with other actions.
+
+Let A be the last edge before ``link_out_valid`` is high with the ACK header
+on ``link_out_data``. If ``link_out_valid`` is 0 when the ACK is ready, A is
+the next edge. If a beat is still waiting for ``link_out_ready``, A is the
+edge at which that beat transfers. The board receives the ACK at edge A + 1,
+or at a later edge at which ``link_out_ready`` is high. The ACK carries the
+status register as it stands before edge A, and the counters are cleared at
+edge A + 1.
+
+A dropped packet is counted at the edge after the one at which its header
+transfers. A packet whose header transfers at edge A - 2 or earlier is in
+the ACK, and one whose header transfers at edge A - 1 or later is in the new
+count, so every drop is counted once. After edge A + 1 the dropped count
+holds the drops of edges A and A + 1, and it counts on from there.
+Accesses outside the window and accesses while disabled cannot be counted
+at these edges, because an action starts only after the drain that follows
+the rise of ``stall`` (section 3), so those two counts are 0 after the
+clear. The clear is taken from registers of the engine only, and no port
+reaches the counters combinationally. ``link_out_ready`` can hold the ACK
+back for any number of cycles. The counters count on meanwhile, and the ACK
+reports them as they stand before edge A.
+
+The outcome in each case that meets the clear is listed below.
+
+=======================================  ==============================================
+Case                                     Outcome
+=======================================  ==============================================
+CONFIG with bit 5 alone                  A status read: the ACK reports the counts,
+                                         then the counters restart from zero
+Bit 5 with other actions                 The ordered actions run first; the ACK
+                                         follows them with their effect on bit 0 and
+                                         the counts before the clear
+ACK held back by ``link_out_ready``      Packets whose headers transfer up to edge
+                                         A - 2 are in the ACK, later ones in the new
+                                         count
+CONFIG that waits in the pending         Runs when the work ahead of it ends. Events
+register                                 while it waits are counted and reported in
+                                         its ACK
+CONFIG dropped because the pending       Dropped and counted as a dropped packet. It
+register is full                         clears nothing, even if bit 5 is set
+CONFIG that reaches the pending          Waits in the pending register. Its bit 5
+register at edge A or A + 1              clears the counters only after its own ACK
+A packet dropped at edge A or A + 1      Carried into the new count
+Counter at 65,535                        The ACK reports 65,535. The counter restarts
+                                         from zero plus the drops of A and A + 1
+Logic enters reset at edge A or          No ACK is sent (section 8). The counters are
+earlier                                  zero after the reset
+Logic enters reset at edge A + 1 or      The ACK transfers at the first edge from
+later                                    A + 1 on at which ``link_out_ready`` is high,
+                                         up to and including the edge at which the
+                                         logic enters reset, and is lost otherwise.
+                                         The counters are zero after the reset
+Scan shift (``scan_en`` = 1)             The counters shift scan data, and the clear
+                                         has no effect
+=======================================  ==============================================
+
+The clear changes nothing else: window base and size, enable, the frames, the
+pending register and the link are as they would be without bit 5.
+
 7. Status register
 ==================
 
 The status register is read through the ACK of any CONFIG. Its fields are
-listed below. The counters are 16 bits wide, saturate at 65,535 and are
-cleared only by reset.
+listed below. The counters are 16 bits wide and saturate at 65,535. Reset
+clears them, and so does a CONFIG with bit 5 set, after its ACK has taken the
+counts (section 6.3).
 
 =====  ========================================================
 Bits   Field

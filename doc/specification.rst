@@ -73,7 +73,8 @@ miss handler      1      Victim choice, writeback, fill, tag update, replay, flu
                          invalidate
 link receive      1      Inbound 128-bit packets, SYNC, FILL and CONFIG decode
 link transmit     1      Outbound 128-bit packets from registers at the west edge
-configuration     1      Window, enable, pending CONFIG and status counters
+configuration     1      Window, enable, pending CONFIG, status counters and their
+                         clear
 stall             1      OR of the queue decisions, stall register and ``step_enable``
                          register
 ================  =====  =============================================================
@@ -289,6 +290,22 @@ is disabled nothing is queued, so a CONFIG never waits for a queue that
 cannot drain. The fields, the order of actions within one CONFIG and the
 status register are given in *Paging engine interface*, sections 6 and 7.
 
+Since release 1.3 a CONFIG can also clear the three status counters (bit 5).
+The clear is not one of the ordered actions. The miss handler sends the ACK
+after the ordered actions as before; the edge at which the transmitter loads
+the ACK header into its output register sets its ``header_taken`` register,
+and in the cycle after it the configuration decodes the clear from three
+registers: that one, the miss handler's state (sending the ACK) and bit 5 of
+the action register. The counters are cleared at the next edge, so the ACK
+reports the counts before the clear. The drop event of the ACK's own edge is
+held in one register and added to the drops of the clearing edge, so that
+every drop is counted once, in the ACK or after the clear. The out-of-window
+and disabled counts cannot change at those edges, because an action starts
+only after the hit pipeline has drained, and they load their increments of
+the clearing edge. No port pin
+reaches the counters combinationally. The outcome in every case that meets
+the clear is given in *Paging engine interface*, section 6.3.
+
 9. Board memory link
 ====================
 
@@ -307,7 +324,8 @@ WRITE      out        1 + 32  Fetch of a page and the dirty victim's data
 WRITEBACK  out        1 + 32  Dirty frame written back by a flush
 ACK        out        1       End of a CONFIG, with the status register
 FILL       in         1 + 32  Fetched page, its header echoing the address
-CONFIG     in         1       Window, enable, disable, flush, invalidate, status read
+CONFIG     in         1       Window, enable, disable, flush, invalidate, clear counters,
+                                      status read
 =========  =========  ======  =======================================================
 
 The engine takes an inbound beat at every cycle once it is out of reset, so
