@@ -20,6 +20,7 @@ module configuration
   output logic                       pending,
   input  logic                       take,
   input  logic                       finish,
+  input  logic                       ack_taken,
   output logic [ACTION_BITS-1:0]     action,
 
   // Registers
@@ -43,6 +44,9 @@ module configuration
   logic [2:0]                 disabled_sum;
   logic                       window_event;
   logic [COUNTER_BITS:0]      disabled_total;
+  logic                       drop_event;
+  logic                       clear;
+  logic                       drop_last;
 
   // =========================================================================
   // Pending CONFIG and the running action
@@ -114,14 +118,37 @@ module configuration
   end
 
   assign disabled_total = {1'b0, disabled_count} + (COUNTER_BITS + 1)'(disabled_sum);
+  assign drop_event     = drop || second_config;
+
+  // =========================================================================
+  // Clear after the ACK
+  // =========================================================================
+
+  // The clear acts one edge after the ACK header has taken the status. A
+  // drop counted at that edge is held here and carried into the new count.
+  // The other two counts cannot change there, because an action starts
+  // only after the hit pipeline has drained.
+  assign clear = ack_taken && action[ACTION_CLEAR];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_last <= 1'b0;
+    end else begin
+      drop_last <= drop_event;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       drop_count     <= '0;
       window_count   <= '0;
       disabled_count <= '0;
+    end else if (clear) begin
+      drop_count     <= COUNTER_BITS'(drop_last) + COUNTER_BITS'(drop_event);
+      window_count   <= COUNTER_BITS'(window_event);
+      disabled_count <= COUNTER_BITS'(disabled_sum);
     end else begin
-      if ((drop || second_config) && drop_count != SATURATED) begin
+      if (drop_event && drop_count != SATURATED) begin
         drop_count <= drop_count + 1'b1;
       end
       if (window_event && window_count != SATURATED) begin

@@ -50,6 +50,7 @@ module miss_handler
   input  logic [63:0]                     status,
   output logic                            take,
   output logic                            finish,
+  output logic                            ack_taken,
   output logic                            out_of_window,
 
   // Link receive
@@ -385,8 +386,9 @@ module miss_handler
   // Configuration handshake
   // =========================================================================
 
-  assign take   = state == STATE_ACTION_TAKE;
-  assign finish = state == STATE_ACTION_END;
+  assign take      = state == STATE_ACTION_TAKE;
+  assign finish    = state == STATE_ACTION_END;
+  assign ack_taken = state == STATE_SEND_ACK && header_taken;
 
   // =========================================================================
   // Fetch

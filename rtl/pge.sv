@@ -144,6 +144,7 @@ module pge
   logic [63:0]                          status;
   logic                                 take;
   logic                                 finish;
+  logic                                 ack_taken;
   logic                                 out_of_window;
 
   // Link
@@ -407,6 +408,7 @@ module pge
     .status              (status),
     .take                (take),
     .finish              (finish),
+    .ack_taken           (ack_taken),
     .out_of_window       (out_of_window),
     .fill_accept         (fill_accept),
     .receive_valid       (receive_valid),
@@ -480,6 +482,7 @@ module pge
     .pending         (pending),
     .take            (take),
     .finish          (finish),
+    .ack_taken       (ack_taken),
     .action          (action),
     .enabled         (enabled),
     .window_size     (window_size),

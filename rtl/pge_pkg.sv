@@ -58,7 +58,8 @@ package pge_pkg;
   localparam int ACTION_DISABLE    = 2;
   localparam int ACTION_FLUSH      = 3;
   localparam int ACTION_INVALIDATE = 4;
-  localparam int ACTION_BITS       = 5;
+  localparam int ACTION_CLEAR      = 5;
+  localparam int ACTION_BITS       = 6;
 
   // Captured or replayed request
   typedef struct packed {
