@@ -134,6 +134,7 @@ clean:
 FORCE:
 
 include flow/backend.mk
+include flow/change.mk
 
 # ===========================================================================
 # Verification
