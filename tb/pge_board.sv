@@ -52,6 +52,9 @@ package pge_board_pkg;
     bit            hold_ready;
     bit            hold_after_header;
     bit            hold_inbound;
+    int            writeback_hold;
+    int            ack_hold;
+    bit            ack_on_output;
 
     // Link start
     bit            expect_sync_first;
@@ -87,6 +90,10 @@ package pge_board_pkg;
     int            writebacks_seen;
     int            fills_sent;
     int            packets_out;
+    bit [63:0]     last_status;
+    longint        last_writeback_cycle;
+    longint        last_config_cycle;
+    longint        unknown_cycles [$];
 
     function new(pge_reference model, bit [63:0] seed, bit [63:0] random_seed);
       this.model        = model;
@@ -100,6 +107,9 @@ package pge_board_pkg;
       hold_ready        = 0;
       hold_after_header = 0;
       hold_inbound      = 0;
+      writeback_hold    = 0;
+      ack_hold          = 0;
+      ack_on_output     = 0;
       expect_sync_first = 1;
       engine_sync_seen  = 0;
       link_started      = 0;
@@ -121,6 +131,9 @@ package pge_board_pkg;
       writebacks_seen   = 0;
       fills_sent        = 0;
       packets_out       = 0;
+      last_status       = '0;
+      last_writeback_cycle = 0;
+      last_config_cycle    = 0;
     endfunction
 
     function bit [63:0] word(longint address);
@@ -307,6 +320,7 @@ package pge_board_pkg;
         schedule_fill(cycle);
       end else begin
         writebacks_seen++;
+        last_writeback_cycle = cycle;
         if (model.config_queue.size() != 0) begin
           model.writeback_done(received.victim_address, received);
         end
@@ -333,9 +347,10 @@ package pge_board_pkg;
         report_error($sformatf("ACK with %0d dirty frames not written back, first %010h",
                                model.writeback_pending.size(), model.writeback_pending[0]));
       end
-      settings = model.config_queue[0];
+      settings    = model.config_queue[0];
+      last_status = received.status;
       model.finish_action();
-      model.check_status(received.status);
+      model.acknowledge_status(received.status, settings.clear_counters);
       if (settings.flush || settings.window_change) begin
         compare_memory("after a flush");
       end
@@ -468,12 +483,17 @@ package pge_board_pkg;
         KIND_FILL: begin
           fills_sent++;
         end
-        KIND_STRAY_FILL, KIND_UNKNOWN: begin
-          model.dropped_count++;
+        KIND_STRAY_FILL: begin
+          model.count_drop(cycle);
+        end
+        KIND_UNKNOWN: begin
+          model.count_drop(cycle);
+          unknown_cycles.push_back(cycle);
         end
         KIND_CONFIG: begin
+          last_config_cycle = cycle;
           if (packet.expect_drop) begin
-            model.dropped_count++;
+            model.count_drop(cycle);
           end else begin
             model.config_accepted(packet.settings, cycle);
           end
@@ -521,6 +541,17 @@ package pge_board_pkg;
         return 0;
       end
       if (hold_after_header && receiving && beat_index == 0) begin
+        return 0;
+      end
+
+      // Last data beat of a flush, then its ACK
+      if (writeback_hold > 0 && receiving && received.opcode == OP_WRITEBACK &&
+          beat_index == PAGE_BEATS - 1 && model.writeback_pending.size() == 1) begin
+        writeback_hold--;
+        return 0;
+      end
+      if (ack_hold > 0 && ack_on_output) begin
+        ack_hold--;
         return 0;
       end
       return !random.chance(ready_low_percent);

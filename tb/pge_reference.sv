@@ -54,6 +54,7 @@ package pge_reference_pkg;
     bit        disable_engine;
     bit        flush;
     bit        invalidate;
+    bit        clear_counters;
     bit [26:0] size;
     bit [30:0] base;
   } config_t;
@@ -107,6 +108,7 @@ package pge_reference_pkg;
     header[2]       = settings.disable_engine;
     header[3]       = settings.flush;
     header[4]       = settings.invalidate;
+    header[5]       = settings.clear_counters;
     header[58:32]   = settings.size;
     header[94:64]   = settings.base;
     return header;
@@ -187,6 +189,14 @@ package pge_reference_pkg;
     int unsigned   out_of_window_count;
     int unsigned   disabled_count;
 
+    // Drops by the edge at which their header transferred, and the counts
+    // as they stood at the edge that loaded the last ACK header (edge A)
+    longint        drop_cycles [$];
+    longint        ack_load_cycle;
+    bit            ack_load_seen;
+    int unsigned   window_count_at_ack;
+    int unsigned   disabled_count_at_ack;
+
     // Queue and link
     bit            queue_active;
     link_packet    expected_fetches [$];
@@ -224,6 +234,11 @@ package pge_reference_pkg;
       dropped_count       = 0;
       out_of_window_count = 0;
       disabled_count      = 0;
+      drop_cycles.delete();
+      ack_load_cycle        = 0;
+      ack_load_seen         = 0;
+      window_count_at_ack   = 0;
+      disabled_count_at_ack = 0;
       queue_active        = 0;
       action_started      = 0;
       expected_fetches.delete();
@@ -521,25 +536,75 @@ package pge_reference_pkg;
       end
     endfunction
 
+    // -------------------------------------------------------------------------
+    // Status counters around the ACK
+    // -------------------------------------------------------------------------
+    function void count_drop(longint header_cycle);
+      dropped_count++;
+      drop_cycles.push_back(header_cycle);
+    endfunction
+
+    // Called at edge A, before the captures of that edge
+    function void ack_loaded(longint cycle);
+      ack_load_cycle        = cycle;
+      ack_load_seen         = 1;
+      window_count_at_ack   = out_of_window_count;
+      disabled_count_at_ack = disabled_count;
+    endfunction
+
+    // Drops whose header transferred at edge A - 1 or later are counted at
+    // edge A or later, so they are not in the ACK
+    function int unsigned drops_after_ack();
+      int unsigned count;
+      count = 0;
+      foreach (drop_cycles[index]) begin
+        if (drop_cycles[index] >= ack_load_cycle - 1) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Checks the ACK just received, then applies its clear at edge A + 1
+    function void acknowledge_status(bit [63:0] status, bit clear_counters);
+      int unsigned carried;
+      if (!ack_load_seen) begin
+        report_error("ACK received with no edge seen that loaded it");
+        return;
+      end
+      ack_load_seen = 0;
+      carried       = drops_after_ack();
+      check_status(status, dropped_count - carried, window_count_at_ack, disabled_count_at_ack);
+      while (drop_cycles.size() != 0 && drop_cycles[0] < ack_load_cycle - 1) begin
+        void'(drop_cycles.pop_front());
+      end
+      if (clear_counters) begin
+        dropped_count       = carried;
+        out_of_window_count = out_of_window_count - window_count_at_ack;
+        disabled_count      = disabled_count - disabled_count_at_ack;
+      end
+    endfunction
+
     // Checks an ACK's status register against the counts
-    function void check_status(bit [63:0] status);
+    function void check_status(bit [63:0] status, int unsigned drops, int unsigned window_accesses,
+                               int unsigned disabled_accesses);
       if (status[0] !== enabled) begin
         report_error($sformatf("ACK status enabled bit is %0b, expected %0b", status[0], enabled));
       end
       if (status[15:1] !== '0) begin
         report_error($sformatf("ACK status bits 15:1 are %h, expected 0", status[15:1]));
       end
-      if (status[31:16] !== saturate16(dropped_count)) begin
+      if (status[31:16] !== saturate16(drops)) begin
         report_error($sformatf("ACK dropped-packet count is %0d, expected %0d",
-                               status[31:16], saturate16(dropped_count)));
+                               status[31:16], saturate16(drops)));
       end
-      if (status[47:32] !== saturate16(out_of_window_count)) begin
+      if (status[47:32] !== saturate16(window_accesses)) begin
         report_error($sformatf("ACK out-of-window count is %0d, expected %0d",
-                               status[47:32], saturate16(out_of_window_count)));
+                               status[47:32], saturate16(window_accesses)));
       end
-      if (status[63:48] !== saturate16(disabled_count)) begin
+      if (status[63:48] !== saturate16(disabled_accesses)) begin
         report_error($sformatf("ACK disabled-access count is %0d, expected %0d",
-                               status[63:48], saturate16(disabled_count)));
+                               status[63:48], saturate16(disabled_accesses)));
       end
     endfunction
   endclass

@@ -83,6 +83,7 @@ module pge_tb;
   pge_board        board;
   clock_controller controller;
   bench_random     random;
+  bench_random     clear_random;
 
   string           test_name        = "";
   int unsigned     seed             = 1;
@@ -102,6 +103,8 @@ module pge_tb;
   bit              out_valid_seen   = 1'b0;
   bit [127:0]      out_data_seen    = '0;
   bit              in_ready_seen    = 1'b0;
+  int              ack_loads        = 0;
+  longint          ack_load_cycle   = 0;
   bit [63:0]       rdata_expected [NUM_PORTS];
   bit              queued_ring [8];
   longint          latency_starts [$];
@@ -434,6 +437,7 @@ module pge_tb;
     bit disabled_free;
     bit from_workload;
     bit stall_before;
+    bit ack_on_output;
 
     cycle++;
     current_cycle   = cycle;
@@ -476,6 +480,9 @@ module pge_tb;
     if (cycle > 3) begin
       if (out_taken && !in_reset) begin
         board.outbound_beat(cycle, out_data_seen);
+      end else if (out_taken && !logic_in_reset && !board.receiving && out_data_seen[127:124] == OP_ACK) begin
+        // An ACK transfers at the edge at which the logic enters reset
+        board.outbound_beat(cycle, out_data_seen);
       end
       if (in_taken) begin
         board.inbound_taken(cycle, in_reset);
@@ -487,6 +494,16 @@ module pge_tb;
       engine_reset();
     end
     logic_in_reset = in_reset;
+
+    // ACK header loaded at this edge (edge A), before this edge's captures
+    ack_on_output = !in_reset && link_out_valid === 1'b1 && !board.receiving &&
+                    link_out_data[127:124] == OP_ACK;
+    if (ack_on_output && (!out_valid_seen || out_taken)) begin
+      ack_loads++;
+      ack_load_cycle = cycle;
+      model.ack_loaded(cycle);
+    end
+    board.ack_on_output = ack_on_output;
 
     // Captures and port outputs
     if (emulation_edge && !in_reset) begin
@@ -818,6 +835,86 @@ module pge_tb;
   task automatic start_engine(bit [30:0] base, bit [26:0] size);
     reset_engine(4);
     bring_up(base, size);
+  endtask
+
+  // ===========================================================================
+  // Clear counters
+  // ===========================================================================
+  function automatic config_t clearing(config_t settings);
+    settings.clear_counters = 1'b1;
+    return settings;
+  endfunction
+
+  // Single-beat headers, one an edge when the board leaves no gaps
+  task automatic push_unknowns(int count);
+    bit [31:0] opcodes;
+    opcodes = 32'hEDCB_A760;
+    for (int index = 0; index < count; index++) begin
+      board.push_unknown(opcodes[4 * (index % 8) +: 4]);
+    end
+  endtask
+
+  task automatic wait_acks(int target, int timeout = 100000);
+    int waited;
+    waited = 0;
+    while (board.acks_seen < target) begin
+      @(tick_done);
+      if (++waited > timeout) begin
+        report_error($sformatf("time-out waiting for ACK %0d", target));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_config_header(longint after);
+    int waited;
+    waited = 0;
+    while (board.last_config_cycle <= after) begin
+      @(tick_done);
+      if (++waited > 5000) begin
+        report_error("time-out waiting for a CONFIG header to transfer");
+        return;
+      end
+    end
+  endtask
+
+  function automatic int unknowns_between(longint first, longint last);
+    int count;
+    count = 0;
+    foreach (board.unknown_cycles[index]) begin
+      if (board.unknown_cycles[index] >= first && board.unknown_cycles[index] <= last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void check_unknown_edges(string name, longint first, longint last);
+    for (longint edge_cycle = first; edge_cycle <= last; edge_cycle++) begin
+      if (unknowns_between(edge_cycle, edge_cycle) != 1) begin
+        report_error($sformatf("%s: no unknown header transferred at edge A %s %0d", name,
+                               (edge_cycle < ack_load_cycle) ? "-" : "+",
+                               (edge_cycle < ack_load_cycle) ? ack_load_cycle - edge_cycle
+                                                              : edge_cycle - ack_load_cycle));
+      end
+    end
+  endfunction
+
+  // Edges from a clearing status read's header to its edge A, on a quiet
+  // engine with no back-pressure and unknown headers behind the CONFIG
+  task automatic measure_ack_distance(output int distance);
+    int acks;
+    wait_quiet();
+    acks = board.acks_seen;
+    board.push_config(clearing(no_action()), 1'b0);
+    push_unknowns(40);
+    wait_acks(acks + 1);
+    distance = int'(ack_load_cycle - board.last_config_cycle);
+    $display("pge_tb: edge A falls %0d edges after the CONFIG header", distance);
+    if (distance < 3) begin
+      report_error($sformatf("edge A only %0d edges after the CONFIG header", distance));
+    end
+    wait_quiet();
   endtask
 
   // ===========================================================================
@@ -1160,11 +1257,74 @@ module pge_tb;
     wait_quiet();
   endtask
 
+  // Drops, out-of-window and disabled accesses, with the engine left enabled
+  task automatic raise_counts(bit [26:0] pages [$]);
+    config_t   settings;
+    bit [26:0] outside;
+    outside = model.window_size + 27'd5;
+    board.push_unknown(4'hA);
+    board.push_unknown(4'h0);
+    board.push_stray_fill(model.board_address(outside));
+    push_set(read_word(outside, 1), idle_request(), write_word(outside, 2, random.next64()), idle_request());
+    wait_quiet();
+    settings                = '0;
+    settings.disable_engine = 1'b1;
+    send_config(settings);
+    controller.free_while_disabled = 1'b1;
+    push_set(read_word(pages[0], 3), read_word(pages[1], 4), idle_request(), write_word(pages[0], 5, random.next64()));
+    push_set(idle_request(), idle_request(), read_word(pages[2], 6), idle_request());
+    wait_quiet();
+    controller.free_while_disabled = 1'b0;
+    settings               = '0;
+    settings.enable_engine = 1'b1;
+    send_config(settings);
+    wait_quiet();
+  endtask
+
+  // The ACK of a clearing CONFIG reports the counts (dropped, out of window,
+  // disabled: those set in must_count are nonzero), and a status read after
+  // it finds zeros. Pages on chip before it still hit when frames are kept.
+  task automatic clear_and_check(config_t settings, bit [2:0] must_count, bit frames_kept, int lead_captures = 0);
+    bit [26:0] loaded [$];
+    bit [63:0] acked;
+    int        logged;
+    settings.clear_counters = 1'b1;
+    model.on_chip_pages(loaded);
+    if (lead_captures > 0) begin
+      writes_then_config(settings, lead_captures);
+    end else begin
+      send_config(settings);
+      wait_quiet();
+    end
+    acked = board.last_status;
+    for (int field = 0; field < 3; field++) begin
+      if (must_count[field] && acked[16 * field + 16 +: 16] == '0) begin
+        report_error($sformatf("clearing CONFIG: status field %0d was already 0 in its ACK", field));
+      end
+    end
+    status_read();
+    if (board.last_status[63:16] != '0) begin
+      report_error($sformatf("counts %0d, %0d and %0d after a clear, expected 0", board.last_status[31:16],
+                             board.last_status[47:32], board.last_status[63:48]));
+    end
+    if (frames_kept && model.enabled) begin
+      logged = board.fetch_log.size();
+      read_back(loaded);
+      if (board.fetch_log.size() != logged) begin
+        report_error($sformatf("%0d fetches for pages that were on chip before a clear",
+                               board.fetch_log.size() - logged));
+      end
+    end
+  endtask
+
   task automatic test_config();
     config_t   settings;
     bit [26:0] pages [$];
     bit [26:0] loaded [$];
     int        waited;
+    int        acks;
+    int        early;
+    bit [15:0] acked;
     board.latency           = 10;
     board.ready_low_percent = 30;
     board.gap_percent       = 10;
@@ -1323,6 +1483,40 @@ module pge_tb;
     board.latency = 10;
     status_read();
 
+    // A clearing CONFIG that waits, with drops and a dropped CONFIG behind it
+    phase("A clearing CONFIG that waits, with drops and a dropped CONFIG behind it");
+    board.latency = 60;
+    push_set(read_word(27'd24, 0), idle_request(), idle_request(), idle_request());
+    wait_fetch_pending();
+    board.push_config(clearing(no_action()), 1'b0);
+    board.push_unknown(4'hB);
+    board.push_config(clearing(no_action()), 1'b1);
+    board.push_unknown(4'hC);
+    wait_quiet();
+    if (board.last_status[31:16] < 16'd3) begin
+      report_error($sformatf("waiting clearing CONFIG: ACK reports %0d drops, expected the 3 behind it",
+                             board.last_status[31:16]));
+    end
+    status_read();
+    if (board.last_status[31:16] != '0) begin
+      report_error("waiting clearing CONFIG: the counters were not cleared after its ACK");
+    end
+
+    // A clearing CONFIG dropped because one waits clears nothing
+    phase("A clearing CONFIG dropped because one waits clears nothing");
+    push_set(read_word(27'd25, 0), idle_request(), idle_request(), idle_request());
+    wait_fetch_pending();
+    board.push_config(no_action(), 1'b0);
+    board.push_config(clearing(no_action()), 1'b1);
+    wait_quiet();
+    board.latency = 10;
+    acked = board.last_status[31:16];
+    status_read();
+    if (acked != 16'd1 || board.last_status[31:16] != acked) begin
+      report_error($sformatf("dropped clearing CONFIG: drops %0d in the ACK and %0d after, expected 1 and 1",
+                             acked, board.last_status[31:16]));
+    end
+
     // A CONFIG that arrives while a flush runs waits for it
     phase("A CONFIG that arrives while a flush runs waits for it");
     model.on_chip_pages(loaded);
@@ -1369,6 +1563,92 @@ module pge_tb;
     writes_then_config(settings, 10);
     read_back(pages);
 
+    // Clear counters alone and with each action
+    phase("Clear counters alone and with each action");
+    pages.delete();
+    pages.push_back(27'd10);
+    pages.push_back(27'd50);
+    pages.push_back(27'd33);
+    pages.push_back(27'd63);
+    read_back(pages);
+    raise_counts(pages);
+    clear_and_check(no_action(), 3'b111, 1'b1);
+    raise_counts(pages);
+    clear_and_check(window_setting(31'h0000_0500, 27'd64), 3'b111, 1'b0);
+    read_back(pages);
+    raise_counts(pages);
+    settings       = '0;
+    settings.flush = 1'b1;
+    clear_and_check(settings, 3'b111, 1'b0, 20);
+    read_back(pages);
+    raise_counts(pages);
+    settings            = '0;
+    settings.invalidate = 1'b1;
+    clear_and_check(settings, 3'b111, 1'b0, 20);
+    read_back(pages);
+    raise_counts(pages);
+    settings                = '0;
+    settings.disable_engine = 1'b1;
+    clear_and_check(settings, 3'b111, 1'b1, 12);
+    controller.free_while_disabled = 1'b1;
+    push_set(read_word(pages[0], 7), read_word(pages[1], 8), write_word(pages[2], 9, random.next64()),
+             read_word(pages[3], 10));
+    board.push_unknown(4'hD);
+    wait_quiet();
+    controller.free_while_disabled = 1'b0;
+    settings               = '0;
+    settings.enable_engine = 1'b1;
+    clear_and_check(settings, 3'b101, 1'b1);
+    read_back(pages);
+
+    // Case C3: a flushing, clearing CONFIG whose last WRITEBACK beat and ACK
+    // are held by link_out_ready while unknown headers arrive at every edge
+    phase("Case C3: last WRITEBACK beat and ACK of a clearing flush held, drops at every edge");
+    board.ready_low_percent = 0;
+    board.gap_percent       = 0;
+    send_config(clearing(no_action()));
+    board.push_unknown(4'h7);
+    board.push_unknown(4'hF);
+    wait_quiet();
+    for (int index = 0; index < 3; index++) begin
+      push_set(write_word(pages[index], 1, random.next64()), write_word(pages[index], 18, random.next64()),
+               idle_request(), idle_request());
+    end
+    wait_quiet();
+    board.unknown_cycles.delete();
+    acks                 = board.acks_seen;
+    board.writeback_hold = 6;
+    board.ack_hold       = 5;
+    settings             = '0;
+    settings.flush       = 1'b1;
+    board.push_config(clearing(settings), 1'b0);
+    push_unknowns(400);
+    wait_acks(acks + 1);
+    acked = board.last_status[31:16];
+    early = unknowns_between(0, ack_load_cycle - 2);
+    if (board.writeback_hold != 0 || ack_load_cycle != board.last_writeback_cycle) begin
+      report_error($sformatf("Case C3: ACK loaded at edge %0d, expected the edge at which the held last WRITEBACK beat transferred (%0d)",
+                             ack_load_cycle, board.last_writeback_cycle));
+    end
+    if (board.received.header_cycle != ack_load_cycle + 6) begin
+      report_error($sformatf("Case C3: ACK transferred %0d edges after edge A, expected 6",
+                             board.received.header_cycle - ack_load_cycle));
+    end
+    check_unknown_edges("Case C3", ack_load_cycle - 3, ack_load_cycle + 3);
+    if (acked != 16'(2 + early)) begin
+      report_error($sformatf("Case C3: ACK reports %0d drops, expected %0d", acked, 2 + early));
+    end
+    wait_quiet();
+    status_read();
+    if (board.last_status[31:16] != 16'(400 - early) || int'(acked) + int'(board.last_status[31:16]) != 2 + 400) begin
+      report_error($sformatf("Case C3: drops %0d in the ACK and %0d after the clear, %0d sent",
+                             acked, board.last_status[31:16], 2 + 400));
+    end
+    board.writeback_hold    = 0;
+    board.ack_hold          = 0;
+    board.ready_low_percent = 30;
+    board.gap_percent       = 10;
+
     // Widest window at a high base: every address bit reaches the board
     phase("Widest window at a high base");
     send_config(window_setting(31'h4000_0000, 27'h7FF_FFFF));
@@ -1412,8 +1692,69 @@ module pge_tb;
     status_read();
   endtask
 
+  // Ready mode 0 keeps link_out_ready high, 1 low, 2 low at edge A + 1 only
+  task automatic reset_at_ack(int distance, int offset, int ready_mode);
+    int     acks;
+    int     loads;
+    longint entry;
+    bit     delivered;
+    string  name;
+    name = $sformatf("Case C4: reset at edge A + %0d, ready %s", offset,
+                     (ready_mode == 0) ? "high" : (ready_mode == 1) ? "low" : "low at A + 1");
+    board.push_unknown(4'hD);
+    board.push_unknown(4'h6);
+    board.push_unknown(4'h0);
+    wait_quiet();
+    acks             = board.acks_seen;
+    loads            = ack_loads;
+    board.hold_ready = (ready_mode != 0);
+    entry            = board.last_config_cycle;
+    board.push_config(clearing(no_action()), 1'b0);
+    wait_config_header(entry);
+    entry = board.last_config_cycle + distance + offset;
+
+    // The logic enters reset three edges after rst_n falls
+    wait_cycles(int'(entry - 3 - cycle));
+    rst_n = 1'b0;
+    if (ready_mode == 2) begin
+      wait_cycles(int'(entry - 2 - cycle));
+      board.hold_ready = 1'b0;
+    end
+    wait_cycles(int'(entry - 1 - cycle));
+    if (logic_in_reset) begin
+      report_error($sformatf("%s: the logic entered reset early", name));
+    end
+    wait_cycles(1);
+    if (!logic_in_reset) begin
+      report_error($sformatf("%s: the logic is not in reset", name));
+    end
+
+    delivered = (offset == 1 && ready_mode == 0) || (offset == 2 && ready_mode != 1);
+    if (board.acks_seen - acks != int'(delivered)) begin
+      report_error($sformatf("%s: %0d ACKs received, expected %0d", name, board.acks_seen - acks, delivered));
+    end
+    if (offset == 0 && ack_loads != loads) begin
+      report_error($sformatf("%s: ACK loaded although the logic entered reset at edge A", name));
+    end
+    if (offset > 0 && (ack_loads != loads + 1 || ack_load_cycle != entry - offset)) begin
+      report_error($sformatf("%s: ACK not loaded at the predicted edge A (%0d)", name, entry - offset));
+    end
+    if (delivered && board.received.header_cycle != ((ready_mode == 2) ? entry : entry - offset + 1)) begin
+      report_error($sformatf("%s: ACK transferred at edge %0d", name, board.received.header_cycle));
+    end
+    wait_cycles(2);
+    rst_n            = 1'b1;
+    board.hold_ready = 1'b0;
+    wait_cycles(8);
+    bring_up(31'h0000_0400, 27'd512);
+    if (board.last_status[63:16] != '0) begin
+      report_error($sformatf("%s: counts not zero after the reset", name));
+    end
+  endtask
+
   task automatic test_reset();
     config_t   settings;
+    int        distance;
     int        waited;
     bit [26:0] page_a;
     bit [26:0] page_b;
@@ -1649,6 +1990,24 @@ module pge_tb;
     bring_up(31'h0000_0400, 27'd512);
     check_after_reset();
 
+    // Case C4: reset at edges A, A + 1 and A + 2 of a clearing status read,
+    // with link_out_ready high, low, and low at A + 1 only
+    phase("Case C4: reset at edges A, A + 1 and A + 2 of a clearing status read");
+    gap                     = board.gap_percent;
+    board.gap_percent       = 0;
+    board.ready_low_percent = 0;
+    measure_ack_distance(distance);
+    reset_at_ack(distance, 0, 0);
+    reset_at_ack(distance, 0, 1);
+    reset_at_ack(distance, 1, 0);
+    reset_at_ack(distance, 1, 1);
+    reset_at_ack(distance, 2, 0);
+    reset_at_ack(distance, 2, 1);
+    reset_at_ack(distance, 2, 2);
+    board.gap_percent       = gap;
+    board.ready_low_percent = 25;
+    check_after_reset();
+
     // Reset in test mode, straight from rst_n
     phase("Reset in test mode, straight from rst_n");
     test_mode = 1'b1;
@@ -1692,6 +2051,10 @@ module pge_tb;
     int        logged;
     longint    first;
     longint    last;
+    int        acks;
+    int        distance;
+    int        carried;
+    longint    first_ack;
     board.latency           = 9;
     board.ready_low_percent = 25;
     board.gap_percent       = 10;
@@ -1837,6 +2200,52 @@ module pge_tb;
       wait_quiet();
     end
 
+    // Case C6: the dropped count saturated, then cleared with drops at edges
+    // A and A + 1
+    phase("Case C6: the dropped count saturated, then cleared with drops at edges A and A + 1");
+    board.ready_low_percent = 0;
+    board.gap_percent       = 0;
+    send_config(clearing(no_action()));
+    board.unknown_cycles.delete();
+    acks = board.acks_seen;
+    push_unknowns(65540);
+    board.push_config(clearing(no_action()), 1'b0);
+    push_unknowns(40);
+    wait_acks(acks + 1);
+    if (board.last_status[31:16] != 16'hFFFF) begin
+      report_error($sformatf("Case C6: ACK reports %0d drops, expected 65535", board.last_status[31:16]));
+    end
+    check_unknown_edges("Case C6", ack_load_cycle - 1, ack_load_cycle);
+    carried = 65540 + 40 - unknowns_between(0, ack_load_cycle - 2);
+    wait_quiet();
+    status_read();
+    if (board.last_status[31:16] != 16'(carried)) begin
+      report_error($sformatf("Case C6: %0d drops after the clear, expected %0d", board.last_status[31:16], carried));
+    end
+
+    // Case C7: a second clearing CONFIG that reaches the pending register
+    // around edge A of the first, its header at edges A - 1 to A + 2
+    phase("Case C7: a second clearing CONFIG at edges A - 1 to A + 2 of the first");
+    measure_ack_distance(distance);
+    for (int offset = -1; offset <= 2; offset++) begin
+      acks = board.acks_seen;
+      board.push_config(clearing(no_action()), 1'b0);
+      push_unknowns(distance + offset - 1);
+      board.push_config(clearing(no_action()), 1'b0);
+      push_unknowns(12);
+      wait_acks(acks + 1);
+      first_ack = ack_load_cycle;
+      wait_acks(acks + 2);
+      if (board.last_config_cycle - first_ack != longint'(offset)) begin
+        report_error($sformatf("Case C7: second CONFIG header %0d edges after edge A, expected %0d",
+                               board.last_config_cycle - first_ack, offset));
+      end
+      wait_quiet();
+      status_read();
+    end
+    board.ready_low_percent = 25;
+    board.gap_percent       = 10;
+
     // Reset held for exactly three cycles, then traffic
     phase("Reset held for exactly three cycles, then traffic");
     reset_engine(3, 1'b1);
@@ -1884,32 +2293,44 @@ module pge_tb;
       case (random.below(11))
         0: begin
           generator = GEN_QUEUE;
-          status_read();
+          if (clear_random.chance(50)) begin
+            wait_quiet();
+            send_config(clearing(no_action()));
+            wait_quiet();
+          end else begin
+            status_read();
+          end
           generator = GEN_RANDOM;
         end
         1: begin
-          settings       = '0;
-          settings.flush = 1'b1;
+          settings                = '0;
+          settings.flush          = 1'b1;
+          settings.clear_counters = clear_random.chance(40);
           send_config(settings);
         end
         2: begin
-          settings            = '0;
-          settings.invalidate = 1'b1;
+          settings                = '0;
+          settings.invalidate     = 1'b1;
+          settings.clear_counters = clear_random.chance(40);
           send_config(settings);
         end
         3: begin
           base = 31'(random.below(4096)) << 4;
           size = 27'(16 + random.below(4000));
-          send_config(window_setting(base, size));
+          settings                = window_setting(base, size);
+          settings.clear_counters = clear_random.chance(40);
+          send_config(settings);
         end
         4: begin
           settings                = '0;
           settings.disable_engine = 1'b1;
+          settings.clear_counters = clear_random.chance(40);
           send_config(settings);
           controller.free_while_disabled = 1'b1;
           wait_captures(20 + int'(random.below(40)));
-          settings               = '0;
-          settings.enable_engine = 1'b1;
+          settings                = '0;
+          settings.enable_engine  = 1'b1;
+          settings.clear_counters = clear_random.chance(40);
           send_config(settings);
           controller.free_while_disabled = 1'b0;
         end
@@ -1970,6 +2391,7 @@ module pge_tb;
     end
 
     random     = new(64'(seed) * 64'd7919 + 64'd17);
+    clear_random = new(64'(seed) * 64'd15485863 + 64'd11);
     controller = new(64'(seed) * 64'd104729 + 64'd3);
     model      = new(64'h00C0_FFEE_0000_0000 + 64'(seed));
     board      = new(model, 64'h00C0_FFEE_0000_0000 + 64'(seed), 64'(seed) * 64'd1299709 + 64'd5);
