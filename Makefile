@@ -183,9 +183,13 @@ signoff-early: ci-flow
 # through placement with its floorplan check; equivalence of the placed
 # netlist; constraints and taps on the placed design; the reset check; the
 # hold buffer and setup path reports on their cases; the 1.25 GHz grade's
-# specification and bench at its period.
-ci: signoff-function xcheck ci-flow equiv signoff-early hold-buffer-cases setup-path-cases grade-function
-	@echo "ci: 8 passed, 0 failed"
+# specification and bench at its period; the start comparison, the cone
+# finder and the except list of the functional ECO on their cases.
+CI_CHECKS = signoff-function xcheck ci-flow equiv signoff-early hold-buffer-cases setup-path-cases \
+            grade-function start-check-case eco-cone-cases frozen-except-case
+
+ci: $(CI_CHECKS)
+	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
 
 # The 1.25 GHz grade's lock, design and bench checks: the same RTL and
 # bench at 800 ps. Its mutants and coverage run in its whole sign-off.
@@ -227,7 +231,7 @@ setup-path-cases: $(FLOW_DIR)/place_detail/$(TOP).odb
 # SIGNOFF_ARGS can add --record or --release.
 SIGNOFF_ARGS ?=
 
-signoff: finish views xcheck scan-shift backend-checks
+signoff: finish views xcheck scan-shift backend-checks frozen-except-check
 	$(MAKE) --no-print-directory model-check pictures
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
@@ -241,9 +245,11 @@ PIN_LEF        ?= views/$(TOP).lef
 
 .PHONY: pictures pin-tables
 
+# The cells of the functional ECO, which the stage names eco_, are marked.
 pictures:
 	$(PICTURE_PYTHON) scripts/layout_picture.py $(FLOW_DIR)/final/$(TOP).def \
-	    --layout $(FLOW_DIR)/final/$(TOP)_layout.png --density $(FLOW_DIR)/final/$(TOP)_density.png
+	    --layout $(FLOW_DIR)/final/$(TOP)_layout.png --density $(FLOW_DIR)/final/$(TOP)_density.png \
+	    --mark '^eco_' --mark-label 'functional ECO'
 
 pin-tables:
 	python3 scripts/pin_tables.py $(PIN_LEF) doc/pin_order.inc

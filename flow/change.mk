@@ -41,14 +41,17 @@ start-check:
 # Changed cones
 # ===========================================================================
 # The registers whose next state differs between the release synthesis and
-# the synthesis of rtl/, and their cones in the latter
+# the synthesis of rtl/, and their cones in the latter. A cone stops where a
+# gate of the start layout already computes the same function.
 CONE_DIR = $(FLOW_DIR)/cones
 
 $(CONE_DIR)/inputs.sha256: FORCE | $(FLOW_DIR)/synth/$(TOP).v start
-	$(call write_stamp,$(START_FLOW)/synth/$(TOP).v $(FLOW_DIR)/synth/$(TOP).v scripts/eco_cones.py scripts/eco_patch.py)
+	$(call write_stamp,$(START_FLOW)/synth/$(TOP).v $(FLOW_DIR)/synth/$(TOP).v $(START_FLOW)/eco/$(TOP).def \
+	    scripts/eco_cones.py scripts/eco_patch.py)
 
 $(CONE_DIR)/patch.tcl: $(CONE_DIR)/inputs.sha256
 	python3 scripts/eco_cones.py --old $(START_FLOW)/synth/$(TOP).v --new $(FLOW_DIR)/synth/$(TOP).v \
+	    --start-def $(START_FLOW)/eco/$(TOP).def \
 	    --patch $(CONE_DIR)/patch.json --report $(CONE_DIR)/cones.rpt --fail-if-none > $(CONE_DIR)/cones.log
 	python3 scripts/eco_patch.py $(CONE_DIR)/patch.json $@
 

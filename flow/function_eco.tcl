@@ -30,6 +30,7 @@ foreach name {changes.rpt removed.txt added.txt} {
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_figures start
+set start_setup [sta::worst_slack -max -corner ss]
 
 # ===========================================================================
 # Start state
@@ -114,10 +115,12 @@ if {[llength $eco_removed] > 0} {
 # Nets of the cones
 # ===========================================================================
 # Internal nets are new. A leaf is the start layout's net on the register
-# output or macro pin of the same name, and a constant gets a tie cell. A
+# output or macro pin of the same name, or on the output of a start gate
+# that computes the same function, and a constant gets a tie cell. A
 # port leaf gets a buffer of its own at the pin, so that the port's net
 # only gains a short stub and the long wire to the cones is a new net.
 set net_map {}
+set net_names_new {}
 set tie_count 0
 set port_buffers {}
 foreach entry $eco_nets {
@@ -166,6 +169,17 @@ foreach entry $eco_nets {
             }
             set net [[$inst findITerm $pin] getNet]
         }
+        start {
+            lassign $fields instance pin
+            set inst [$block findInst $instance]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
+            }
+            if {$inst eq "NULL"} {
+                error "leaf $name: no start cell $instance"
+            }
+            set net [[$inst findITerm $pin] getNet]
+        }
         constant {
             set master [expr {$fields ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
             set tie [odb::dbInst_create $block [$db findMaster $master] "eco_tie_[incr tie_count]"]
@@ -176,6 +190,9 @@ foreach entry $eco_nets {
     }
     if {$net eq "NULL"} {
         error "leaf $name has no net in the start layout"
+    }
+    if {$kind in {internal constant port}} {
+        dict set net_names_new $net 1
     }
     dict set net_map $name $net
 }
@@ -358,6 +375,58 @@ foreach inst $new_insts {
 }
 
 # ===========================================================================
+# Taps on the leaves
+# ===========================================================================
+# A start net that now also feeds distant new cells gets a buffer beside its
+# driver, which takes over those new loads. The start net then gains only a
+# short stub, and the long wire is a new net that repair may buffer.
+set new_names {}
+foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
+}
+set tap_count 0
+set tap_limit [expr {$::env(ECO_TAP_DISTANCE) * [$block getDbUnitsPerMicron]}]
+dict for {name net} $net_map {
+    if {[dict exists $net_names_new $net]} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver $term
+        } elseif {[dict exists $new_names [[$term getInst] getName]]} {
+            lappend loads $term
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+        continue
+    }
+    lassign [pin_point $driver] x y
+    set farthest 0
+    foreach term $loads {
+        lassign [[$term getInst] getLocation] load_x load_y
+        set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$farthest <= $tap_limit} {
+        continue
+    }
+    set tap [odb::dbInst_create $block [$db findMaster $::env(ECO_PORT_BUFFER)] "eco_tap_[incr tap_count]"]
+    set tap_net [odb::dbNet_create $block "eco_net_tap_$tap_count"]
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tap_net
+    foreach term $loads {
+        $term disconnect
+        $term connect $tap_net
+    }
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    lappend new_insts $tap
+    record added.txt "[$tap getName] tap of [$net getName]"
+}
+puts "FLOW: $tap_count leaf nets tapped"
+
+# ===========================================================================
 # Clock and scan of the added registers
 # ===========================================================================
 # An added register joins the clock leaf net of the nearest start register
@@ -474,12 +543,19 @@ if {[dict size $added_insts] > 0} {
 }
 
 # ===========================================================================
-# Legalization
+# Placement among the locked start cells
 # ===========================================================================
-# Start cells are locked, so only the new cells move into free sites.
+# The mean of the pins leaves a cone's cells strung to and fro between
+# leaves far apart (up to 60 um a hop in the 1.06 GHz grade's drop count,
+# which missed setup by 190 ps, run 27). The least wire length from those
+# places, legalization and annealing for wire and timing follow, with every
+# start cell locked, so that only the new cells move.
 lock_start 1
 connect_supplies
+global_placement -incremental -skip_nesterov_place -skip_io
 detailed_placement -max_displacement {60 20}
+estimate_parasitics -placement
+improve_placement -skip_placing_again -effort 4
 lock_start 0
 check_placement
 report_figures placed
@@ -553,20 +629,48 @@ foreach net [$block getNets] {
     }
 }
 global_route -start_incremental
+lock_start 1
 set repaired_before [llength [$block getInsts]]
 repair_design
-repair_timing -setup -setup_margin $::env(FUNCTION_ECO_SETUP_MARGIN)
+# Setup is repaired to the start layout's worst slack, so that the change
+# takes no margin from the design
+set setup_margin [expr {max($start_setup + $::env(FUNCTION_ECO_SETUP_EXTRA), 0)}]
+puts "FLOW: setup repaired to [format %.1f $setup_margin] ps"
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 puts "FLOW: [expr {[llength [$block getInsts]] - $repaired_before}] cells added by repair"
+
+# Every cell of the ECO carries the prefix eco_, those of repair too
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && ![string match eco_* $name]} {
+        $inst rename "eco_repair_[regsub -all {[^A-Za-z0-9_]} $name _]"
+        record added.txt "[$inst getName] repair [[$inst getMaster] getName]"
+    }
+}
 report_figures repaired
 foreach entry $kept {
     lassign $entry object state
     $object setDoNotTouch $state
 }
 
-lock_start 1
+proc moved_start_cells {} {
+    global before
+    set moved {}
+    dict for {name state} [cell_states] {
+        if {[dict exists $before $name] && [dict get $before $name] ne $state} {
+            lappend moved $name
+        }
+    }
+    return $moved
+}
+puts "FLOW: start cells moved by repair: [moved_start_cells]"
+
+# Legalization alone, with the start cells still locked from the repair.
+# Repair moved two start buffers of the 1.06 GHz grade by a site while they
+# were only kept from changes, not locked (run 27).
 detailed_placement -max_displacement {60 20}
 lock_start 0
 connect_supplies

@@ -805,13 +805,26 @@ def leaf_name(source):
     return "undriven:" + source[1]
 
 
+def leaf_pattern(name, patterns, seed):
+    """Random values of one leaf: a third of the patterns even, a third
+    mostly 1 and a third mostly 0, so that wide AND and OR terms such as a
+    saturated count or a full compare also take both values."""
+    generator = random.Random("%d:%s" % (seed, name))
+    third = patterns // 3
+    rest = patterns - 2 * third
+    even = generator.getrandbits(rest)
+    high = generator.getrandbits(third) | generator.getrandbits(third) | generator.getrandbits(third)
+    low = generator.getrandbits(third) & generator.getrandbits(third) & generator.getrandbits(third)
+    return even | (high << rest) | (low << (rest + third))
+
+
 def simulate(design, patterns, seed, values):
     mask = (1 << patterns) - 1
     value = [0] * len(design.names)
 
     def pattern(name):
         if name not in values:
-            values[name] = random.Random("%d:%s" % (seed, name)).getrandbits(patterns)
+            values[name] = leaf_pattern(name, patterns, seed)
         return values[name]
 
     for index, source in enumerate(design.driver):
@@ -894,7 +907,7 @@ def clock_key(design, net, edge_inverted):
     return (clock["kind"], clock.get("name") or clock.get("instance"), inverted), clock
 
 
-def cone(design, roots):
+def cone(design, roots, cuts=None):
     cells = set()
     leaves = set()
     stack = list(roots)
@@ -905,7 +918,9 @@ def cone(design, roots):
             continue
         seen.add(net)
         source = design.driver[net]
-        if source[0] == "cell":
+        if cuts and net in cuts and net not in roots:
+            leaves.add(net)
+        elif source[0] == "cell":
             if source[1] not in cells:
                 cells.add(source[1])
                 stack.extend(design.cells[source[1]].inputs)
@@ -927,9 +942,12 @@ def live_roots(design, skip_registers):
     return roots
 
 
-def describe_net(design, net, internal):
+def describe_net(design, net, internal, cuts=None):
     if net in internal:
         return {"kind": "internal"}
+    if cuts and net in cuts:
+        instance, master, pin = cuts[net]
+        return {"kind": "start", "instance": instance, "master": master, "pin": pin}
     source = design.driver[net]
     kind = source[0]
     if kind == "port":
@@ -1003,17 +1021,73 @@ def compare(old, new, patterns, seed):
             if pin not in before or old_values[before[pin]] != new_values[net]:
                 result["macros"].append("%s/%s" % (name, pin))
     result["macros"].sort()
+    result["values"] = (old_values, new_values, (1 << patterns) - 1)
     return result
 
 
-def build_outputs(old, new, result):
+def family(master):
+    """A cell's function without its drive strength and threshold voltage"""
+    return re.sub(r"x[0-9p]+(DC)?_ASAP7_75t_[A-Z]+$", "", master)
+
+
+def read_start_cells(path):
+    """Instance name to master of every component of the start layout's DEF"""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise InputError("cannot read %s: %s" % (path, error))
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise InputError("no COMPONENTS section in %s" % path)
+    cells = {}
+    for entry in section.group(2).split(";"):
+        match = re.match(r"\s*- (\S+) (\S+)", entry)
+        if match:
+            cells[match.group(1).replace("\\", "")] = match.group(2)
+    if len(cells) != int(section.group(1)):
+        raise InputError("%s: %d components read, %s declared" % (path, len(cells), section.group(1)))
+    return cells
+
+
+def find_cuts(old, new, result, start_cells):
+    """Nets of the new netlist that an old gate still in the start layout
+    computes over the same leaves, in every pattern. The copied cones stop
+    there and read the start layout's net. Nets that hold one value in
+    nearly every pattern are not taken, since a rare difference could hide
+    in them."""
+    old_values, new_values, mask = result["values"]
+    patterns = mask.bit_length()
+    least = max(1, patterns // 100)
+    drivers = {}
+    for net, source in enumerate(old.driver):
+        if source[0] != "cell":
+            continue
+        value = old_values[net]
+        ones = bin(value).count("1")
+        if ones < least or patterns - ones < least:
+            continue
+        cell = old.cells[source[1]]
+        if start_cells.get(cell.name) is None or family(start_cells[cell.name]) != family(cell.master.name):
+            continue
+        pin = next(pin for pin, out in cell.outputs if out == net)
+        drivers.setdefault(value, (cell.name, cell.master.name, pin))
+    cuts = {}
+    for net, source in enumerate(new.driver):
+        if source[0] == "cell" and new_values[net] in drivers:
+            cuts[net] = drivers[new_values[net]]
+    return cuts
+
+
+def build_outputs(old, new, result, start_cells=None):
     rows = []
+    cuts = find_cuts(old, new, result, start_cells) if start_cells is not None else {}
     union_cells = set()
     register_pins = []
     registers = {"changed": [], "added": [], "removed": [], "clock_gates_changed": []}
     for name, reason in result["changed"]:
         new_reg = new.registers[name]
-        cells, leaves = cone(new, [new_reg[2]])
+        cells, leaves = cone(new, [new_reg[2]], cuts)
         old_cells, _ = cone(old, [old.registers[name][2]])
         union_cells |= cells
         register_pins.append((name, new_reg[2]))
@@ -1024,7 +1098,7 @@ def build_outputs(old, new, result):
                      len(leaves), len(old_cells), reason))
     for name in result["added"]:
         new_reg = new.registers[name]
-        cells, leaves = cone(new, [new_reg[2]])
+        cells, leaves = cone(new, [new_reg[2]], cuts)
         union_cells |= cells
         register_pins.append((name, new_reg[2]))
         clock, inverted = trace_clock(new, new_reg[3], new_reg[1].clock_inverted)
@@ -1057,7 +1131,12 @@ def build_outputs(old, new, result):
     old_cone = set()
     for name in swept:
         old_cone |= cone(old, [old.registers[name][2]])[0]
-    live = cone(old, live_roots(old, swept))[0]
+    used = set()
+    for net in set(cuts) & set(net for index in union_cells for net in new.cells[index].inputs):
+        used.add(cuts[net][0])
+    cut_roots = [net for net, source in enumerate(old.driver)
+                 if source[0] == "cell" and old.cells[source[1]].name in used]
+    live = cone(old, live_roots(old, swept) + cut_roots)[0]
     freed = old_cone - live
 
     cells_json = []
@@ -1076,13 +1155,14 @@ def build_outputs(old, new, result):
     internal = set(net for index in union_cells for _, net in new.cells[index].outputs)
     nets_json = {}
     for net in sorted(nets, key=lambda net: new.names[net]):
-        nets_json[new.names[net]] = describe_net(new, net, internal)
+        nets_json[new.names[net]] = describe_net(new, net, internal, cuts)
+    reused = sum(1 for entry in nets_json.values() if entry["kind"] == "start")
 
     patch = {"old": old.path, "new": new.path, "registers": registers, "cells": cells_json,
              "register_pins": pins_json, "nets": nets_json}
     totals = {"changed": len(result["changed"]), "added": len(result["added"]),
               "removed": len(result["removed"]), "gates": len(result["gates"]),
-              "union": len(union_cells), "freed": len(freed)}
+              "union": len(union_cells), "freed": len(freed), "reused": reused}
     return rows, totals, patch
 
 
@@ -1107,6 +1187,7 @@ def format_report(old, new, rows, totals, result, arguments, seconds):
     lines.append("registers removed          %d" % totals["removed"])
     lines.append("clock gates changed        %d" % totals["gates"])
     lines.append("cone cells                 %d" % totals["union"])
+    lines.append("start nets reused          %d" % totals["reused"])
     lines.append("old cells freed            %d" % totals["freed"])
     lines.append("output port bits differing %d" % len(result["ports"]))
     lines.append("macro input bits differing %d" % len(result["macros"]))
@@ -1148,6 +1229,8 @@ def main():
     parser.add_argument("--macro-dir", help="directory of NAME.lib for macros")
     parser.add_argument("--expect-changed", type=int)
     parser.add_argument("--fail-if-none", action="store_true")
+    parser.add_argument("--start-def", help="DEF of the start layout: cones stop at nets that its "
+                                            "gates from the old netlist compute")
     arguments = parser.parse_args()
     if arguments.patterns < 1:
         parser.error("--patterns must be positive")
@@ -1162,7 +1245,8 @@ def main():
         old = elaborate(read_netlist(arguments.old), library)
         new = elaborate(read_netlist(arguments.new), library)
         result = compare(old, new, arguments.patterns, arguments.seed)
-        rows, totals, patch = build_outputs(old, new, result)
+        start_cells = read_start_cells(arguments.start_def) if arguments.start_def else None
+        rows, totals, patch = build_outputs(old, new, result, start_cells)
     except InputError as error:
         print("eco_cones: error: %s" % error, file=sys.stderr)
         return 1

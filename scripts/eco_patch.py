@@ -85,6 +85,8 @@ def main():
             fields = [quote(net["port"])]
         elif kind == "macro":
             fields = [quote(net["instance"]), quote(net["pin"])]
+        elif kind == "start":
+            fields = [quote(net["instance"]), quote(net["pin"])]
         elif kind == "constant":
             if net.get("value") not in (0, 1):
                 fail(f"constant net {name} without a value of 0 or 1")

@@ -573,7 +573,11 @@ DOT_UNIT_CELLS = 8
 DOT_SIZE = 7
 
 
-def draw_layout(design, path):
+MARK_FILL = colour("#ff00c8")
+MARK_SIZE = 4
+
+
+def draw_layout(design, path, mark=None, mark_label=""):
     cells = design["cells"]
     units = [unit for unit in UNIT_COLOURS if any(cell["unit"] == unit for cell in cells)]
     entries = [(unit, UNIT_COLOURS[unit]) for unit in units] + [(NEUTRAL_NAME, NEUTRAL)]
@@ -608,6 +612,19 @@ def draw_layout(design, path):
 
     draw_macros(canvas, design)
     draw_frames(canvas, design)
+
+    # Cells that the pattern marks, drawn over the shading at a legible size
+    marked = [cell for cell in cells if mark and mark.search(cell["name"])]
+    if mark and not marked:
+        raise PictureError(f"no cell matches the mark pattern {mark.pattern}")
+    for cell in marked:
+        x0, y0, x1, y1 = canvas.to_pixels(cell["box"])
+        x = (x0 + x1) / 2
+        y = (y0 + y1) / 2
+        dot = (x - MARK_SIZE / 2, y - MARK_SIZE / 2, x + MARK_SIZE / 2, y + MARK_SIZE / 2)
+        canvas.fill(dot, MARK_FILL)
+        canvas.frame(dot, INK, 1)
+
     draw_macro_labels(canvas, design)
     draw_pins(canvas, design)
     draw_title(canvas, design, f"pge layout, {len(cells):,} standard cells")
@@ -616,6 +633,8 @@ def draw_layout(design, path):
     swatch = 13
     x = MARGIN
     y = canvas.legend_top + EDGE_STRIP + 16
+    if marked:
+        entries = entries + [(f"{mark_label} ({len(marked)} cells)", "#ff00c8")]
     for name, shade in entries:
         needed = swatch + 6 + canvas.text_width(name, LABEL_SIZE) + 22
         if x + needed > PICTURE_WIDTH - MARGIN:
@@ -724,12 +743,15 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--density", required=True)
     parser.add_argument("--bin", type=float, default=5.0)
+    parser.add_argument("--mark", help="regular expression of the cell names to mark")
+    parser.add_argument("--mark-label", default="marked cells", help="legend entry of the marked cells")
     options = parser.parse_args()
+    mark = re.compile(options.mark) if options.mark else None
 
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")
     try:
         design = build_design(options.def_file, platform)
-        draw_layout(design, options.layout)
+        draw_layout(design, options.layout, mark, options.mark_label)
         summary = draw_density(design, options.density, options.bin)
     except PictureError as error:
         print(f"layout_picture: FAIL {error}", file=sys.stderr)
