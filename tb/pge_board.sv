@@ -143,9 +143,13 @@ package pge_board_pkg;
       return board_initial_word(seed, address);
     endfunction
 
+    // The simulator drops an 'in_current == null' term from the return
+    // expression, so the packet on the link is tested on its own
     function bit idle();
-      return in_current == null && in_queue.size() == 0 && !fill_scheduled && !fetch_pending &&
-             !receiving && !sync_reply_due;
+      if (in_current != null) begin
+        return 0;
+      end
+      return in_queue.size() == 0 && !fill_scheduled && !fetch_pending && !receiving && !sync_reply_due;
     endfunction
 
     function bit config_in_flight();

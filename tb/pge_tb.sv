@@ -89,6 +89,8 @@ module pge_tb;
   int unsigned     seed             = 1;
   real             period_ns        = 0.943;
   longint          max_cycles       = 120000;
+  localparam int   OUTSIDE_WINDOW_CAPTURES = 4100;
+  localparam int   OUTSIDE_WINDOW_CYCLES   = 140000;
   bit              trace            = 1'b0;
   event            tick_done;
 
@@ -125,6 +127,7 @@ module pge_tb;
 
   // Statistics
   longint          captures         = 0;
+  longint          requests         = 0;
   int              edges_since_request = 100;
   int              worst_stall_latency = 0;
   int              stall_latency_samples = 0;
@@ -321,6 +324,7 @@ module pge_tb;
       valid_count += int'(driven[port].valid);
     end
     captures++;
+    requests           += valid_count;
     capture_pending     = 1'b0;
     edges_since_request = (valid_count > 0) ? 0 : edges_since_request + 1;
     if (valid_count > 0) begin
@@ -1317,6 +1321,63 @@ module pge_tb;
     end
   endtask
 
+  // Four out-of-window accesses at every emulation edge. Each is counted
+  // only on its replay, seven cycles a request and about 8.5 with the stall
+  // around every 28, so the run's watchdog is raised by the case's length.
+  task automatic count_outside_window(bit [26:0] outside [$]);
+    longint first;
+    int     expected;
+    int     skip_saved;
+    max_cycles += OUTSIDE_WINDOW_CYCLES;
+    skip_saved = controller.skip_percent;
+    send_config(window_setting(31'h0000_1000, 27'd4));
+    send_config(clearing(no_action()));
+    wait_quiet();
+
+    // Every edge an emulation edge, seven edges of captures per stall
+    controller.skip_percent = 0;
+    controller.late_stop    = 1'b1;
+    page_pool               = outside;
+    valid_percent           = 100;
+    write_percent           = 50;
+    same_word_percent       = 0;
+    same_bank_percent       = 0;
+    distinct_banks          = 1'b0;
+    first                   = requests;
+    generator               = GEN_RANDOM;
+    wait_captures(OUTSIDE_WINDOW_CAPTURES);
+    generator = GEN_QUEUE;
+    wait_quiet();
+    expected = int'(requests - first);
+
+    // Exact count, then the same count in a clearing ACK
+    status_read();
+    if (expected <= 16384 || board.last_status[47:32] != 16'(expected)) begin
+      report_error($sformatf("out-of-window count %0d, expected %0d and more than 16,384",
+                             board.last_status[47:32], expected));
+    end
+    send_config(clearing(no_action()));
+    wait_quiet();
+    if (board.last_status[47:32] != 16'(expected)) begin
+      report_error($sformatf("clearing ACK reports %0d out-of-window accesses, expected %0d",
+                             board.last_status[47:32], expected));
+    end
+
+    // Restart from zero
+    for (int index = 0; index < 3; index++) begin
+      push_set(read_word(outside[index], 1), write_word(outside[index], 2, random.next64()),
+               read_word(outside[index], 3), write_word(outside[index], 4, random.next64()));
+    end
+    wait_quiet();
+    status_read();
+    if (board.last_status[47:32] != 16'd12) begin
+      report_error($sformatf("out-of-window count %0d after a clear and 12 accesses, expected 12",
+                             board.last_status[47:32]));
+    end
+    controller.skip_percent = skip_saved;
+    controller.late_stop    = 1'b0;
+  endtask
+
   task automatic test_config();
     config_t   settings;
     bit [26:0] pages [$];
@@ -1399,6 +1460,11 @@ module pge_tb;
     send_config(window_setting(31'h0000_1000, 27'd0));
     read_back(pages);
     status_read();
+
+    // Out-of-window count past 16,384, read exactly, then cleared
+    phase("Out-of-window count past 16,384, read exactly, then cleared");
+    count_outside_window(pages);
+
     send_config(window_setting(31'h0000_1000, 27'd64));
     read_back(pages);
 
@@ -2218,6 +2284,11 @@ module pge_tb;
     check_unknown_edges("Case C6", ack_load_cycle - 1, ack_load_cycle);
     carried = 65540 + 40 - unknowns_between(0, ack_load_cycle - 2);
     wait_quiet();
+    if (board.unknown_cycles.size() != 65540 + 40 || unknowns_between(ack_load_cycle - 1, cycle) != carried) begin
+      report_error($sformatf("Case C6: %0d of %0d headers logged when quiet, %0d of them from edge A - 1, expected %0d",
+                             board.unknown_cycles.size(), 65540 + 40, unknowns_between(ack_load_cycle - 1, cycle),
+                             carried));
+    end
     status_read();
     if (board.last_status[31:16] != 16'(carried)) begin
       report_error($sformatf("Case C6: %0d drops after the clear, expected %0d", board.last_status[31:16], carried));
