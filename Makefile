@@ -245,11 +245,12 @@ PIN_LEF        ?= views/$(TOP).lef
 
 .PHONY: pictures pin-tables
 
-# The cells of the functional ECO, which the stage names eco_, are marked.
+# The cells that the functional ECO added, as its stage lists them, are
+# marked.
 pictures:
 	$(PICTURE_PYTHON) scripts/layout_picture.py $(FLOW_DIR)/final/$(TOP).def \
 	    --layout $(FLOW_DIR)/final/$(TOP)_layout.png --density $(FLOW_DIR)/final/$(TOP)_density.png \
-	    --mark '^eco_' --mark-label 'functional ECO'
+	    --mark $(FLOW_DIR)/function_eco/added.txt --mark-label 'functional ECO'
 
 pin-tables:
 	python3 scripts/pin_tables.py $(PIN_LEF) doc/pin_order.inc

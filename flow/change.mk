@@ -152,3 +152,17 @@ frozen-except-case:
 	    --config $(FROZEN_CASE)/short.toml --check
 	! python3 scripts/frozen_except.py tests/cases/hold_buffers_small.def tests/cases/hold_buffers_small.def \
 	    --config tests/cases/frozen_except.toml --check
+
+# ===========================================================================
+# Equivalence of the ECO layout with the changed RTL
+# ===========================================================================
+# The final netlist of the ECO against rtl/, by the project's equivalence
+# check, with the new synthesis's stages as hints. EQUIV_LAYOUT can name the
+# start's final database instead, which holds release 1.2's counters and
+# must fail.
+EQUIV_LAYOUT ?= $(FLOW_DIR)/final/$(TOP).odb
+
+.PHONY: eco-equiv
+eco-equiv: $(FLOW_DIR)/synth/$(TOP).v
+	$(call run_layout_into,flow/netlist.tcl,$(EQUIV_LAYOUT),$(FLOW_DIR)/eco_netlist,layout.log)
+	$(call run_equivalence,$(FLOW_DIR)/eco_netlist/$(TOP)_without_scan_out.v,$(FLOW_DIR)/synth/stages)

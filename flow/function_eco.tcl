@@ -84,7 +84,8 @@ foreach inst $start_insts {
 # Added registers
 # ===========================================================================
 # Plain flops of the new synthesis become scan flops of the same drive, as
-# in the scan stage.
+# in the scan stage, under the new synthesis's name, so that the checks pair
+# them with the RTL's registers.
 set scan_swaps {}
 foreach pair $::env(SCAN_FLOPS) {
     lassign [split $pair :] plain scan
@@ -94,7 +95,7 @@ foreach pair $::env(SCAN_FLOPS) {
 set added_insts {}
 set added_clocks {}
 foreach entry $eco_added {
-    lassign $entry name master clock
+    lassign $entry name master clock instance
     dict set added_clocks $name $clock
     if {[dict exists $registers $name]} {
         error "added register $name is already in the start layout"
@@ -102,7 +103,7 @@ foreach entry $eco_added {
     if {![dict exists $scan_swaps $master]} {
         error "added register $name: no scan flop for $master"
     }
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_swaps $master]] "eco_[regsub -all {[^A-Za-z0-9_]} $name _]"]
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_swaps $master]] [string map {[ \\[ ] \\]} $instance]]
     dict set registers $name $inst
     dict set added_insts $name $inst
     record added.txt "[$inst getName] register $name"
@@ -642,10 +643,11 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 puts "FLOW: [expr {[llength [$block getInsts]] - $repaired_before}] cells added by repair"
 
-# Every cell of the ECO carries the prefix eco_, those of repair too
+# Every new cell but the added registers carries the prefix eco_, those of
+# repair too
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] && ![string match eco_* $name]} {
+    if {![dict exists $before $name] && ![string match eco_* $name] && ![[$inst getMaster] isSequential]} {
         $inst rename "eco_repair_[regsub -all {[^A-Za-z0-9_]} $name _]"
         record added.txt "[$inst getName] repair [[$inst getMaster] getName]"
     }

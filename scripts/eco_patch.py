@@ -65,7 +65,8 @@ def main():
             source = quote("gate:" + clock["instance"])
         else:
             fail(f"added register {register['name']} has no clock source: {clock}")
-        lines.append(f"    {{{quote(register['name'])} {quote(register['master'])} {source}}}")
+        lines.append(f"    {{{quote(register['name'])} {quote(register['master'])} {source} "
+                     f"{quote(register['new_instance'])}}}")
     lines.append("}")
     lines.append("set eco_removed {")
     for register in registers.get("removed", []):

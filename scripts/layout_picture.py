@@ -614,9 +614,9 @@ def draw_layout(design, path, mark=None, mark_label=""):
     draw_frames(canvas, design)
 
     # Cells that the pattern marks, drawn over the shading at a legible size
-    marked = [cell for cell in cells if mark and mark.search(cell["name"])]
-    if mark and not marked:
-        raise PictureError(f"no cell matches the mark pattern {mark.pattern}")
+    marked = [cell for cell in cells if mark is not None and mark(cell["name"])]
+    if mark is not None and not marked:
+        raise PictureError("no cell of the layout is to be marked")
     for cell in marked:
         x0, y0, x1, y1 = canvas.to_pixels(cell["box"])
         x = (x0 + x1) / 2
@@ -743,10 +743,18 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--density", required=True)
     parser.add_argument("--bin", type=float, default=5.0)
-    parser.add_argument("--mark", help="regular expression of the cell names to mark")
+    parser.add_argument("--mark", help="file whose lines start with the names of the cells to mark")
     parser.add_argument("--mark-label", default="marked cells", help="legend entry of the marked cells")
     options = parser.parse_args()
-    mark = re.compile(options.mark) if options.mark else None
+    mark = None
+    if options.mark:
+        try:
+            with open(options.mark) as handle:
+                names = {unescape(line.split()[0]) for line in handle if line.strip()}
+        except OSError as error:
+            print(f"layout_picture: FAIL cannot read {options.mark}: {error}", file=sys.stderr)
+            return 1
+        mark = names.__contains__
 
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")
     try:
