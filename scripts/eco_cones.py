@@ -1050,18 +1050,24 @@ def read_start_cells(path):
     return cells
 
 
-def find_cuts(old, new, result, start_cells):
+def leaf_names(design, net):
+    return frozenset(tuple(str(item) for item in design.driver[leaf]) for leaf in cone(design, [net])[1])
+
+
+def find_cuts(old, new, result, start_cells, candidates, seed):
     """Nets of the new netlist that an old gate still in the start layout
-    computes over the same leaves, in every pattern. The copied cones stop
-    there and read the start layout's net. Nets that hold one value in
+    computes, so that the copied cones stop there and read the start
+    layout's net. A pair must read the same leaves and agree in every
+    pattern of three sets drawn independently. Nets that hold one value in
     nearly every pattern are not taken, since a rare difference could hide
     in them."""
     old_values, new_values, mask = result["values"]
     patterns = mask.bit_length()
     least = max(1, patterns // 100)
+    wanted = set(new_values[net] for net in candidates)
     drivers = {}
     for net, source in enumerate(old.driver):
-        if source[0] != "cell":
+        if source[0] != "cell" or old_values[net] not in wanted:
             continue
         value = old_values[net]
         ones = bin(value).count("1")
@@ -1070,18 +1076,42 @@ def find_cuts(old, new, result, start_cells):
         cell = old.cells[source[1]]
         if start_cells.get(cell.name) is None or family(start_cells[cell.name]) != family(cell.master.name):
             continue
-        pin = next(pin for pin, out in cell.outputs if out == net)
-        drivers.setdefault(value, (cell.name, cell.master.name, pin))
+        drivers.setdefault(value, []).append(net)
+    pairs = {}
+    for net in candidates:
+        if new_values[net] in drivers:
+            pairs[net] = drivers[new_values[net]]
+
+    # Two more pattern sets, and the same leaves
+    for extra in (1, 2):
+        values = {}
+        old_more = simulate(old, patterns, seed + 1000 * extra, values)
+        new_more = simulate(new, patterns, seed + 1000 * extra, values)
+        for net in list(pairs):
+            pairs[net] = [other for other in pairs[net] if old_more[other] == new_more[net]]
     cuts = {}
-    for net, source in enumerate(new.driver):
-        if source[0] == "cell" and new_values[net] in drivers:
-            cuts[net] = drivers[new_values[net]]
+    rejected = 0
+    for net, others in sorted(pairs.items()):
+        support = leaf_names(new, net)
+        others = [other for other in others if leaf_names(old, other) == support]
+        if not others:
+            rejected += 1
+            continue
+        cell = old.cells[old.driver[others[0]][1]]
+        pin = next(pin for pin, out in cell.outputs if out == others[0])
+        cuts[net] = (cell.name, cell.master.name, pin)
+    result["cuts_rejected"] = rejected
     return cuts
 
 
-def build_outputs(old, new, result, start_cells=None):
+def build_outputs(old, new, result, start_cells=None, seed=1):
     rows = []
-    cuts = find_cuts(old, new, result, start_cells) if start_cells is not None else {}
+    cuts = {}
+    if start_cells is not None:
+        roots = [new.registers[name][2] for name, _ in result["changed"]]
+        roots += [new.registers[name][2] for name in result["added"]]
+        candidates = [net for index in cone(new, roots)[0] for _, net in new.cells[index].outputs]
+        cuts = find_cuts(old, new, result, start_cells, candidates, seed)
     union_cells = set()
     register_pins = []
     registers = {"changed": [], "added": [], "removed": [], "clock_gates_changed": []}
@@ -1188,6 +1218,7 @@ def format_report(old, new, rows, totals, result, arguments, seconds):
     lines.append("clock gates changed        %d" % totals["gates"])
     lines.append("cone cells                 %d" % totals["union"])
     lines.append("start nets reused          %d" % totals["reused"])
+    lines.append("reuse refused, leaves      %d" % result.get("cuts_rejected", 0))
     lines.append("old cells freed            %d" % totals["freed"])
     lines.append("output port bits differing %d" % len(result["ports"]))
     lines.append("macro input bits differing %d" % len(result["macros"]))
@@ -1246,7 +1277,7 @@ def main():
         new = elaborate(read_netlist(arguments.new), library)
         result = compare(old, new, arguments.patterns, arguments.seed)
         start_cells = read_start_cells(arguments.start_def) if arguments.start_def else None
-        rows, totals, patch = build_outputs(old, new, result, start_cells)
+        rows, totals, patch = build_outputs(old, new, result, start_cells, arguments.seed)
     except InputError as error:
         print("eco_cones: error: %s" % error, file=sys.stderr)
         return 1
