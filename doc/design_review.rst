@@ -271,10 +271,10 @@ ACK header is loaded into the link output register.
        held events) come from synthesis as plain DFFHQNx1 cells. The scan
        chain check rejects a netlist with flops without scan, and full scan
        is lost for them.
-     - Every added register is placed as the matching SDFH cell with its
-       scan enable on ``scan_en`` and is spliced into the chain link nearest
-       it at the west end. The new chain lengths are recorded in the ECO
-       record.
+     - Every added register is placed as the matching SDFH cell, its scan
+       enable on the ``scan_en`` net of its neighbour, and the three are
+       stitched into a scan chain ahead of the start register nearest their
+       centre. The chain lengths are recorded in the ECO record.
      - Scan shift check (``make scan-shift``) on both ECO netlists in
        runs/28_signoff.rst. No bench run covers it, since the bench runs in
        functional mode.
@@ -285,11 +285,13 @@ ACK header is loaded into the link output register.
        the wrong event or a clear that overrides reset, is seen in
        simulation only if a run reaches that case.
      - Each ECO netlist (scan outputs removed, ``scan_en`` at 0) is proven
-       equivalent to the synthesis of the release 1.3 RTL, and the same
-       check is seen to fail on the release 1.2 netlist.
+       equivalent to the release 1.3 RTL (``make eco-equiv``) and, in
+       sign-off, to its synthesis, and the project's check is seen to fail
+       on the release 1.2 netlist.
      - ECO record (runs/27_function_eco.rst) with both proofs and the failing
-       one. ``+test=config`` on both ECO netlists must clear all three
-       counts from nonzero values and read them back with a status read.
+       one. ``+test=config`` on both ECO netlists (the sign-off's
+       gate-level runs) must clear all three counts from nonzero values and
+       read them back with a status read.
    * - C3
      - Serious
      - The board sees neither edge A nor the edge at which an event is

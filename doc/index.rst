@@ -17,7 +17,8 @@ banks around a crossbar, 22 SRAM macros and about 48,000 cells.
 The documents of the block are listed below.
 
 * `Paging engine specification <specification.rst>`_, the units, pipeline,
-  floorplan, power grid and the derivation of the main sizes and margins.
+  floorplan, power grid, the derivation of the main sizes and margins, and
+  how a late change is made on the routed layouts.
 * `Paging engine interface <interface.rst>`_, the ports, link packets and
   registers, with every outcome where requests meet.
 * `Paging engine integration notes <integration.rst>`_, the requirements on

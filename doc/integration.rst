@@ -113,6 +113,11 @@ The link controller and the board must meet the requirements below.
    can then cancel a CONFIG that the engine has already taken, and the ACK
    that follows answers no CONFIG of the board.
 6. The board keeps at most one CONFIG outstanding, until its ACK arrives.
+   A CONFIG with bit 5 set (clear counters, release 1.3) reads and restarts
+   the three status counters: its ACK reports the counts, and the next ACK
+   counts from the clear (*Paging engine interface*, section 6.3). Software
+   that samples the counters once an interval sends one such CONFIG an
+   interval and needs no reset.
 7. The board serves packets in the order it receives them. It stores the
    victim of a WRITE before it reads the fetched page, and it sends the FILL
    only after it has received the WRITE's last data beat.
@@ -422,3 +427,34 @@ Link outputs          32.9    24.4        -8.5   15.9      +1.0
 The link inputs keep the least setup margin of the ports at 1.25 GHz:
 66.5 ps flat at SS beyond the 360 ps budget. A chip that gives the link
 controller more of the period takes it from there.
+
+11. Release 1.3
+===============
+
+Release 1.3 adds CONFIG bit 5, clear counters, to both grades. The change
+was made on the routed layouts of release 1.2 as a functional ECO: the
+block's outline, pins, pin order, supply pins, clock tree and every cell of
+the release but the 100 (1.06 GHz) or 101 (1.25 GHz) gates of the replaced
+counter logic are where they were, and three registers were added on
+existing clock leaves. For the chip this means:
+
+* The LEF abstract of both grades is unchanged, byte for byte
+  (``views/pge.lef``), so a floorplan made for release 1.2 takes release
+  1.3 as it stands.
+* The timing models of both grades were rebuilt from the ECO layouts and
+  replace those of release 1.2 (``views/pge_ss.lib``, ``pge_tt.lib``,
+  ``pge_ff.lib`` and the ``pge_1g25_`` models). No port register and no
+  port path changed, and the model check of both grades passed (run 28).
+  The clock tree is the release's, and the mean insertion delay at the
+  port registers moved by 0.2 ps at most, so the figures of sections 7 and
+  10 stand.
+* The GDS, netlist and parasitics are those of the ECO layouts (``make
+  views`` and ``make views GRADE=1g25``).
+* The board's software may use bit 5 (section 3, item 6). A board that
+  never sets it sees the engine of release 1.2.
+* The hand-off constraints are unchanged.
+
+Release 1.2 stays buildable: ``make start`` builds each grade's release
+1.2 layout from ``rtl/`` with ``eco/clear_counters.patch`` reversed, and
+checks it against the committed checksums.
+

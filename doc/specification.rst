@@ -969,9 +969,13 @@ Run                 Checks
 ``+test=conflict``  Bank conflicts and requests on one word within a cycle and
                     across cycles
 ``+test=config``    Every configuration action with traffic in flight, window
-                    changes with dirty pages, CONFIG during a miss or flush
+                    changes with dirty pages, CONFIG during a miss or flush,
+                    clear counters alone and with each action, its ACK held back
+                    with drops at every edge around it, clearing CONFIGs that wait
+                    in or are dropped by the pending register
 ``+test=reset``     Reset alone in mid-traffic, in mid-FILL, in mid-WRITE and with a
-                    fetch outstanding, and an access in the first cycle after reset
+                    fetch outstanding, an access in the first cycle after reset,
+                    and reset at and after a clearing CONFIG's ACK
 ``+test=random``    Random traffic, board latency and ``step_enable`` gaps, with
                     seeds
 ==================  ================================================================
@@ -987,3 +991,59 @@ two beats in flight each way, and it leaves out the emulation ports and the
 bank timing. The replay pipeline gets a second model, cycle by cycle with its
 tag tables, at two ports, one set of two ways, three pages and a four-entry
 queue.
+
+18. Late changes
+================
+
+A change that comes after the layout is signed off is made on the routed
+database of each grade, as a functional ECO, so that the rest of the layout
+and its sign-off figures stay as they are. Release 1.3 (clear counters) was
+made this way. The steps are listed below, each with the make target that
+runs it.
+
+1. The RTL change and its specification are reviewed before the RTL is
+   written, and the bench gains the new cases in its existing runs.
+2. The released layout of each grade is rebuilt before ``rtl/`` changes,
+   and the SHA-256 of its routed DEF, final DEF and final netlist is
+   committed (``eco/start_GRADE.sha256``).
+3. The change is committed with its patch against the release RTL
+   (``make change-patch``). ``make start`` lays out the release RTL, which is
+   ``rtl/`` with the patch reversed, in ``build/start_GRADE`` and stops unless
+   the checksums match.
+4. ``rtl/`` is synthesized with the release's synthesis script and
+   constraints. The cone finder (``make cones``) compares the release
+   netlist with the new one by random simulation over the registers'
+   leaves, and lists the registers whose next state changed, the added and
+   removed registers, and the fan-in cone of each. A cone stops at a net
+   that a gate of the start layout already computes, so that unchanged
+   logic, the reset for one, is read rather than copied. The cells to be
+   added and removed are estimated from this report before the first ECO
+   run.
+5. The ECO stage (``make function-eco``) reads the start's database after
+   its timing ECO. It copies the cones in, connects the changed registers'
+   data inputs to them and removes the gates that are left driving
+   nothing. Each added register becomes a scan flop on the clock leaf net
+   of the nearest start register with the same clock source and joins a
+   scan chain ahead of that register. Start nets whose new loads lie more
+   than 10 um from the driver get a buffer beside the driver.
+6. The new cells are placed with every start cell locked: at the mean of
+   their pins, then by least wire length, legalization and annealing. The
+   changed nets are routed incrementally and extracted.
+7. Setup, hold, slew and load are repaired on the extracted patch with
+   start cells, start nets and clock nets kept out of the repair, so that
+   only new cells are added or sized. Setup is repaired to the start
+   layout's worst slack. The changed nets are routed again, the fill is
+   put back, and the stage stops if any start cell has moved or changed.
+8. The final layout, netlist, parasitics, GDS and hand-off views follow as
+   for any layout (``make finish views``). The abstract must equal
+   ``views/pge.lef`` byte for byte, and the timing models are committed
+   again.
+9. ``make frozen-except`` lists the start cells that the ECO removed and
+   the registers that it added in the sign-off configuration, and the
+   sign-off's frozen check holds ports, pins, pin order, outline, clock
+   tree and placement against the start's final layout. Equivalence is
+   proved against the new synthesis.
+
+A change that cannot be placed, routed or timed inside the frozen layout
+needs a new layout of the grade, which is a release of its own.
+
