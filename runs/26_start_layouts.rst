@@ -2,9 +2,9 @@
 .. 26_start_layouts.rst : release 1.2 layouts rebuilt as the ECO's start
 .. ---------------------------------------------------------------------------
 
-==========================================================
+===========================================================
 Run 26: start layouts of the functional ECO, with checksums
-==========================================================
+===========================================================
 
 1. Run
 ======

@@ -98,9 +98,19 @@ figures in this table are the flow's, on its own extraction.
   1.1.
 * ``25_release.rst``: the release runs of the sign-off on both grades'
   builds.
+* ``26_start_layouts.rst``: release 1.2 rebuilt in both grades as the start
+  of the functional ECO, its checksums, and the comparison failing on a
+  start laid out from the changed RTL.
+* ``27_function_eco.rst``: the functional ECO of the clear counters action
+  on both grades' routed layouts, its ten runs with their causes, and its
+  result.
+* ``28_signoff.rst``: the whole sign-off of both grades' ECO layouts from a
+  fresh clone, with ``--record``, release 1.3.
+* ``29_release.rst``: the release runs of the sign-off on both grades'
+  ECO builds.
 
 The figures of the last recorded sign-off run of each grade are kept in
-``signoff.csv`` (rows ``pge`` from run 20, rows ``pge_1g25`` from run 24),
-which the sign-off command writes and compares. ``images/pge_density.png``
-and ``images/pge_1g25_density.png`` are the placement densities of the two
-grades' release 1.2 layouts (run 24), cell area in 5 um bins.
+``signoff.csv`` (rows ``pge`` and ``pge_1g25`` from run 28), which the
+sign-off command writes and compares. ``images/pge_density.png`` and
+``images/pge_1g25_density.png`` are the placement densities of the two
+grades' release 1.3 layouts (run 28), cell area in 5 um bins.
