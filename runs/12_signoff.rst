@@ -27,27 +27,27 @@ timing, clock, drop, DRC, goal, fault and view checks are kept in
 the recorded figures in ``signoff.csv``. The main figures are listed below,
 against run 11.
 
-==============================  ==================  ==================
-Figure                          Run 11              Run 12
-==============================  ==================  ==================
-Setup slack, func, SS           +100.4 ps (est.)    +101.2 ps (est.)
-Hold slack, func and shift, FF  +6.6 ps             +14.1 ps
-Hold slack, func, TT and SS     +11.6, +20.0 ps     +19.3, +25.8 ps
-Setup slack, shift, SS          +4.29 ns            +4.28 ns
-Output setup, func, SS          +214 ps             +214 ps
-Output hold, func, FF           +41.1 ps            +40.2 ps
-Port register skew, SS          24.1 ps             24.0 ps
-Clock latency, skew at SS       306 ps, 50.4 ps     307 ps, 50.5 ps
-Clock slew at TT                31.4 ps             31.4 ps
-Static drop, VDD and VSS        1.89%, 1.81% (est.) 1.89%, 1.81% (est.)
-Power on the workload           147.7 mW (est.)     147.8 mW (est.)
-Leakage                         2.91 mW             2.92 mW
-Placed cells                    43,574              47,554
-Cell area, utilization          7,343 um², 54.9%    7,655 um², 55.7%
-Wire length                     653,248 um          656,379 um
-DRC markers, new kinds          0                   0
-Router violations               0                   0
-==============================  ==================  ==================
+==============================  ===================  ===================
+Figure                          Run 11               Run 12
+==============================  ===================  ===================
+Setup slack, func, SS           +100.4 ps (est.)     +101.2 ps (est.)
+Hold slack, func and shift, FF  +6.6 ps              +14.1 ps
+Hold slack, func, TT and SS     +11.6, +20.0 ps      +19.3, +25.8 ps
+Setup slack, shift, SS          +4.29 ns             +4.28 ns
+Output setup, func, SS          +214 ps              +214 ps
+Output hold, func, FF           +41.1 ps             +40.2 ps
+Port register skew, SS          24.1 ps              24.0 ps
+Clock latency, skew at SS       306 ps, 50.4 ps      307 ps, 50.5 ps
+Clock slew at TT                31.4 ps              31.4 ps
+Static drop, VDD and VSS        1.89%, 1.81% (est.)  1.89%, 1.81% (est.)
+Power on the workload           147.7 mW (est.)      147.8 mW (est.)
+Leakage                         2.91 mW              2.92 mW
+Placed cells                    43,574               47,554
+Cell area, utilization          7,343 um², 54.9%     7,655 um², 55.7%
+Wire length                     653,248 um           656,379 um
+DRC markers, new kinds          0                    0
+Router violations               0                    0
+==============================  ===================  ===================
 
 The 3,980 more cells are the hold buffers of the ECO stage, which cost
 312 um² and 0.1 mW. Setup did not move, because the hold repair puts buffers
