@@ -130,6 +130,8 @@ Of them: cone cells, registers, taps   174, 3, 91            136, 3, 39
 Of them: repair                        0                     2 hold cells
 Start cells moved or resized           0                     0
 Nets rerouted (stage)                  492                   329
+Nets rerouted (sign-off, run 28)       1,816                 446
+Wire length change (run 28)            +4,670 um (+0.7%)     +1,428 um (+0.2%)
 Setup, SS, flow's extraction           +110.6 ps             +52.5 ps
 Hold, FF, flow's extraction            +11.1 ps              +11.4 ps
 Changed registers, setup SS            +117.0 ps             +56.1 ps
