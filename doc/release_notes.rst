@@ -6,7 +6,327 @@
 Paging engine release notes
 ==============================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 adds CONFIG bit 5, clear counters, which reads and restarts the
+three status counters in one CONFIG (*Paging engine interface*, section
+6.3). The change was made as a late change is made on this block
+(*Paging engine specification*, section 18): on the routed layout of
+release 1.2 in each speed grade, by a functional ECO, with every start cell
+locked and no new synthesis or layout of the block. The outline, pins,
+pin order, clock tree and every cell of release 1.2 but the replaced
+counter logic stay where they were; the LEF abstract is byte-identical to
+release 1.2's. Run 28, from a fresh clone, gave SIGNOFF PASS for both
+grades with ``--record``, and run 29, ``--release`` on the same builds,
+gave SIGNOFF PASS with nothing open.
+
+1.1 What changed and why
+------------------------
+
+* The interface (section 6.3, the ACK rows and section 7) and the
+  specification (section 8) state the action before any RTL changed. The
+  ACK reports the counts before the clear; the counters clear one edge
+  after the edge A at which the ACK header is loaded; drops counted at A
+  and A + 1 are carried into the new count, and the outcome of every case
+  that meets the clear is listed. The review of the change before its RTL
+  (*Paging engine design review*, section 3) added findings C1 to C7 to
+  the plan's E1 to E5; each has its run.
+* RTL (``eco/clear_counters.patch``): ``ACTION_BITS`` grows to 6. The miss
+  handler gives ``ack_taken`` from its state and the transmitter's
+  ``header_taken`` register; the configuration decodes the clear from it
+  and action bit 5, and one register (``drop_last``) holds the drop of
+  edge A. Three registers are added (``action[5]``, ``pending_action[5]``,
+  ``drop_last``) and the next state of the 48 counter bits changes.
+* Start layouts (run 26). Before ``rtl/`` changed, both grades were rebuilt
+  from commit 90d1796 and the SHA-256 of their routed and final DEF and
+  final netlist committed (``eco/start_GRADE.sha256``). ``make start``
+  builds each start from ``rtl/`` with the patch reversed and stops unless
+  they match; a start laid out from the changed RTL fails the comparison
+  on all three files. ``make start`` is also how release 1.2 is built
+  from this tree.
+* The functional ECO (run 27): ``make cones`` finds the changed registers
+  and their cones by random simulation of the release and new synthesis,
+  stopping each cone at a net that a start gate computes over the same
+  leaves. ``make function-eco`` copies the cones into the start's database
+  after its timing ECO, sweeps the dead gates, places the new cells among
+  the locked start cells, hangs each added register on the clock leaf of
+  the nearest register of its clock source and stitches it into a scan
+  chain, routes the changed nets, repairs on the extracted patch with start
+  cells, start nets and clock nets untouched, and routes again. The stage
+  stops if a start cell has moved. Nine runs led to it; run 27 lists each
+  with its cause.
+* Sign-off: ``signoff/pge.toml`` and ``signoff/pge_1g25.toml`` judge the
+  ECO layouts. ``[frozen]`` starts from each grade's release 1.2 final DEF
+  and keeps ports, pins, pin order, outline, clock tree and placement; its
+  except list (``make frozen-except``, checked by ``make signoff``) holds
+  only the start cells that the ECO removed and the three added
+  registers. ``files.synth`` is the synthesis of the changed RTL. Goals:
+  ``cells_moved`` 0 and ``cells_added`` at most twice the estimate written
+  before the first ECO run. New faults: ``changed_start_layout``, and
+  ``swapped_pins`` now acts on the start's placed design.
+* Checks of the project's own, each with its failing case in
+  ``tests/cases`` and in CI: the start comparison
+  (``start-check-case``), the cone finder and its patch writer
+  (``eco-cone-cases``: a bad line, an unknown cell, a loop, no change, an
+  unclassified net) and the except list (``frozen-except-case``). ``make
+  eco-equiv`` proves the ECO's final netlist against ``rtl/`` and fails on
+  release 1.2's.
+
+1.2 Figures
+-----------
+
+The main figures of run 28 against release 1.2 (run 24). Figures that rest
+on the kit's abstract SRAM views are estimates (est.). ``runs/28_signoff.rst``
+has the full table and ``runs/27_function_eco.rst`` the ECO's own figures.
+
+===============================  ==================  ==================  ==================  ==================
+Figure                           1.06 GHz, run 24    1.06 GHz, run 28    1.25 GHz, run 24    1.25 GHz, run 28
+===============================  ==================  ==================  ==================  ==================
+Setup slack, func, SS            +114.7 ps (est.)    +111.9 ps (est.)    +67.2 ps (est.)     +67.2 ps (est.)
+Hold slack, func and shift, FF   +10.9 ps            +10.9 ps            +7.0 ps             +6.7 ps
+Setup slack, shift, SS           +4.26 ns            +4.26 ns            +4.26 ns            +4.26 ns
+Port register skew (sign-off)    27.1 ps             26.5 ps             32.4 ps             32.4 ps
+Hit throughput                   271.47 Gb/s         271.47 Gb/s         320 Gb/s            320 Gb/s
+Placed cells                     35,660              35,828              36,105              36,184
+Cells added, removed, moved      -                   268, 100, 0         -                   180, 101, 0
+Cell area                        6,661 um²           6,676 um²           6,629 um²           6,636 um²
+Wire length                      666,038 um          670,708 um          646,359 um          647,787 um
+Standard-cell power              13.63 mW            13.66 mW            15.87 mW            15.88 mW
+Static drop, VDD                 1.88% (est.)        1.89% (est.)        2.22% (est.)        2.22% (est.)
+===============================  ==================  ==================  ==================  ==================
+
+The cost of the change: 168 and 79 more placed cells (0.5% and 0.2%),
+0.7% and 0.2% more wire, and 0.03 and 0.01 mW more standard-cell power on
+the workload. The 1.06 GHz grade's worst setup path, the release's, is
+2.6 ps slower, and the 1.25 GHz grade's hold 0.34 ps less; both are within
+the record's 2% of the period. The ECO stage, with the synthesis of
+``rtl/`` and the cone finder, took 2 min 49 s and 1 min 7 s against 6 min
+51 s and 5 min 18 s for the start's whole flow.
+
+1.3 Views
+---------
+
+Both grades' LEF abstracts are byte-identical to ``views/pge.lef``. The six
+timing models were rebuilt from the ECO layouts (``views/pge_ss.lib``,
+``pge_tt.lib``, ``pge_ff.lib``, ``pge_1g25_ss.lib``, ``pge_1g25_tt.lib``,
+``pge_1g25_ff.lib``); the model check passed on both grades. The GDS,
+netlist and parasitics are the ECO layouts'. The hand-off constraints are
+unchanged. The integration notes (section 11) say what the chip takes.
+
+1.4 Changes of the bench
+------------------------
+
+The function changed, so the bench is no longer held unchanged; every
+existing check stays and none is loosened. The clear cases are folded into
+the existing runs, and both design files list the same twelve runs. One
+check changed its reference point: an ACK without bit 5 is now checked
+against the counts as they stood before its edge A, where release 1.2's
+bench compared them at the board's receipt; the interface now defines the
+ACK's counts that way, and the comparison is exact where the old one could
+not see drops counted while the ACK waited. Each changed line group of
+``tb/`` and its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - File and run
+     - What changed
+     - Why
+   * - ``tb/pge_reference.sv``
+     - ``config_t`` gains ``clear_counters``, and ``config_header`` sets
+       header bit 5 from it
+     - CONFIG action bit 5 (interface, sections 5.3 and 6.3)
+   * - ``tb/pge_reference.sv``
+     - The model logs the header edge of every drop (``drop_cycles``,
+       ``count_drop``) and takes the out-of-window and disabled counts at
+       edge A (``ack_loaded``)
+     - The ACK carries the status as it stood before edge A, and a drop is
+       counted one edge after its header transfers, so the split at a clear
+       needs edges (interface, section 6.3)
+   * - ``tb/pge_reference.sv``
+     - New ``acknowledge_status``: checks an ACK against the drops with
+       headers up to A - 2 and the counts at A, then, for bit 5, keeps only
+       the drops from A - 1 on and the accesses after A
+     - Outcome table of interface section 6.3. An ACK without bit 5 is
+       checked by the same rule, which is exact where the old check compared
+       the counts at the board's receipt
+   * - ``tb/pge_reference.sv``
+     - ``check_status`` takes the expected counts as arguments; its three
+       comparisons and messages are unchanged
+     - So that the counts at edge A can be passed in
+   * - ``tb/pge_board.sv``
+     - Drops go through ``model.count_drop(cycle)``; unknown-opcode headers
+       also log their edge (``unknown_cycles``), and each CONFIG header its
+       edge (``last_config_cycle``)
+     - Model above; the tests place drops and CONFIGs at given edges around A
+       and check that they got there
+   * - ``tb/pge_board.sv``
+     - ``acknowledge`` keeps the ACK's status (``last_status``) and calls
+       ``acknowledge_status`` with the CONFIG's bit 5
+     - Tests compare the counts of one ACK with the next
+   * - ``tb/pge_board.sv``
+     - ``writeback_hold`` and ``ack_hold`` in ``ready_next`` hold
+       ``link_out_ready`` low over the last data beat of a flush and over an
+       ACK header (``ack_on_output``, set by the testbench) for a given
+       number of edges; ``last_writeback_cycle`` records the edge of the last
+       WRITEBACK beat
+     - Review findings E2 and C3: ACK held back by ``link_out_ready``, and
+       edge A is the edge at which a held last beat transfers
+   * - ``tb/pge_tb.sv``
+     - ``cycle_tick`` finds edge A at the ports (an ACK header newly loaded
+       into the output register), counts it (``ack_loads``,
+       ``ack_load_cycle``) and tells the model and the board
+     - Edge A as the interface defines it (section 6.3)
+   * - ``tb/pge_tb.sv``
+     - An ACK header that transfers at the edge at which the logic enters
+       reset is passed to the board; every other beat at that edge is still
+       treated as lost
+     - Interface section 6.3, reset rows, and finding C4
+   * - ``tb/pge_tb.sv``
+     - Helpers ``clearing``, ``push_unknowns``, ``wait_acks``,
+       ``wait_config_header``, ``unknowns_between``, ``check_unknown_edges``,
+       ``measure_ack_distance``
+     - Shared by the clear cases below. ``measure_ack_distance`` measures the
+       edges from a CONFIG header to its edge A on a quiet engine, so that
+       later cases can put a reset or a second CONFIG at a given edge
+   * - ``tb/pge_tb.sv``, +test=config
+     - ``raise_counts`` and ``clear_and_check``: bit 5 alone and with window,
+       flush, invalidate, disable and enable. Each ACK must show nonzero
+       counts (checked against the model), the next status read must show
+       zeros (finding C5), and with bit 5 alone and with enable the pages on
+       chip must hit with no fetch
+     - Outcome rows for bit 5 alone and with other actions, and "the clear
+       changes nothing else"
+   * - ``tb/pge_tb.sv``, +test=config
+     - Case C3: a flushing, clearing CONFIG with its last WRITEBACK beat held
+       6 edges and its ACK 5 edges, while unknown headers arrive at every
+       edge. Checks that edge A is the transfer edge of the held beat, that
+       headers arrived at every edge from A - 3 to A + 3, the ACK's drops
+       exactly, and that the ACK and the next status read add up to the drops
+       sent
+     - Findings E2 and C3
+   * - ``tb/pge_tb.sv``, +test=config
+     - A clearing CONFIG that waits in the pending register with drops and a
+       dropped clearing CONFIG behind it; a waiting CONFIG without bit 5 with
+       a dropped clearing CONFIG behind it, whose drop is still counted after
+       the status read
+     - Outcome rows for the pending register
+   * - ``tb/pge_tb.sv``, +test=reset
+     - ``reset_at_ack``: the logic enters reset at edge A (ready high and
+       low), A + 1 (high and low) and A + 2 (high, low, low at A + 1 only).
+       Checks whether the ACK is loaded and received, its edges, its counts
+       through the model, and zero counts after the reset
+     - Finding C4 and the reset rows of interface section 6.3
+   * - ``tb/pge_tb.sv``, +test=review
+     - Case C6: 65,540 single-beat unknown headers, then a clearing status
+       read with unknown headers behind it. The ACK must report 65,535,
+       headers must transfer at A - 1 and A, and the next status read must
+       report exactly the drops from A - 1 on
+     - Finding C6
+   * - ``tb/pge_tb.sv``, +test=review
+     - Case C7: a second clearing CONFIG with its header at edges A - 1, A, A
+       + 1 and A + 2 of the first. Both ACKs are checked through the model,
+       and the realized edge is checked
+     - Finding C7, which names edges A and A + 1 for the pending register,
+       one edge after the header
+   * - ``tb/pge_tb.sv``, +test=random
+     - Status reads, flushes, invalidates, window changes, disables and
+       enables set bit 5 at random (40 to 50%), drawn from a random source of
+       their own (``clear_random``) so that the rest of each seed's run is
+       unchanged
+     - Bit 5 in the random CONFIG mix, with every ACK checked by the model
+   * - ``tb/pge_tb.sv``, +test=config
+     - New case ``count_outside_window``: with a window of 4 pages, all four
+       ports read and write pages outside it at every emulation edge (no
+       skipped edges, late stop) for 4,100 captures, 16,404 accesses. A
+       status read must report exactly the accesses captured, a clearing
+       status read the same count, and a status read after 12 more such
+       accesses exactly 12. The model checks every ACK as well
+     - Mutant survivor at ``rtl/configuration.sv:146``, bit 14 of the out-of-
+       window count stuck at 0 beside the clear, which only a count above
+       16,383 shows (interface, sections 6.3 and 7)
+   * - ``tb/pge_tb.sv``
+     - ``requests`` counts the valid requests captured
+     - Expected count of the case above. ``captures`` also counts emulation
+       edges without a request
+   * - ``tb/pge_tb.sv``, +test=config
+     - The case raises the run's watchdog by 140,000 cycles
+       (``OUTSIDE_WINDOW_CYCLES``) when it starts. The default of 120,000 is
+       unchanged for every other run
+     - An out-of-window access is counted only on its replay, seven cycles
+       each and about 8.5 with the stall around every 28 requests, so the
+       case takes about 138,700 cycles and the run 153,000 instead of 15,000
+   * - ``tb/pge_board.sv``
+     - ``idle`` tests ``in_current`` in a statement of its own
+     - The simulator compiled the old return expression without its
+       ``in_current == null`` term, so ``wait_quiet`` returned while the last
+       inbound packet was still on the link
+   * - ``tb/pge_tb.sv``, +test=review
+     - Case C6 also counts the carried drops from the board's header log once
+       the link is quiet, and checks that the log holds all 65,580 headers
+       and agrees with the count from the headers sent
+     - A first version of this count came up one short of the model and the
+       RTL (26 against 27). The 40th header behind the CONFIG transferred one
+       edge after ``wait_quiet`` returned, because of the ``idle`` fault
+       above. The RTL and the model were right
+
+The bench takes 5.6 s at 0.943 ns and 5.7 s at 0.8 ns (4.1 s before the
+out-of-window case, 3.2 s at release 1.2). Coverage is 99.6% of lines and
+branches, and the mutants 29 of 30 and 20 of 20; the control mutant that
+first survived in the changed code (``rtl/configuration.sv``, line 146,
+bit 14 of the out-of-window count stuck at 0) is caught by the
+out-of-window case.
+
+1.5 What was not rerun
+----------------------
+
+The Murphi models were not rerun; the clear adds no packet and no state
+to the link, which is what they model. The whole layout flow was not rerun
+on ``rtl/``, by design: ``make place`` still lays it out from scratch, and
+CI runs that through placement as an early check, but the signed-off
+layouts are the ECO's. The start layouts' GDS, parasitics and timing
+models are not checksummed, only their routed and final DEF and final
+netlist. The bad inputs of the project's older scripts were not repeated
+by hand; the committed faults ran in both sign-offs.
+
+1.6 Known weaknesses of release 1.3
+-----------------------------------
+
+* The cone finder decides by random simulation which registers changed
+  and which start nets a cone may reuse. It proves nothing; a false cut in
+  the 1.25 GHz grade's first patch was caught only by the sign-off's
+  equivalence check (run 27, run 10), and the finder's guard against it
+  (the same leaves, three pattern sets) is a heuristic.
+* The three added registers are scan flops stitched ahead of a start
+  register. Their chain is three flops longer than before, and their
+  scan-mode paths were repaired only by the ECO's hold repair.
+* The ECO added 91 tap buffers in the 1.06 GHz grade; their 10 um distance
+  was not tuned, and some serve leaves that only just pass it.
+* In the 1.25 GHz grade the ECO's repair added two hold cells named
+  ``eco_repair_hold``, which the project's hold cell report does not count
+  (1,675 counted, 1,677 in all).
+* The 1.06 GHz grade's worst setup path is 2.6 ps slower, which fits the
+  new loads on the miss handler's state decode; it was not traced.
+* ``synth_cells`` now counts the synthesis of the changed RTL, which is
+  only the equivalence reference; at 1.25 GHz it is 2.5% smaller than
+  release 1.2's (run 28, section 4).
+* The out-of-window and disabled counts are shown unchanged at edges A and
+  A + 1 only by the status read after each clear; no assertion inside the
+  block checks it, since the bench also runs on netlists.
+* As in release 1.2: the 1.25 GHz grade's hold at FF (+6.7 ps) rests on
+  the ECO margin measured on release 1.0; setup rests on abstract
+  typical-only SRAM views; the grade's margins were not tuned for 800 ps;
+  input port registers take about half of the hold cells; CI does not
+  build either grade's layout; the surviving mutant of release 1.0
+  (``rtl/tag_state.sv``, line 48); pessimistic macro power in the drop
+  analysis, a cut-down Murphi model, functional-mode timing models only,
+  and picture shading by inference.
+* No limit misstates the requirements, so ``signoff/pending`` does not
+  exist.
+
+2. Release 1.2
 ==============
 
 Release 1.2 adds the 1.25 GHz speed grade: the same design synthesized and
@@ -23,7 +343,7 @@ to byte-identical layouts (run 25); the rest are records, documents and a
 CI check. The RTL, the outline, the macros, the
 pins and the 1.06 GHz constraints are unchanged.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 * The specification's limits for the grade are locked in
@@ -67,7 +387,7 @@ pins and the 1.06 GHz constraints are unchanged.
 * The specification (section 11.1), the interface and the integration
   notes (section 10) state the grade's clock, budgets and views.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main figures of run 24 against release 1.1 (run 20). Figures that rest
@@ -100,7 +420,7 @@ latencies (seven-cycle hits on every bank, the stall at three cycles) and
 miss costs are the same in both grades, on the RTL and on each final
 netlist.
 
-1.3 Views
+2.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``
@@ -110,7 +430,7 @@ with its new ECO; the 1.25 GHz grade's are ``views/pge_1g25_ss.lib``,
 ``[[rebuilt]]`` entries. The integration notes give each grade's insertion
 delays, model residuals and stall timing, and which views a chip takes.
 
-1.4 What was not rerun
+2.4 What was not rerun
 ----------------------
 
 The RTL did not change. The bench, coverage and mutants ran in both
@@ -127,7 +447,7 @@ read. The
 TT and FF setup of the grade and the shift mode were judged by sign-off
 only. CI does not build the grade's layout.
 
-1.5 Known weaknesses of release 1.2
+2.5 Known weaknesses of release 1.2
 -----------------------------------
 
 * The 1.25 GHz grade's hold at FF is +7.0 ps, less than the 1.06 GHz
@@ -138,19 +458,19 @@ only. CI does not build the grade's layout.
   clock-to-output with a 10% derate.
 * The input port registers still take the largest share of hold cells
   (800 of 1,675 at 1.25 GHz, 835 of 1,974 at 1.06 GHz), for the reason
-  given in section 2.5.
+  given in section 3.5.
 * The link inputs keep the least setup margin of the ports at 1.25 GHz,
   66.5 ps flat at SS.
 * The grade's margins, SRAM clock advance and placement density are the
   1.06 GHz grade's; they were not tuned for 800 ps because the grade closed
   with them.
 * The surviving mutant of release 1.0 still survives in both grades
-  (``rtl/tag_state.sv``, line 48; section 7).
+  (``rtl/tag_state.sv``, line 48; section 8).
 * As in earlier releases: abstract typical-only SRAM views, pessimistic
   macro power in the drop analysis, a cut-down Murphi model, functional-mode
   timing models only, and picture shading by inference.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with its hold repair done at the cause. The RTL,
@@ -165,7 +485,7 @@ work (commit 23cadd5, without the hold delay cells) was signed off in runs
 failed the sign-off's slew limit on two pins (run 19), which the ECO
 stage now repairs.
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 Release 1.0 carried 13,660 hold buffers, 29% of its 47,554 placed cells,
@@ -202,7 +522,7 @@ sign-off's on the same wires. The changes:
 * The README and these notes no longer claim a tag: each release is named
   by its commit.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of run 20 against run 12 (release 1.0) are listed below.
@@ -237,33 +557,33 @@ registers now take the largest share: their inputs change at the mean
 clock arrival with no minimum delay, and they are clocked 10 to 15 ps
 after the mean.
 
-2.3 Views
+3.3 Views
 ---------
 
 The LEF abstract is byte-identical to release 1.0's, pins included. The
 three timing models were rebuilt and committed. The integration notes give
 the new insertion delays, model residuals and stall timing (run 20).
 
-2.4 What was not rerun
+3.4 What was not rerun
 ----------------------
 
 The RTL did not change, so the bench, coverage and mutants were rerun
 only as parts of the whole sign-off runs and of the landing checks, with
 the same results as release 1.0, and the Murphi models were not rerun. The checks of section
-6.2 that did not apply to release 1.0 do not apply to release 1.1 either.
-The bad-input demonstrations of section 6.1 were not repeated by hand; the
+7.2 that did not apply to release 1.0 do not apply to release 1.1 either.
+The bad-input demonstrations of section 7.1 were not repeated by hand; the
 committed faults ran in runs 16, 19 and 20. The new scripts ``hold_buffers.py``
 (CI case ``hold-buffer-cases``, a DEF without NETS) and ``power_split.py``
 (a file without its columns, by hand) were seen to fail on a bad input.
 ``hold_slack.tcl`` is a measurement, run by hand for run 14, with no bad
 input shown.
 
-2.5 Known weaknesses of release 1.1
+3.5 Known weaknesses of release 1.1
 -----------------------------------
 
 * The mutant of release 1.0 still survives (bit 6 of the offset in
   ``valid[{lookup_set[port], 1'b0} +: 2]``, ``rtl/tag_state.sv``, line 48;
-  section 7). The RTL did not change and no test was changed for it.
+  section 8). The RTL did not change and no test was changed for it.
 * Hold at FF has +10.9 ps of slack, less than release 1.0's 14.1 ps. The
   ECO stage's 6 ps cover the largest difference between the flow's
   extraction and sign-off's that run 14 found on release 1.0's layout; a
@@ -287,9 +607,9 @@ input shown.
   about 134 mW of macro power against the specification's 62 mW, the Murphi
   model is cut down, the timing models cover the functional mode only, and
   the pictures shade unnamed cells by inference, as in release 1.0
-  (section 7).
+  (section 8).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 delivers the paging engine ``pge`` as a hard block for the
@@ -301,7 +621,7 @@ that commit, gave SIGNOFF PASS, and run 13, ``signoff run
 signoff/pge.toml --release`` on the same build, gave SIGNOFF PASS with
 nothing open.
 
-4. Delivered views
+5. Delivered views
 ==================
 
 The views are listed below. The LEF abstract and the timing models are
@@ -328,7 +648,7 @@ orientations, the clock insertion delay at each corner and the comparison
 of the timing models with the flat layout are given in *Paging engine
 integration notes*.
 
-5. Figures of release 1.0
+6. Figures of release 1.0
 =========================
 
 The main figures of run 12 are listed below. Figures that rest on the
@@ -358,10 +678,10 @@ Router violations               0
 Mutants caught                  29 of 30, and 20 of 20 in control
 ==============================  =======================================
 
-6. Checks of release 1.0
+7. Checks of release 1.0
 ========================
 
-6.1 Run and passed
+7.1 Run and passed
 ------------------
 
 The sign-off passed 30 checks in run 12: lock, rebuilt, size,
@@ -385,7 +705,7 @@ Layout pictures                    ``make pictures``                            
 Pin tables                         ``make pin-tables``                          a pin off the edge, by hand, run 09
 =================================  ===========================================  =======================================
 
-6.2 Not applicable or not run
+7.2 Not applicable or not run
 -----------------------------
 
 The checks below had nothing to judge, or were left out, for the reasons
@@ -413,7 +733,7 @@ given.
   three requests in flight, one word a page, edges 0 to 4). *Model
   checking* lists what it leaves out.
 
-7. Known weaknesses of release 1.0
+8. Known weaknesses of release 1.0
 ==================================
 
 * One mutant survives of the 50 drawn, within the bars: bit 6 of the offset
@@ -429,7 +749,7 @@ given.
 * The drop analysis adds the limits' per-macro power to the Liberty power of
   the abstract macros, so it charges about 134 mW of macro power against
   the specification's 62 mW. The drop of 1.89% is therefore pessimistic.
-* The Murphi replay model is cut down, as listed in section 6.2.
+* The Murphi replay model is cut down, as listed in section 7.2.
 * With the fixed pin order the link outputs kept less margin at placement
   (82 ps, against 151 ps with pins that followed the placement), because
   the outbound data pins now spread down the west edge.
