@@ -185,7 +185,7 @@ not see drops counted while the ACK waited. Each changed line group of
        treated as lost
      - Interface section 6.3, reset rows, and finding C4
    * - ``tb/pge_tb.sv``
-     - Helpers ``clearing``, ``push_unknowns``, ``wait_acks``,
+     - Tasks ``clearing``, ``push_unknowns``, ``wait_acks``,
        ``wait_config_header``, ``unknowns_between``, ``check_unknown_edges``,
        ``measure_ack_distance``
      - Shared by the clear cases below. ``measure_ack_distance`` measures the
