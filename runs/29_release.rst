@@ -37,7 +37,18 @@ wrote, and all lay within its bounds:
 The release runs took about 40 minutes each. They rebuilt nothing; the
 figures are run 28's.
 
-3. Not done
+3. Landing checks
+=================
+
+``.ci/run`` in a fresh clone of commit 3e14cce, with an empty ``HOME``, printed
+``ci: 11 passed, 0 failed`` in 13 minutes: the bench, coverage and mutants
+of the changed RTL, the reset check, the flow of ``rtl/`` through placement
+with its floorplan check and equivalence, the early sign-off, the hold
+buffer and setup path cases, the 1.25 GHz grade's bench at 800 ps, and the
+start comparison, cone finder and except list on their cases. The later
+commits change documents only.
+
+4. Not done
 ===========
 
 The release runs did not repeat the project's own checks (reset check,
