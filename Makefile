@@ -70,7 +70,15 @@ $(eval $(call layout_stage,floorplan,$(FLOW_DIR)/synth/$(TOP).v))
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan/$(TOP).odb))
 $(eval $(call layout_stage,scan_insert,$(FLOW_DIR)/pdn/$(TOP).odb))
 $(eval $(call layout_stage,place,$(FLOW_DIR)/scan_insert/$(TOP).odb))
-$(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/place/$(TOP).odb))
+
+# The spare clusters also read the census of the late change.
+$(FLOW_DIR)/spares/inputs.sha256: FORCE | $(FLOW_DIR)/place/$(TOP).odb
+	$(call write_stamp,$(FLOW_DIR)/place/$(TOP).odb flow/spares.tcl $(SPARE_CENSUS) $(LAYOUT_INPUTS))
+
+$(FLOW_DIR)/spares/$(TOP).odb: $(FLOW_DIR)/spares/inputs.sha256
+	$(call run_layout,spares,$(FLOW_DIR)/place/$(TOP).odb)
+
+$(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/spares/$(TOP).odb))
 $(eval $(call layout_stage,place_detail,$(FLOW_DIR)/scan_stitch/$(TOP).odb))
 
 floorplan: $(FLOW_DIR)/scan_insert/$(TOP).odb
@@ -126,7 +134,7 @@ equiv: $(FLOW_DIR)/netlist/$(TOP).v
 # ===========================================================================
 # Housekeeping
 # ===========================================================================
-FLOW_STAGES = synth floorplan pdn scan_insert place scan_stitch place_detail report netlist equiv
+FLOW_STAGES = synth floorplan pdn scan_insert place spares scan_stitch place_detail report netlist equiv
 
 clean:
 	rm -rf $(addprefix $(FLOW_DIR)/,$(FLOW_STAGES))
@@ -135,6 +143,7 @@ FORCE:
 
 include flow/backend.mk
 include flow/change.mk
+include flow/spare_reach.mk
 
 # ===========================================================================
 # Verification
@@ -183,10 +192,11 @@ signoff-early: ci-flow
 # through placement with its floorplan check; equivalence of the placed
 # netlist; constraints and taps on the placed design; the reset check; the
 # hold buffer and setup path reports on their cases; the 1.25 GHz grade's
-# specification and bench at its period; the start comparison, the cone
-# finder and the except list of the functional ECO on their cases.
+# specification and bench at its period; the cone finder and the except
+# list of a late change on their cases; the spare reach on the placed
+# design and on a copy short of spares.
 CI_CHECKS = signoff-function xcheck ci-flow equiv signoff-early hold-buffer-cases setup-path-cases \
-            grade-function start-check-case eco-cone-cases frozen-except-case
+            grade-function eco-cone-cases frozen-except-case spare-reach-case
 
 ci: $(CI_CHECKS)
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
@@ -231,7 +241,7 @@ setup-path-cases: $(FLOW_DIR)/place_detail/$(TOP).odb
 # SIGNOFF_ARGS can add --record or --release.
 SIGNOFF_ARGS ?=
 
-signoff: finish views xcheck scan-shift backend-checks frozen-except-check
+signoff: finish views xcheck scan-shift backend-checks spare-reach
 	$(MAKE) --no-print-directory model-check pictures
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
@@ -245,12 +255,14 @@ PIN_LEF        ?= views/$(TOP).lef
 
 .PHONY: pictures pin-tables
 
-# The cells that the functional ECO added, as its stage lists them, are
-# marked.
+# The spare cells are marked.
 pictures:
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && $$1 == "-" && $$2 ~ /^spare_/ { print $$2 }' $(FLOW_DIR)/final/$(TOP).def \
+	    > $(FLOW_DIR)/final/spares.txt
 	$(PICTURE_PYTHON) scripts/layout_picture.py $(FLOW_DIR)/final/$(TOP).def \
 	    --layout $(FLOW_DIR)/final/$(TOP)_layout.png --density $(FLOW_DIR)/final/$(TOP)_density.png \
-	    --mark $(FLOW_DIR)/function_eco/added.txt --mark-label 'functional ECO'
+	    --mark $(FLOW_DIR)/final/spares.txt --mark-label 'spare cells'
 
 pin-tables:
 	python3 scripts/pin_tables.py $(PIN_LEF) doc/pin_order.inc

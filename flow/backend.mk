@@ -47,9 +47,8 @@ route: $(FLOW_DIR)/route/$(TOP).odb
 # Final layout
 # ===========================================================================
 # Database, DEF, netlist, parasitics, GDS and picture of the design after
-# the functional ECO on the start layout (flow/change.mk). The start layout
-# itself is finished from its timing ECO stage (FINISH_FROM = eco).
-FINISH_FROM ?= function_eco
+# the ECO stage (FINISH_FROM = route takes the routed design as it is).
+FINISH_FROM ?= eco
 
 $(FLOW_DIR)/final/inputs.sha256: FORCE | $(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb
 	$(call write_stamp,$(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb flow/finish.tcl $(BACKEND_INPUTS))
@@ -170,8 +169,7 @@ backend-checks: $(FLOW_DIR)/final/$(TOP).odb
 	    || { tail -n 20 $(CHECK_DIR)/stall.log; exit 1; }
 	python3 scripts/vt_share.py $(CHECK_DIR)/$(TOP).def | tee $(CHECK_DIR)/vt_share.rpt
 	python3 scripts/utilization.py $(CHECK_DIR)/$(TOP).def | tee $(CHECK_DIR)/utilization.rpt
-	python3 scripts/hold_buffers.py --stage cts=$(START_FLOW)/cts/$(TOP).def \
-	    --stage route=$(START_FLOW)/route/$(TOP).def --stage eco=$(START_FLOW)/final/$(TOP).def \
-	    --stage function_eco=$(CHECK_DIR)/$(TOP).def --limit $(HOLD_BUFFER_LIMIT) \
+	python3 scripts/hold_buffers.py --stage cts=$(FLOW_DIR)/cts/$(TOP).def \
+	    --stage route=$(FLOW_DIR)/route/$(TOP).def --stage eco=$(CHECK_DIR)/$(TOP).def --limit $(HOLD_BUFFER_LIMIT) \
 	    | tee $(CHECK_DIR)/hold_buffers.rpt
 	@cat $(CHECK_DIR)/clock.rpt $(CHECK_DIR)/stall.rpt

@@ -105,3 +105,26 @@ export SCAN_EXCLUDE          = u_reset_sync.*
 # ===========================================================================
 # The density is the grade's (flow/grade_$(GRADE).mk).
 export PLACE_SEED            = 1
+
+# ===========================================================================
+# Spare cells
+# ===========================================================================
+# Clusters of spare cells for metal-only changes, placed after global
+# placement (the specification, section 19). The census of the one late
+# change gives the need of each kind, and the timing of its deepest cone
+# the reach.
+export SPARE_CENSUS          = eco/census_1g06.txt eco/census_1g25.txt
+export SPARE_REACH           = 30
+export SPARE_REACH_MARGIN    = 2
+export SPARE_TIE             = TIELOx1_ASAP7_75t_L
+export SPARE_CLUSTER         = inv_small:INVx1_ASAP7_75t_L:5 inv_large:INVx3_ASAP7_75t_L:1 \
+                               buf_small:BUFx2_ASAP7_75t_L:5 buf_large:BUFx4f_ASAP7_75t_L:1 \
+                               nand2:NAND2x1_ASAP7_75t_L:2 nor2:NOR2x1_ASAP7_75t_L:4 \
+                               aoi22:AOI22x1_ASAP7_75t_L:1 oai22:OAI22x1_ASAP7_75t_L:1 \
+                               xor2:XOR2x2_ASAP7_75t_L:1 ao22:AO22x1_ASAP7_75t_L:7 \
+                               sdfh:SDFHx1_ASAP7_75t_L:1
+export SPARE_CONTROL_UNITS   = u_link_receive u_link_transmit u_configuration u_miss_handler \
+                               u_replay_queue u_stall_control
+export SPARE_CHANNEL_PITCH   = 21.6
+export SPARE_BIN             = 4.32
+export SPARE_GAP             = 1.08

@@ -69,8 +69,59 @@ proc connect_supplies {} {
     global_connect
 }
 
+# Every spare cluster keeps its cells, masters and places through every
+# stage: a spare that repair resized or removed fails the stage.
+proc check_spares {} {
+    set expected [dict create tielo [list $::env(SPARE_TIE) 1]]
+    foreach entry $::env(SPARE_CLUSTER) {
+        lassign [split $entry :] kind name count
+        dict set expected $kind [list $name $count]
+    }
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        if {![regexp {^spare_([0-9]+)_(tielo)$} $name -> cluster kind]
+                && ![regexp {^spare_([0-9]+)_(.*)_[0-9]+$} $name -> cluster kind]} {
+            error "spare $name is of no kind of the cluster"
+        }
+        if {![dict exists $expected $kind]} {
+            error "spare $name is of no kind of the cluster"
+        }
+        set master [[$inst getMaster] getName]
+        if {$master ne [lindex [dict get $expected $kind] 0]} {
+            error "spare $name is a $master"
+        }
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            error "spare $name is not fixed"
+        }
+        if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+            error "spare $name lost dont_touch"
+        }
+        dict incr found "$cluster $kind"
+    }
+    set clusters [lsort -unique [lmap key [dict keys $found] {lindex $key 0}]]
+    foreach cluster $clusters {
+        dict for {kind entry} $expected {
+            set count 0
+            if {[dict exists $found "$cluster $kind"]} {
+                set count [dict get $found "$cluster $kind"]
+            }
+            if {$count != [lindex $entry 1]} {
+                error "spare cluster $cluster has $count $kind, not [lindex $entry 1]"
+            }
+        }
+    }
+    if {[llength $clusters] > 0} {
+        puts "FLOW: [llength $clusters] spare clusters complete"
+    }
+}
+
 proc write_stage_output {} {
     global stage_dir top
+    check_spares
     write_db  $stage_dir/$top.odb.new
     write_def $stage_dir/$top.def
     file rename -force $stage_dir/$top.odb.new $stage_dir/$top.odb
