@@ -144,6 +144,7 @@ FORCE:
 include flow/backend.mk
 include flow/change.mk
 include flow/spare_reach.mk
+include flow/spare_timing.mk
 
 # ===========================================================================
 # Verification

@@ -112,9 +112,9 @@ export PLACE_SEED            = 1
 # Clusters of spare cells for metal-only changes, placed after global
 # placement (the specification, section 19). The census of the one late
 # change gives the need of each kind, and the timing of its deepest cone
-# the reach.
+# the reach (make spare-reach-timing, slack +2.0 ps at 24.5 um a net).
 export SPARE_CENSUS          = eco/census_1g06.txt eco/census_1g25.txt
-export SPARE_REACH           = 30
+export SPARE_REACH           = 24.5
 export SPARE_REACH_MARGIN    = 2
 export SPARE_TIE             = TIELOx1_ASAP7_75t_L
 export SPARE_CLUSTER         = inv_small:INVx1_ASAP7_75t_L:5 inv_large:INVx3_ASAP7_75t_L:1 \
