@@ -293,6 +293,9 @@ proc add_cluster {x y search} {
     }
     $tie_net setDoNotTouch 1
     lappend clusters [list [expr {$cluster_x + $cluster_width / 2}] $middle]
+    if {[info exists ::density]} {
+        add_density [lindex $span 0] [expr {$bottom - $height}] [lindex $span 1] [expr {$top + $height}]
+    }
     return 1
 }
 
@@ -431,6 +434,11 @@ proc bin_density {column line} {
     expr {[dict exists $density "$column $line"] ? [dict get $density "$column $line"] : 0.0}
 }
 
+# Shares within a tenth count as equal, so that distance decides between them
+proc share {column line} {
+    expr {round([bin_density $column $line] * 10) / 10.0}
+}
+
 # A cluster in the least dense bin whose centre lies within the radius of
 # (x, y), the nearer of two equal bins first. Its cells count in its bin.
 proc add_cluster_near {x y radius} {
@@ -446,18 +454,63 @@ proc add_cluster_near {x y radius} {
                     || $centre_y < [$core yMin] || $centre_y > [$core yMax]} {
                 continue
             }
-            lappend candidates [list [format %.2f [bin_density $column $line]] $distance $column $line]
+            lappend candidates [list [share $column $line] $distance $column $line]
         }
     }
+    try_candidates $candidates
+}
+
+# The candidates as {share distance column line}, the least dense first and
+# the nearer of two equal shares first
+proc try_candidates {candidates} {
+    global bin
     foreach candidate [lsort -real -index 1 [lsort -real -index 0 $candidates]] {
         lassign $candidate share distance column line
         if {[add_cluster [expr {$column * $bin + $bin / 2}] [expr {$line * $bin + $bin / 2}] $bin]} {
-            dict set density "$column $line" [expr {[bin_density $column $line] + \
-                double($cluster_width) * 2 * [units 0.27] / ($bin * $bin)}]
             return 1
         }
     }
     return 0
+}
+
+# The cluster, its gaps and the rows above and below it count in the
+# density of every bin they cover, so that the next cluster goes elsewhere.
+proc add_density {x_low y_low x_high y_high} {
+    global bin density
+    for {set column [expr {$x_low / $bin}]} {$column * $bin < $x_high} {incr column} {
+        for {set line [expr {$y_low / $bin}]} {$line * $bin < $y_high} {incr line} {
+            set width [expr {min($x_high, ($column + 1) * $bin) - max($x_low, $column * $bin)}]
+            set height [expr {min($y_high, ($line + 1) * $bin) - max($y_low, $line * $bin)}]
+            dict set density "$column $line" [expr {[bin_density $column $line] + double($width) * $height / ($bin * $bin)}]
+        }
+    }
+}
+
+# The bins of the core whose centre lies within the reach, less one bin,
+# of the centre of a bin that holds cells of the unit. A cluster placed
+# within a bin of such a centre is then in reach of those cells.
+proc reach_area {points} {
+    global bin reach core
+    set occupied {}
+    foreach point $points {
+        dict set occupied [list [expr {[lindex $point 0] / $bin}] [expr {[lindex $point 1] / $bin}]] 1
+    }
+    set steps [expr {max(0, $reach / $bin - 1)}]
+    set area {}
+    foreach key [dict keys $occupied] {
+        lassign $key column line
+        for {set across -$steps} {$across <= $steps} {incr across} {
+            set up [expr {$steps - abs($across)}]
+            for {set along -$up} {$along <= $up} {incr along} {
+                set x [expr {($column + $across) * $bin + $bin / 2}]
+                set y [expr {($line + $along) * $bin + $bin / 2}]
+                if {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]} {
+                    dict set area [list [expr {$column + $across}] [expr {$line + $along}]] 1
+                }
+            }
+        }
+    }
+    dict keys $area
 }
 
 # ===========================================================================
@@ -465,8 +518,10 @@ proc add_cluster_near {x y radius} {
 # ===========================================================================
 # A line of clusters along the central channel first, where the forward
 # and return paths of every bank pass. Then each unit short of clusters
-# gets them in the least dense bins within reach of its densest group of
-# cells.
+# gets them in the least dense bins within reach of any of its cells,
+# nearest its densest group of cells where shares are equal. Packed beside
+# the densest group, they took 49 ps from the miss handler's worst path in
+# the first trial and 60 ps in a later one.
 set channel_step [units $::env(SPARE_CHANNEL_PITCH)]
 set columns [expr {int(($east_end - $west_end) / $channel_step)}]
 for {set column 0} {$column < $columns} {incr column} {
@@ -483,9 +538,16 @@ foreach unit $order {
         continue
     }
     lassign [densest $points] anchor_x anchor_y
+    set area [reach_area $points]
     set added 0
     while {$have < $wanted} {
-        if {![add_cluster_near $anchor_x $anchor_y $reach]} {
+        set candidates [lmap entry $area {
+            lassign $entry column line
+            set centre_x [expr {$column * $bin + $bin / 2}]
+            set centre_y [expr {$line * $bin + $bin / 2}]
+            list [share $column $line] [expr {abs($centre_x - $anchor_x) + abs($centre_y - $anchor_y)}] $column $line
+        }]
+        if {![try_candidates $candidates]} {
             error "no free place for a spare cluster within reach of $unit"
         }
         incr added
