@@ -72,7 +72,7 @@ VIEW_LINKS = $(TOP).gds $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corne
 VIEW_FILES = $(VIEW_DIR)/$(TOP).lef \
              $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
              $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc) \
-             $(addprefix $(VIEW_DIR)/,$(VIEW_LINKS))
+             $(VIEW_DIR)/$(TOP)_spares.txt $(addprefix $(VIEW_DIR)/,$(VIEW_LINKS))
 
 $(VIEW_DIR)/inputs.sha256: FORCE | $(FLOW_DIR)/final/$(TOP).odb
 	$(call write_stamp,$(FLOW_DIR)/final/$(TOP).odb flow/finish.tcl $(BACKEND_INPUTS))
@@ -91,6 +91,11 @@ $(VIEW_DIR)/$(TOP)_func.sdc: $(HANDOFF_FUNC_SDC) $(VIEW_ARRIVALS)
 
 $(VIEW_DIR)/$(TOP)_shift.sdc: constraints/handoff_shift.sdc $(VIEW_ARRIVALS)
 	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),constraints_shift.log,FLOW_VIEW=shift HANDOFF_SDC=$<)
+
+# The spare cells with their places, for a later metal-only change
+$(VIEW_DIR)/$(TOP)_spares.txt: $(VIEW_DIR)/inputs.sha256 scripts/spare_list.py
+	python3 scripts/spare_list.py $(FLOW_DIR)/final/$(TOP).def --title "$(TOP), grade $(GRADE)" > $@.new
+	mv $@.new $@
 
 $(addprefix $(VIEW_DIR)/,$(VIEW_LINKS)): $(VIEW_DIR)/%: | $(FLOW_DIR)/final/$(TOP).odb
 	@test -f $(FLOW_DIR)/final/$* || { echo "views: no $(FLOW_DIR)/final/$*"; exit 1; }
