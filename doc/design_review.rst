@@ -347,3 +347,101 @@ ACK header is loaded into the link output register.
        pending register, and its bit 5 acts only after its own ACK, because
        the action register changes only when a CONFIG is taken.
      - ``+test=review``, with a second clearing CONFIG at edges A and A + 1
+
+4. Review of the spare cell plan
+================================
+
+The spare cells of release 1.4 were reviewed once against the project at
+release 1.3, before the placement script was written and before the spare
+count was settled. The findings below were accepted and the plan was
+changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 34 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - Serious
+     - Spare scan flops with SE and SI tied low are counted against the
+       ``scan_en`` tree by the clock tree stage, which then finds no buffer
+       tree to all enable pins and stops. The stitch takes every SDFH cell
+       into a chain, and flops kept off the chains fail the chain check.
+     - Each spare flop is clocked from the tree, has D on its cluster's tie
+       net and SE on the ``scan_en`` tree, and is stitched into a chain by
+       location like every flop. A spare flop is not ``dont_touch``, since
+       the stitch must connect it (ODB-0369 in the trial); every stage
+       checks instead that each spare keeps its master and place. No check
+       needed an exception by name, so there is no fault case for one.
+     - Trial (runs/30_spare_trial.rst): stitch and clock tree logs. Scan
+       chains, ``make scan-shift`` and the clock report on both grades'
+       base layouts (runs/32_signoff.rst)
+   * - S2
+     - Serious
+     - A spare flop whose clock pin is tied low is an unclocked register
+       pin. The flow's timing check fails on it, and the clock tree stage
+       ends in a Tcl error at the tie cell when it walks up from that pin.
+     - Resolved by S1's scheme. The flow's timing check and the early
+       sign-off ran on a placed trial layout with spares before the count
+       was settled.
+     - Trial (runs/30_spare_trial.rst): ``make ci-flow``, the floorplan
+       check and ``signoff run --early``. CI runs the same on the placed
+       design with its spares.
+   * - S3
+     - Serious
+     - A census of release 1.3's cone cells and registers alone misses the
+       tap buffers (91 at 1.06 GHz, 39 at 1.25 GHz) and the 2 hold cells,
+       which a metal-only change can take only from spares. A fixed reach
+       of 50 um puts the 14-cell cone that failed by 203 ps in the ECO
+       trials at about 860 ps, against 772 ps at 1.25 GHz.
+     - The census counts every cell that the change added, by kind, taps
+       and hold cells included. The reach is derived from the change's
+       deepest cone, built from the spares' sizes and timed at SS against
+       800 ps less uncertainty, and the count follows from census and
+       reach.
+     - *Paging engine specification*, section 19. Census, reach and count
+       in runs/31_spare_derivation.rst
+   * - S4
+     - Serious
+     - A reach check that reports only the distance to the nearest spare
+       of each kind passes with one cluster per 60 x 50 um tile, though
+       only two to four NAND2 then lie within reach of any point against
+       the tens that a change needs. A fault that removes a whole kind
+       proves only presence.
+     - The check counts, for each unit and kind, the unused spares within
+       reach of the unit's cells and fails below the census's need (the
+       whole of it for a control unit, a quarter for the others). Its fault
+       case removes NAND2 spares near the stall control until one fewer
+       than its need is left in reach.
+     - ``make spare-reach`` on both grades' final DEF (runs/32_signoff.rst),
+       ``spare-reach-case`` in CI and the sign-off's ``spare_reach_short``
+       fault
+   * - S5
+     - Serious
+     - Release 1.3 is rebuilt by ``make start`` and the functional ECO
+       through the same stage scripts. Spares in those stages change the
+       start's DEF, and its checksum check fails. ``make signoff`` finishes
+       from the functional ECO and has fault entries that need the start
+       layouts.
+     - Release 1.4 finishes from the timing ECO stage and has no start,
+       functional ECO, ``[frozen]`` table, ECO goals or start fault entries.
+       Release 1.3 is built from its commit, b86c788.
+     - Release 1.3 rebuilt from commit b86c788 with its start checksums
+       matching (runs/31_spare_derivation.rst). Fresh-clone ``make signoff``
+       of both grades (runs/32_signoff.rst). The README's build section
+   * - S6
+     - Minor
+     - Every pin channel is a partial density blockage until detailed
+       placement, so a rule of no spare in any placement blockage rules the
+       channels out, while the plan asks for a few there, and bank
+       registers at a channel's north end would lie 45 um from the nearest
+       allowed row.
+     - Macro halos, the channel mouth blockages and the scan strip keep
+       spares out. The pin channels' partial blockages do not, and spares
+       there count in the channel's density.
+     - Floorplan check of the placed design (CI) and the density pictures
+       of both base layouts (runs/images)

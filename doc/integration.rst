@@ -454,7 +454,57 @@ existing clock leaves. For the chip this means:
   never sets it sees the engine of release 1.2.
 * The hand-off constraints are unchanged.
 
-Release 1.2 stays buildable: ``make start`` builds each grade's release
-1.2 layout from ``rtl/`` with ``eco/clear_counters.patch`` reversed, and
-checks it against the committed checksums.
+Release 1.2 stays buildable: at commit b86c788, ``make start`` builds each
+grade's release 1.2 layout from ``rtl/`` with ``eco/clear_counters.patch``
+reversed, and checks it against the committed checksums.
 
+
+12. Release 1.4
+===============
+
+Release 1.4 is a new base layout of both grades with the function of
+release 1.3. Outline, pins, pin order, supply pins and the LEF abstract are
+unchanged, and the placement, clock tree and routes inside are new. It
+carries clusters of spare cells for a later fix on the metal layers alone
+(specification, section 19). For the chip this means:
+
+* The LEF abstract of both grades is unchanged, byte for byte
+  (``views/pge.lef``), so a floorplan made for release 1.3 takes release
+  1.4 as it stands.
+* The timing models of both grades were rebuilt from the base layouts and
+  replace those of release 1.3 (``views/pge_ss.lib``, ``pge_tt.lib``,
+  ``pge_ff.lib`` and the ``pge_1g25_`` models), and the model check of both
+  grades passed (run 32). The hand-off constraints are unchanged.
+* The clock insertion delay to the 929 port registers is new. The table
+  gives it for both grades (run 32, clock report with extracted
+  parasitics) and replaces the tables of sections 7 and 10. The port
+  budgets of section 8 still count from the mean.
+* The GDS, netlist and parasitics are those of the base layouts (``make
+  views`` and ``make views GRADE=1g25``).
+* The spare list of each grade (``views/pge_spares.txt`` and
+  ``views/pge_1g25_spares.txt``, written by ``make views``) gives every
+  spare cell with its cell and place. The spares belong to the block. A fix
+  of the block after the base layers are made is made by the block's own
+  metal-only change, and the chip takes it as a new GDS, netlist and
+  parasitics with the same abstract.
+
+The clock insertion delay of release 1.4 is given below.
+
+=======  ======  ==============  ============  ===========  ==============
+Grade    Corner  Mean (ps)       Earliest      Latest       From mean (ps)
+=======  ======  ==============  ============  ===========  ==============
+1.06     SS      309.3           292.0         332.6        23.3
+1.06     TT      232.3           214.1         247.2        18.2
+1.06     FF      189.3           170.3         199.6        19.0
+1.25     SS      299.1           290.3         310.9        11.8
+1.25     TT      223.8           214.3         234.6        10.7
+1.25     FF      181.5           171.5         191.6        10.1
+=======  ======  ==============  ============  ===========  ==============
+
+The other figures of sections 7 to 10 are those of release 1.2 (run 24).
+The hold promise of section 8 holds for release 1.4: at FF the timing
+models read every port group's hold at most 1.3 ps lower than flat,
+against a least flat port hold of 17.4 ps at 1.06 GHz (link inputs) and
+18.7 ps at 1.25 GHz (emulation and link inputs) (run 32).
+
+Release 1.3 stays buildable from commit b86c788 (README, section 2).

@@ -998,8 +998,12 @@ queue.
 A change that comes after the layout is signed off is made on the routed
 database of each grade, as a functional ECO, so that the rest of the layout
 and its sign-off figures stay as they are. Release 1.3 (clear counters) was
-made this way. The steps are listed below, each with the make target that
-runs it.
+made this way on the layouts of release 1.2. Its steps are listed below,
+each with the make target that ran it. Release 1.4 is a new base layout, so
+the start layouts, their checksums and the ECO stage of release 1.3 are no
+longer in the tree. Release 1.3 is built from commit b86c788, whose
+``make finish`` runs steps 3 to 8 for one grade. The cone finder and the
+except list writer stay, with their test cases, for the next change.
 
 1. The RTL change and its specification are reviewed before the RTL is
    written, and the bench gains the new cases in its existing runs.
@@ -1047,3 +1051,199 @@ runs it.
 A change that cannot be placed, routed or timed inside the frozen layout
 needs a new layout of the grade, which is a release of its own.
 
+
+19. Spare cells
+===============
+
+Release 1.4 is a new base layout of both grades, laid out from ``rtl/``
+with clusters of spare cells, so that a later fix can be made on the metal
+layers alone. The function, outline, pins, abstract and every target of
+sections 11 to 16 are those of release 1.3. The spares are sized from the
+one late change that the block has had, release 1.3's clear counters ECO
+(section 18), and placed by the same rule in both grades.
+
+19.1 Census of the late change
+------------------------------
+
+Every cell that release 1.3's ECO added to a grade is counted, the cone
+cells, the registers, the tap buffers on start nets and the hold cells of
+its repair among them, and each is decomposed into the spare kinds that
+would build it (``scripts/spare_census.py``, ``make census``, from the
+final DEFs of release 1.3 and of its start). An inverter of drive 1 maps to
+the small inverter and a larger one to the large inverter, and buffers and
+hold cells likewise. AND and AND-OR gates map to AO22 cells with unused
+pairs tied, OR gates to NOR2 with an inverter, and gates of more inputs to
+trees of these. The table gives the need of each kind. A spare cluster is
+sized for the larger of the two grades' needs.
+
+============  ==================  ==================  ===========
+Kind          1.06 GHz (268)      1.25 GHz (180)      Need
+============  ==================  ==================  ===========
+inv_small     87                  96                  96
+inv_large     3                   4                   4
+buf_small     89                  40                  89
+buf_large     2                   1                   2
+nand2         32                  15                  32
+nor2          65                  66                  66
+aoi22         10                  15                  15
+oai22         14                  12                  14
+xor2          12                  1                   12
+ao22          140                 100                 140
+sdfh          3                   3                   3
+Spares        457                 353                 473
+============  ==================  ==================  ===========
+
+The census files are ``eco/census_1g06.txt`` and ``eco/census_1g25.txt``,
+generated from release 1.3 as commit b86c788 builds it.
+
+19.2 Cluster
+------------
+
+Every cluster holds the same 30 LVT cells in two rows, 5.886 um wide. The
+counts follow the need in the ratio of the AO22 cells, so that 20 clusters
+hold the whole census.
+
+==========  ==========================  =====  ====================
+Kind        Cell                        Count  Clusters for census
+==========  ==========================  =====  ====================
+tie         ``TIELOx1_ASAP7_75t_L``     1      -
+inv_small   ``INVx1_ASAP7_75t_L``       5      20
+inv_large   ``INVx3_ASAP7_75t_L``       1      4
+buf_small   ``BUFx2_ASAP7_75t_L``       5      18
+buf_large   ``BUFx4f_ASAP7_75t_L``      1      2
+nand2       ``NAND2x1_ASAP7_75t_L``     2      16
+nor2        ``NOR2x1_ASAP7_75t_L``      4      17
+aoi22       ``AOI22x1_ASAP7_75t_L``     1      15
+oai22       ``OAI22x1_ASAP7_75t_L``     1      14
+xor2        ``XOR2x2_ASAP7_75t_L``      1      12
+ao22        ``AO22x1_ASAP7_75t_L``      7      20
+sdfh        ``SDFHx1_ASAP7_75t_L``      1      3
+==========  ==========================  =====  ====================
+
+Instances are named ``spare_<cluster>_<kind>_<index>`` (``spare_12_nand2_1``)
+and the tie cell ``spare_<cluster>_tielo``, which drives the net
+``spare_<cluster>_tie``. Every input of a combinational spare is on that
+net, and its output is open. A spare flop has D on the tie net, its clock
+pin on the clock tree and SE on the ``scan_en`` tree, and is stitched into
+a scan chain by location like every flop, so that a change that uses it
+rewires only D and QN and keeps the chain order and the shift hold.
+
+19.3 Reach
+----------
+
+A spare counts for a unit when its centre lies within the reach of the
+centre of one of the unit's cells, in Manhattan distance. The reach is the
+longest wire that each net of the change's deepest cone can carry, once
+that cone is built from spares, with the path still meeting 800 ps at SS
+less the uncertainty of 28 ps (``scripts/spare_reach_timing.tcl``,
+``make spare-reach-timing``). Every net gets the whole reach, since
+successive levels can come from different clusters in reach of the unit.
+
+The deepest cone is the path through the most added cells on release 1.3's
+1.25 GHz layout: from the added register ``u_configuration.action[5]``
+through 8 added gates into ``u_configuration.window_count[12]``. Built from
+spares, it has 13 gate levels between two spare flops. The launch clock
+arrival, the capture clock latency, the reconvergence credit and the
+constraints' 5% late derates are those measured on the layout, and each
+net carries the signal wire of the kit's RC rules as a pi model.
+
+============  ============  ==============  ==========
+Wire a net    Arrival       Required        Slack
+============  ============  ==============  ==========
+0 um          530.0 ps      1041.9 ps       +512.0 ps
+20 um         935.2 ps      1038.2 ps       +103.1 ps
+24.5 um       1034.5 ps     1036.6 ps       +2.0 ps
+30 um         1151.5 ps     1035.4 ps       -116.2 ps
+50 um         1602.1 ps     1031.2 ps       -570.9 ps
+============  ============  ==============  ==========
+
+The reach is therefore 24.5 um (``SPARE_REACH``). Clusters are placed
+within 22.5 um of the cells that they serve, since legalization moves a
+unit's cells by up to about 2 um.
+
+19.4 Count
+----------
+
+A control unit (the link receiver and transmitter, the configuration unit,
+the miss handler, the replay queue and the stall control) must have the
+whole census in reach, which is 20 clusters, and every other unit a quarter
+of it, rounded up for each kind, which is 5 clusters. The count follows
+from these needs and the places of the units in each grade's global
+placement.
+
+=========================  ==============  ==============
+Clusters                   1.06 GHz        1.25 GHz
+=========================  ==============  ==============
+Central channel            13              13
+Control units              46              48
+Other units                20              17
+Total                      79              78
+Spares                     2,370           2,340
+Share of standard cells    6.2%            6.1%
+Share of cell area         3.5%            3.5%
+=========================  ==============  ==============
+
+The shares are of the final layout's standard cells (tap and fill cells
+aside), and a cluster covers 3.08 um² of cells.
+
+The count lies above the 2 to 4% that a single set of 20 clusters for all
+control units would give. The control units lie along 150 um of the west
+end and the central channel, and the stall control, whose two registers
+stand beside their pins on the west edge, has no other unit's clusters
+within 24.5 um. Each group of control units therefore needs a set of its
+own.
+
+19.5 Placement
+--------------
+
+The clusters are placed by ``flow/spares.tcl`` after global placement, on
+the free row pairs that the script finds by query, and before the scan
+stitch and detailed placement.
+
+1. The keep-outs are the macros with their halos, every hard blockage (the
+   central channel's mouth blockages among them) and the scan strip east
+   of the last bank. The pin channels' partial density blockages are not
+   keep-outs, and a spare there counts in the channel's density.
+2. A line of clusters runs along the central channel at a pitch of
+   21.6 um, where the forward and return paths of every bank pass.
+3. The units are taken in turn, the control units first and the smallest
+   of each class first. A unit short of clusters gets them one at a time in
+   the least dense bin of 4.32 um within reach of any of its cells, the bin
+   nearest the unit's densest group of cells where shares are within a
+   tenth of each other. Each cluster, its rows above and below and a gap of
+   1.08 um at each end then count in the density of the bins they cover.
+4. The clusters are FIRM, so that legalization moves the design around
+   them. The combinational spares, the tie cells and the tie nets are
+   ``dont_touch`` through repair, buffer removal, the clock tree and
+   routing. The spare flops cannot be, because the stitch, the tree and
+   hold repair connect their pins, so every stage checks that each spare
+   keeps its master and its place.
+
+The spare reach check (``make spare-reach``, ``scripts/spare_reach.py``)
+reads the final DEF and, for each unit and kind, counts the unused spares
+within the reach of the unit's cells. It fails where the count is below
+the need, and runs before the sign-off of each grade.
+
+19.6 A metal-only change
+------------------------
+
+A later fix is made on the routed database of each grade with the base
+layers kept, and the sign-off's frozen check holds them.
+
+1. The RTL and bench change is committed as a patch in ``eco/``, which make
+   applies to a copy, so that ``rtl/``, ``tb/`` and the base flow stay as
+   release 1.4 has them.
+2. The cone finder (``scripts/eco_cones.py``) compares the base synthesis
+   with that of the patched copy and lists the changed registers and their
+   cones. Each cone cell is decomposed into spare kinds as in section 19.1.
+3. Each cone cell is mapped to unused spares of its kinds within reach of
+   the unit, nearest the cone's loads first. A register takes a spare flop,
+   whose D and QN are rewired, and whose clock and chain stay as they are.
+4. The spares' inputs are taken off the tie net and joined to the cone's
+   nets. Gates that the change no longer needs are disconnected and stay
+   in place, with their inputs tied. Nothing is placed, moved or resized.
+5. The changed nets are routed incrementally and extracted. Setup and hold
+   are judged at SS and FF, and a miss is mended only by rewiring to a
+   nearer spare or by a spare buffer.
+6. The final layout, views, equivalence against the patched RTL and the
+   whole sign-off follow, with ``[frozen]`` holding the base layers.
