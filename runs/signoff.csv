@@ -25,21 +25,21 @@ pge,bench_hit_latency_cycles,7
 pge,bench_stall_latency_cycles,3
 pge,bench_workload_end_ns,5752.3
 pge,bench_workload_start_ns,3867.24
-pge,cell_area_um2,6675.83
+pge,cell_area_um2,6900.83
 pge,clean_miss_link_cycles,32
 pge,core_area_um2,35626.5
 pge,die_area_um2,37623.4
 pge,dirty_miss_link_cycles,64
 pge,excepted_endpoints,5
 pge,exceptions,7
-pge,hold_slack_ns,0.010917
+pge,hold_slack_ns,0.008774
 pge,max_delays_ns,0.4
 pge,period_ns,0.943
-pge,power_mw,147.334
-pge,setup_slack_ns,0.111856
+pge,power_mw,147.479
+pge,setup_slack_ns,0.10326
 pge,synth_cells,27672
-pge,timed_endpoints,48297
-pge,wire_length_um,670708
+pge,timed_endpoints,48455
+pge,wire_length_um,667464
 pge_1g25,bench_board_latency_cycles,12
 pge_1g25,bench_clean_miss_cycles,44
 pge_1g25,bench_clean_miss_stall_cycles,75
@@ -66,18 +66,18 @@ pge_1g25,bench_hit_latency_cycles,7
 pge_1g25,bench_stall_latency_cycles,3
 pge_1g25,bench_workload_end_ns,4880
 pge_1g25,bench_workload_start_ns,3280.8
-pge_1g25,cell_area_um2,6635.94
+pge_1g25,cell_area_um2,6947.4
 pge_1g25,clean_miss_link_cycles,32
 pge_1g25,core_area_um2,35626.5
 pge_1g25,die_area_um2,37623.4
 pge_1g25,dirty_miss_link_cycles,64
 pge_1g25,excepted_endpoints,5
 pge_1g25,exceptions,7
-pge_1g25,hold_slack_ns,0.006663
+pge_1g25,hold_slack_ns,0.009991
 pge_1g25,max_delays_ns,0.4
 pge_1g25,period_ns,0.8
-pge_1g25,power_mw,173.086
-pge_1g25,setup_slack_ns,0.06719
+pge_1g25,power_mw,173.431
+pge_1g25,setup_slack_ns,0.074446
 pge_1g25,synth_cells,27568
-pge_1g25,timed_endpoints,48297
-pge_1g25,wire_length_um,647787
+pge_1g25,timed_endpoints,48453
+pge_1g25,wire_length_um,677578
