@@ -6,7 +6,139 @@
 Paging engine release notes
 ==============================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is a new base layout of both speed grades, laid out from
+scratch from ``rtl/`` (the function of release 1.3, CONFIG bit 5
+included), with clusters of spare cells placed and tied so that a later
+fix can be made on the metal layers alone (*Paging engine specification*,
+section 19). The function, outline, pins, pin order and LEF abstract are
+release 1.3's; every cell placement, the clock tree and the routes are new.
+Run 32, from a fresh clone, gave SIGNOFF PASS for both grades with
+``--record``, and run 33, ``--release`` on the same builds, gave SIGNOFF
+PASS with nothing open.
+
+1.1 What changed and why
+------------------------
+
+* Spare cells (runs 30 to 32). Identical clusters of 29 LVT spares and a
+  tie cell, sized from a census of every cell that release 1.3's change
+  added, tap buffers and hold cells included (``eco/census_GRADE.txt``).
+  The reach of 24.5 um is derived from timing: the change's deepest cone,
+  built from spares with that wire on every net, meets 800 ps at SS less
+  uncertainty with +2.0 ps (``make spare-reach-timing``). Each control
+  unit has the whole census within reach and every other unit a quarter of
+  it: 79 clusters (2,370 spares) at 1.06 GHz and 78 (2,340) at 1.25 GHz,
+  6.2% and 6.1% of the standard cells and 3.5% of the cell area.
+* ``flow/spares.tcl``, a stage between global placement and the scan
+  stitch, finds rows, halos, blockages and units by query, places a line
+  of clusters along the central channel and then each unit's clusters in
+  the least dense bins within reach of its cells, and fixes them. The
+  combinational spares, ties and tie nets are ``dont_touch``; the spare
+  flops are clocked from the tree and stitched into the chains, and every
+  stage checks that each spare keeps its master and place.
+* ``make spare-reach`` (``scripts/spare_reach.py``) counts, for each unit
+  and kind, the unused spares within reach on the final DEF and fails
+  below the need. It runs before each sign-off, CI runs it on the placed
+  design and on a copy short of spares, and the sign-off plants the same
+  shortfall as the fault ``spare_reach_short``.
+* Port buffers. Synthesis of ``rtl/`` at 800 ps left a buffer as the only
+  load of six link inputs, which the flow took for their port buffers 52 um
+  from the pins; the timing model then read their slack up to 24 ps high. Those
+  buffers are now removed before the port buffers are placed (run 32).
+* Sign-off: each grade finishes from its timing ECO stage, as in release
+  1.2. The configurations have no ``[frozen]`` table, no ECO goals and no
+  fault entry that needs a start layout. The start layouts, their
+  checksums and the functional ECO stage of release 1.3 left the tree;
+  release 1.3 is built from its commit, b86c788.
+* Hand-off: a spare list of each grade (``views/pge_spares.txt``,
+  ``views/pge_1g25_spares.txt``, written by ``make views``), and timing
+  models rebuilt from the base layouts.
+
+1.2 Figures
+-----------
+
+The main figures of run 32 against release 1.3 (run 28). Figures that rest
+on the kit's abstract SRAM views are estimates (est.).
+``runs/32_signoff.rst`` has the full table with the cause of every move
+beyond 2%.
+
+===============================  ==================  ==================  ==================  ==================
+Figure                           1.06 GHz, run 28    1.06 GHz, run 32    1.25 GHz, run 28    1.25 GHz, run 32
+===============================  ==================  ==================  ==================  ==================
+Setup slack, func, SS            +111.9 ps (est.)    +103.3 ps (est.)    +67.2 ps (est.)     +74.4 ps (est.)
+Hold slack, func and shift, FF   +10.9 ps            +8.8 ps             +6.7 ps             +10.0 ps
+Port register skew (sign-off)    26.5 ps             36.5 ps             32.4 ps             29.5 ps
+Placed cells                     35,828              37,938              36,184              38,055
+Of them spares                   -                   2,370               -                   2,340
+Cell area                        6,676 um²           6,901 um²           6,636 um²           6,947 um²
+Wire length                      670,708 um          667,464 um          647,787 um          677,578 um
+Standard-cell power              13.66 mW            13.72 mW            15.88 mW            16.21 mW
+Static drop, VDD                 1.89% (est.)        1.89% (est.)        2.22% (est.)        2.22% (est.)
+Hold cells                       1,974               1,687               1,677               1,712
+===============================  ==================  ==================  ==================  ==================
+
+The spares take 243.0 and 239.9 um² of cell area. At 1.25 GHz the wire
+grew by 4.6%, of which the spares' tie and chain nets are 0.4%; the rest
+follows the new placement, as the 1.06 GHz grade's 0.5% less wire under
+the same rule shows. Setup and hold moved by at most 8.6 ps, within 2% of
+the period.
+
+1.3 Views
+---------
+
+Both grades' LEF abstracts are byte-identical to ``views/pge.lef``, so a
+floorplan made for release 1.3 takes release 1.4 as it stands. The six
+timing models were rebuilt from the base layouts, and the model check
+passed on both grades. The GDS, netlist and parasitics are the base
+layouts'. The hand-off constraints are unchanged. The integration notes
+(section 12) list what the chip takes.
+
+1.4 What was not rerun
+----------------------
+
+The bench and ``tb/`` are those of release 1.3 and are locked; the Murphi
+models were not rerun, since the function did not change. No metal-only
+change has been made from the spares yet, so the procedure of the
+specification's section 19.6 is untried. Release 1.3 was rebuilt from its
+commit for the census and the reach (run 31), and its sign-off was not run
+again.
+
+1.5 Known weaknesses of release 1.4
+-----------------------------------
+
+* The spare count, 6.2% and 6.1% of the standard cells, lies above the 2
+  to 4% first expected. The control units lie along 150 um, and the
+  stall control's two registers on the west edge need 20 clusters of their
+  own within 24.5 um; the need per unit was not relaxed.
+* The reach rests on one path of release 1.3's 1.25 GHz change, with the
+  launching register's clock arrival and the whole reach on each of its 14
+  nets. A spare flop on another leaf moves it by about 1 um for each 20 ps.
+  The 1.06 GHz change was not timed at 800 ps.
+* The spare flops are not ``dont_touch``, because the scan stitch must
+  connect them. A later stage that resized or moved one would be caught by
+  the stage's own check, not prevented.
+* The structure check lists no spare under ``[[allow]]``: it reports no
+  finding on the spares' constant inputs and open outputs and rejects an
+  entry that matches nothing (run 30).
+* The clusters of a small unit in an empty area stand in one tight column
+  (17 at the west edge beside the stall pin). A first pass that kept them
+  apart ended 53 ps lower in setup at 1.06 GHz and did not cure the port
+  model error that it was meant for, so it was not kept (run 32).
+* The stages' setup repairs stop at their margins (40 and 30 ps), so the
+  final setup slack follows the placement: seven layouts of the same rule
+  ended between +37.9 and +105.3 ps at 1.06 GHz (runs 30 and 32).
+* As in release 1.3: setup rests on abstract typical-only SRAM views;
+  input port registers take about half of the hold cells; CI does not
+  build either grade's layout; the surviving mutant of release 1.0
+  (``rtl/tag_state.sv``, line 48); pessimistic macro power in the drop
+  analysis, a cut-down Murphi model, functional-mode timing models only,
+  and picture shading by inference.
+* No limit misstates the requirements, so ``signoff/pending`` does not
+  exist.
+
+2. Release 1.3
 ==============
 
 Release 1.3 adds CONFIG bit 5, clear counters, which reads and restarts the
@@ -19,9 +151,10 @@ pin order, clock tree and every cell of release 1.2 but the replaced
 counter logic stay where they were; the LEF abstract is byte-identical to
 release 1.2's. Run 28, from a fresh clone, gave SIGNOFF PASS for both
 grades with ``--record``, and run 29, ``--release`` on the same builds,
-gave SIGNOFF PASS with nothing open.
+gave SIGNOFF PASS with nothing open. The start, cone and ECO targets named
+below stand at commit b86c788, from which release 1.3 is built.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 * The interface (section 6.3, the ACK rows and section 7) and the
@@ -73,7 +206,7 @@ gave SIGNOFF PASS with nothing open.
   eco-equiv`` proves the ECO's final netlist against ``rtl/`` and fails on
   release 1.2's.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main figures of run 28 against release 1.2 (run 24). Figures that rest
@@ -104,7 +237,7 @@ the record's 2% of the period. The ECO stage, with the synthesis of
 ``rtl/`` and the cone finder, took 2 min 49 s and 1 min 7 s against 6 min
 51 s and 5 min 18 s for the start's whole flow.
 
-1.3 Views
+2.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``. The six
@@ -114,7 +247,7 @@ timing models were rebuilt from the ECO layouts (``views/pge_ss.lib``,
 netlist and parasitics are the ECO layouts'. The hand-off constraints are
 unchanged. The integration notes (section 11) say what the chip takes.
 
-1.4 Changes of the bench
+2.4 Changes of the bench
 ------------------------
 
 The function changed, so the bench is no longer held unchanged; every
@@ -279,7 +412,7 @@ first survived in the changed code (``rtl/configuration.sv``, line 146,
 bit 14 of the out-of-window count stuck at 0) is caught by the
 out-of-window case.
 
-1.5 What was not rerun
+2.5 What was not rerun
 ----------------------
 
 The Murphi models were not rerun; the clear adds no packet and no state
@@ -291,7 +424,7 @@ models are not checksummed, only their routed and final DEF and final
 netlist. The bad inputs of the project's older scripts were not repeated
 by hand; the committed faults ran in both sign-offs.
 
-1.6 Known weaknesses of release 1.3
+2.6 Known weaknesses of release 1.3
 -----------------------------------
 
 * The cone finder decides by random simulation which registers changed
@@ -326,7 +459,7 @@ by hand; the committed faults ran in both sign-offs.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 adds the 1.25 GHz speed grade: the same design synthesized and
@@ -343,7 +476,7 @@ to byte-identical layouts (run 25); the rest are records, documents and a
 CI check. The RTL, the outline, the macros, the
 pins and the 1.06 GHz constraints are unchanged.
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 * The specification's limits for the grade are locked in
@@ -387,7 +520,7 @@ pins and the 1.06 GHz constraints are unchanged.
 * The specification (section 11.1), the interface and the integration
   notes (section 10) state the grade's clock, budgets and views.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of run 24 against release 1.1 (run 20). Figures that rest
@@ -420,7 +553,7 @@ latencies (seven-cycle hits on every bank, the stall at three cycles) and
 miss costs are the same in both grades, on the RTL and on each final
 netlist.
 
-2.3 Views
+3.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``
@@ -430,7 +563,7 @@ with its new ECO; the 1.25 GHz grade's are ``views/pge_1g25_ss.lib``,
 ``[[rebuilt]]`` entries. The integration notes give each grade's insertion
 delays, model residuals and stall timing, and which views a chip takes.
 
-2.4 What was not rerun
+3.4 What was not rerun
 ----------------------
 
 The RTL did not change. The bench, coverage and mutants ran in both
@@ -447,7 +580,7 @@ read. The
 TT and FF setup of the grade and the shift mode were judged by sign-off
 only. CI does not build the grade's layout.
 
-2.5 Known weaknesses of release 1.2
+3.5 Known weaknesses of release 1.2
 -----------------------------------
 
 * The 1.25 GHz grade's hold at FF is +7.0 ps, less than the 1.06 GHz
@@ -458,19 +591,19 @@ only. CI does not build the grade's layout.
   clock-to-output with a 10% derate.
 * The input port registers still take the largest share of hold cells
   (800 of 1,675 at 1.25 GHz, 835 of 1,974 at 1.06 GHz), for the reason
-  given in section 3.5.
+  given in section 4.5.
 * The link inputs keep the least setup margin of the ports at 1.25 GHz,
   66.5 ps flat at SS.
 * The grade's margins, SRAM clock advance and placement density are the
   1.06 GHz grade's; they were not tuned for 800 ps because the grade closed
   with them.
 * The surviving mutant of release 1.0 still survives in both grades
-  (``rtl/tag_state.sv``, line 48; section 8).
+  (``rtl/tag_state.sv``, line 48; section 9).
 * As in earlier releases: abstract typical-only SRAM views, pessimistic
   macro power in the drop analysis, a cut-down Murphi model, functional-mode
   timing models only, and picture shading by inference.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with its hold repair done at the cause. The RTL,
@@ -485,7 +618,7 @@ work (commit 23cadd5, without the hold delay cells) was signed off in runs
 failed the sign-off's slew limit on two pins (run 19), which the ECO
 stage now repairs.
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 Release 1.0 carried 13,660 hold buffers, 29% of its 47,554 placed cells,
@@ -522,7 +655,7 @@ sign-off's on the same wires. The changes:
 * The README and these notes no longer claim a tag: each release is named
   by its commit.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of run 20 against run 12 (release 1.0) are listed below.
@@ -557,33 +690,33 @@ registers now take the largest share: their inputs change at the mean
 clock arrival with no minimum delay, and they are clocked 10 to 15 ps
 after the mean.
 
-3.3 Views
+4.3 Views
 ---------
 
 The LEF abstract is byte-identical to release 1.0's, pins included. The
 three timing models were rebuilt and committed. The integration notes give
 the new insertion delays, model residuals and stall timing (run 20).
 
-3.4 What was not rerun
+4.4 What was not rerun
 ----------------------
 
 The RTL did not change, so the bench, coverage and mutants were rerun
 only as parts of the whole sign-off runs and of the landing checks, with
 the same results as release 1.0, and the Murphi models were not rerun. The checks of section
-7.2 that did not apply to release 1.0 do not apply to release 1.1 either.
-The bad-input demonstrations of section 7.1 were not repeated by hand; the
+8.2 that did not apply to release 1.0 do not apply to release 1.1 either.
+The bad-input demonstrations of section 8.1 were not repeated by hand; the
 committed faults ran in runs 16, 19 and 20. The new scripts ``hold_buffers.py``
 (CI case ``hold-buffer-cases``, a DEF without NETS) and ``power_split.py``
 (a file without its columns, by hand) were seen to fail on a bad input.
 ``hold_slack.tcl`` is a measurement, run by hand for run 14, with no bad
 input shown.
 
-3.5 Known weaknesses of release 1.1
+4.5 Known weaknesses of release 1.1
 -----------------------------------
 
 * The mutant of release 1.0 still survives (bit 6 of the offset in
   ``valid[{lookup_set[port], 1'b0} +: 2]``, ``rtl/tag_state.sv``, line 48;
-  section 8). The RTL did not change and no test was changed for it.
+  section 9). The RTL did not change and no test was changed for it.
 * Hold at FF has +10.9 ps of slack, less than release 1.0's 14.1 ps. The
   ECO stage's 6 ps cover the largest difference between the flow's
   extraction and sign-off's that run 14 found on release 1.0's layout; a
@@ -607,9 +740,9 @@ input shown.
   about 134 mW of macro power against the specification's 62 mW, the Murphi
   model is cut down, the timing models cover the functional mode only, and
   the pictures shade unnamed cells by inference, as in release 1.0
-  (section 8).
+  (section 9).
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 delivers the paging engine ``pge`` as a hard block for the
@@ -621,7 +754,7 @@ that commit, gave SIGNOFF PASS, and run 13, ``signoff run
 signoff/pge.toml --release`` on the same build, gave SIGNOFF PASS with
 nothing open.
 
-5. Delivered views
+6. Delivered views
 ==================
 
 The views are listed below. The LEF abstract and the timing models are
@@ -648,7 +781,7 @@ orientations, the clock insertion delay at each corner and the comparison
 of the timing models with the flat layout are given in *Paging engine
 integration notes*.
 
-6. Figures of release 1.0
+7. Figures of release 1.0
 =========================
 
 The main figures of run 12 are listed below. Figures that rest on the
@@ -678,10 +811,10 @@ Router violations               0
 Mutants caught                  29 of 30, and 20 of 20 in control
 ==============================  =======================================
 
-7. Checks of release 1.0
+8. Checks of release 1.0
 ========================
 
-7.1 Run and passed
+8.1 Run and passed
 ------------------
 
 The sign-off passed 30 checks in run 12: lock, rebuilt, size,
@@ -705,7 +838,7 @@ Layout pictures                    ``make pictures``                            
 Pin tables                         ``make pin-tables``                          a pin off the edge, by hand, run 09
 =================================  ===========================================  =======================================
 
-7.2 Not applicable or not run
+8.2 Not applicable or not run
 -----------------------------
 
 The checks below had nothing to judge, or were left out, for the reasons
@@ -733,7 +866,7 @@ given.
   three requests in flight, one word a page, edges 0 to 4). *Model
   checking* lists what it leaves out.
 
-8. Known weaknesses of release 1.0
+9. Known weaknesses of release 1.0
 ==================================
 
 * One mutant survives of the 50 drawn, within the bars: bit 6 of the offset
@@ -749,7 +882,7 @@ given.
 * The drop analysis adds the limits' per-macro power to the Liberty power of
   the abstract macros, so it charges about 134 mW of macro power against
   the specification's 62 mW. The drop of 1.89% is therefore pessimistic.
-* The Murphi replay model is cut down, as listed in section 7.2.
+* The Murphi replay model is cut down, as listed in section 8.2.
 * With the fixed pin order the link outputs kept less margin at placement
   (82 ps, against 151 ps with pins that followed the placement), because
   the outbound data pins now spread down the west edge.

@@ -44,6 +44,13 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 24   1.25 GHz, whole, PASS      +67.2 ps    0           +7.0 ps     0         0      6,629 um²
 25   Release, 1.06 GHz, PASS    +114.7 ps   0           +10.9 ps    0         0      6,661 um²
 25   Release, 1.25 GHz, PASS    +67.2 ps    0           +7.0 ps     0         0      6,629 um²
+28   1.06 GHz ECO, whole, PASS  +111.9 ps   0           +10.9 ps    0         0      6,676 um²
+28   1.25 GHz ECO, whole, PASS  +67.2 ps    0           +6.7 ps     0         0      6,636 um²
+30   Spare trials, 1.06 GHz     +84.7 ps    0           +8.7 ps     0         0      n/a
+32   1.06 GHz base, PASS        +103.3 ps   0           +8.8 ps     0         0      6,901 um²
+32   1.25 GHz base, PASS        +74.4 ps    0           +10.0 ps    0         0      6,947 um²
+33   Release, 1.06 GHz, PASS    +103.3 ps   0           +8.8 ps     0         0      6,901 um²
+33   Release, 1.25 GHz, PASS    +74.4 ps    0           +10.0 ps    0         0      6,947 um²
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -108,9 +115,19 @@ figures in this table are the flow's, on its own extraction.
   fresh clone, with ``--record``, release 1.3.
 * ``29_release.rst``: the release runs of the sign-off on both grades'
   ECO builds.
+* ``30_spare_trial.rst``: the first layouts with spare clusters, what the
+  stitch, the tree, the flow's timing check and the early, structure and
+  equivalence checks said of them, and the placement's cost in setup.
+* ``31_spare_derivation.rst``: release 1.3 rebuilt from its commit, the
+  census of its change, the reach derived from timing and the count.
+* ``32_signoff.rst``: the base layouts of release 1.4, their three runs,
+  and the whole sign-off of both grades from a fresh clone with
+  ``--record``, against release 1.3.
+* ``33_release.rst``: the release runs of the sign-off on both grades'
+  base builds.
 
 The figures of the last recorded sign-off run of each grade are kept in
-``signoff.csv`` (rows ``pge`` and ``pge_1g25`` from run 28), which the
+``signoff.csv`` (rows ``pge`` and ``pge_1g25`` from run 32), which the
 sign-off command writes and compares. ``images/pge_density.png`` and
 ``images/pge_1g25_density.png`` are the placement densities of the two
-grades' release 1.3 layouts (run 28), cell area in 5 um bins.
+grades' release 1.4 base layouts (run 32), cell area in 5 um bins.
