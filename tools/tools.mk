@@ -117,3 +117,15 @@ poppy sim -I $(1) $(1)/cells.v $$(cat $(1)/kit_files.f) $(3) $(2) scripts/scan_s
     --top scan_shift_tb -nospecify +patterns=$(abspath $(1)) \
     > $(1)/scan_shift.log 2>&1 || { tail -n 20 $(1)/scan_shift.log; exit 1; }
 endef
+
+# ===========================================================================
+# Spare mapping
+# ===========================================================================
+# $(call run_spare_mapping,LIBERTY,CONES,NETLIST): the changed cones of a
+# metal-only change mapped onto the spare kinds, which the Liberty file
+# alone holds. No path is timed, so the mapping takes the fewest cells.
+define run_spare_mapping
+gatesyn --top change_cones --lib $(1) --threads 1 -o $(3) $(2) > $(3).log 2>&1 \
+    || { tail -n 20 $(3).log; exit 1; }
+@grep -E 'FLOW-040|PROOF-001' $(3).log
+endef
