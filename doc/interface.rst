@@ -321,10 +321,11 @@ chip after a later enable.
 6.3 Clear counters
 ------------------
 
-Bit 5 clears the three status counters (section 7). It is not one of the
-ordered actions of section 6.2: it acts after the CONFIG's ACK has taken its
-status, so that the ACK reports the counts before the clear and the counters
-start again from zero. The system software can thus read and restart the
+Bit 5 clears the three status counters and their saturation flags
+(section 7). It is not one of the ordered actions of section 6.2. It acts
+after the CONFIG's ACK has taken its status, so that the ACK reports the
+counts and flags before the clear, and the counters start again from zero
+with every flag 0. The system software can thus read and restart the
 counters in one CONFIG, with bit 5 alone or with other actions.
 
 Let A be the last edge before ``link_out_valid`` is high with the ACK header
@@ -332,8 +333,8 @@ on ``link_out_data``. If ``link_out_valid`` is 0 when the ACK is ready, A is
 the next edge. If a beat is still waiting for ``link_out_ready``, A is the
 edge at which that beat transfers. The board receives the ACK at edge A + 1,
 or at a later edge at which ``link_out_ready`` is high. The ACK carries the
-status register as it stands before edge A, and the counters are cleared at
-edge A + 1.
+status register as it stands before edge A, and the counters and flags are
+cleared at edge A + 1.
 
 A dropped packet is counted at the edge after the one at which its header
 transfers. A packet whose header transfers at edge A - 2 or earlier is in
@@ -344,43 +345,80 @@ Accesses outside the window and accesses while disabled cannot be counted
 at these edges, because an action starts only after the drain that follows
 the rise of ``stall`` (section 3), so those two counts are 0 after the
 clear. The clear is taken from registers of the engine only, and no port
-reaches the counters combinationally. ``link_out_ready`` can hold the ACK
-back for any number of cycles. The counters count on meanwhile, and the ACK
-reports them as they stand before edge A.
+reaches the counters or flags combinationally. ``link_out_ready`` can hold
+the ACK back for any number of cycles. The counters count on meanwhile and
+can set their flags, and the ACK reports both as they stand before edge A.
+
+A flag set at edge A - 1 or earlier is reported by the ACK. Every flag is 0
+after edge A + 1, even when an overflow (section 7) is counted at edge A or
+A + 1. Such an overflow is not carried, because the drop that the old count
+could not take is counted in full in the new count, which is at most 2 and
+exact after edge A + 1. Only bit 1 can meet these two edges, since the other
+two counts do not change there.
 
 The outcome in each case that meets the clear is listed below.
 
-=======================================  ==============================================
-Case                                     Outcome
-=======================================  ==============================================
-CONFIG with bit 5 alone                  A status read: the ACK reports the counts,
-                                         then the counters restart from zero
-Bit 5 with other actions                 The ordered actions run first; the ACK
-                                         follows them with their effect on bit 0 and
-                                         the counts before the clear
-ACK held back by ``link_out_ready``      Packets whose headers transfer up to edge
-                                         A - 2 are in the ACK, later ones in the new
-                                         count
-CONFIG that waits in the pending         Runs when the work ahead of it ends. Events
-register                                 while it waits are counted and reported in
-                                         its ACK
-CONFIG dropped because the pending       Dropped and counted as a dropped packet. It
-register is full                         clears nothing, even if bit 5 is set
-CONFIG that reaches the pending          Waits in the pending register. Its bit 5
-register at edge A or A + 1              clears the counters only after its own ACK
-A packet dropped at edge A or A + 1      Carried into the new count
-Counter at 65,535                        The ACK reports 65,535. The counter restarts
-                                         from zero plus the drops of A and A + 1
-Logic enters reset at edge A or          No ACK is sent (section 8). The counters are
-earlier                                  zero after the reset
-Logic enters reset at edge A + 1 or      The ACK transfers at the first edge from
-later                                    A + 1 on at which ``link_out_ready`` is high,
-                                         up to and including the edge at which the
-                                         logic enters reset, and is lost otherwise.
-                                         The counters are zero after the reset
-Scan shift (``scan_en`` = 1)             The counters shift scan data, and the clear
-                                         has no effect
-=======================================  ==============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - CONFIG with bit 5 alone
+     - A status read. The ACK reports the counts and flags, then the
+       counters restart from zero and every flag is 0 from edge A + 1.
+   * - Bit 5 with other actions
+     - The ordered actions run first. The ACK follows them, with their
+       effect on bit 0 and the counts and flags before the clear. Every
+       flag is 0 from edge A + 1.
+   * - ACK held back by ``link_out_ready``
+     - Packets whose headers transfer up to edge A - 2 are in the ACK, and
+       later ones in the new count. A flag set while the ACK waits, up to
+       edge A - 1, is in the ACK and is 0 from edge A + 1. A flag set after
+       edge A + 1 stays set, even while the ACK header still waits, and is
+       reported by the next ACK.
+   * - CONFIG that waits in the pending register
+     - Runs when the work ahead of it ends. Events while it waits are
+       counted and can set flags, and its ACK reports the status as it
+       stands before its own edge A.
+   * - CONFIG dropped because the pending register is full
+     - Dropped and counted as a dropped packet, at the edge after its
+       header. If the dropped count is 65,535 at that edge, the drop is an
+       overflow and sets bit 1. The CONFIG clears nothing, even if its bit 5
+       is set, so bit 1 stays set until the next clear or reset.
+   * - CONFIG that reaches the pending register at edge A or A + 1
+     - Waits in the pending register. Its bit 5 clears the counters and
+       flags only after its own ACK.
+   * - A packet dropped at edge A or A + 1
+     - Carried into the new count. It sets no flag, even if the old count
+       was 65,535.
+   * - Counter at 65,535
+     - The ACK reports 65,535 with the counter's flag as it stood before
+       edge A. The counter restarts from zero plus the drops of A and
+       A + 1, and its flag is 0.
+   * - Overflow at edge A - 1 or earlier
+     - The flag is set at that edge and is 1 in the ACK, which reports the
+       count as 65,535. The flag is 0 from edge A + 1.
+   * - Overflow at edge A. Dropped count at 65,535 with bit 1 = 0, a CONFIG
+       with bit 5 alone, and a FILL that matches no fetch whose header
+       transfers at edge A - 1.
+     - The drop counted at edge A sets bit 1 at edge A. The ACK reports a
+       dropped count of 65,535 with bit 1 = 0. At edge A + 1 the count is
+       loaded with 1, or with 2 if a drop is also counted at A + 1, and
+       bit 1 is 0. The next status read reports bit 1 = 0.
+   * - Overflow at edge A + 1 (a drop counted at A + 1 with the dropped
+       count at 65,535)
+     - The clear takes precedence. The count is loaded with the drops of
+       edges A and A + 1 (1 or 2), and bit 1 is 0.
+   * - Logic enters reset at edge A or earlier
+     - No ACK is sent (section 8). The counters and flags are 0 after the
+       reset.
+   * - Logic enters reset at edge A + 1 or later
+     - The ACK transfers at the first edge from A + 1 on at which
+       ``link_out_ready`` is high, up to and including the edge at which
+       the logic enters reset, and is lost otherwise. The counters and
+       flags are 0 after the reset.
+   * - Scan shift (``scan_en`` = 1)
+     - The counters and flags shift scan data, and the clear has no effect.
 
 The clear changes nothing else: window base and size, enable, the frames, the
 pending register and the link are as they would be without bit 5.
@@ -390,20 +428,37 @@ pending register and the link are as they would be without bit 5.
 
 The status register is read through the ACK of any CONFIG. Its fields are
 listed below. The counters are 16 bits wide and saturate at 65,535. Reset
-clears them, and so does a CONFIG with bit 5 set, after its ACK has taken the
-counts (section 6.3).
+clears the counters and flags, and so does a CONFIG with bit 5 set, at edge
+A + 1 after its ACK has taken them (section 6.3).
 
 =====  ========================================================
 Bits   Field
 =====  ========================================================
 0      Engine enabled
-15:1   0
+1      Dropped count saturated
+2      Out-of-window count saturated
+3      Disabled count saturated
+15:4   0
 31:16  Dropped inbound packets after the link start (unmatched
        FILL, unknown or outbound-only opcode, CONFIG that found
        the pending register full)
 47:32  Accesses outside the window
 63:48  Accesses while disabled
 =====  ========================================================
+
+Bits 3:1 are sticky saturation flags, one for each counter, so that the
+system software can tell a count of exactly 65,535 from one that has lost
+events. Release 1.4 has no flags and reads these bits as 0.
+
+An event that its counter cannot count in full is an overflow. It sets the
+counter's flag at the edge at which it is counted, and the count saturates
+at 65,535. A dropped packet or an access outside the window is an overflow
+when it is counted while its count is 65,535. The accesses while disabled
+that are captured at one emulation edge, up to four, are added at one edge,
+and they are an overflow when the count plus their number exceeds 65,535. A
+count of 65,534 with two such accesses therefore sets bit 3. A count that
+reaches 65,535 exactly sets no flag. A flag stays set, through any number of
+status reads without bit 5, until a reset or a clear.
 
 The configuration registers themselves are listed below. They are written
 only by CONFIG and cleared by reset.
@@ -441,6 +496,7 @@ Captures                  None at an edge at which the logic is in reset. Edge R
 Frames                    All invalid. Dirty data that was not written back is lost,
                           and the board memory keeps what it had.
 Window, enable, counters  Size 0, base 0, disabled, counters 0
+Saturation flags          0
 Link                      Not started (section 5.5)
 ========================  ============================================================
 

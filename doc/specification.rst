@@ -1247,3 +1247,56 @@ layers kept, and the sign-off's frozen check holds them.
    nearer spare or by a spare buffer.
 6. The final layout, views, equivalence against the patched RTL and the
    whole sign-off follow, with ``[frozen]`` holding the base layers.
+
+20. Saturation flags (release 1.5)
+==================================
+
+Release 1.5 adds three sticky saturation flags to the status register, one
+for each counter, so that the system software can tell a count of exactly
+65,535 from one that has lost events. Bits 15:0 of the status register are
+listed below. The outcome in every case where a flag meets a clear, a reset
+or scan shift is given in *Paging engine interface*, sections 6.3 and 7.
+
+=====  =============================  ===================================================
+Bits   Field                          Set at the edge at which
+=====  =============================  ===================================================
+0      Engine enabled
+1      Dropped count saturated        A drop is counted while the count is 65,535
+2      Out-of-window count saturated  An access outside the window is counted while the
+                                      count is 65,535
+3      Disabled count saturated       The accesses while disabled added at that edge
+                                      take the count past 65,535
+15:4   0
+=====  =============================  ===================================================
+
+The flags are three scan flops in the configuration unit. An event that its
+counter cannot count in full is an overflow, and it sets the counter's flag,
+which then holds until reset or the clear of CONFIG bit 5 (section 8). Both
+take precedence over an overflow at the same edge. The disabled count adds
+the accesses of one capture edge, up to four, in one step, and the carry out
+of that sum is its overflow. A count of 65,534 with two such accesses thus
+sets bit 3 and saturates at 65,535. A count that only reaches 65,535 sets
+nothing. In scan shift the flags shift scan data like any register, and the
+clear has no effect.
+
+The clear makes every flag 0 at the edge at which it loads the counters,
+one edge after the transmitter has loaded the ACK header (edges A + 1 and A
+in *Paging engine interface*, section 6.3), so the ACK reports the flags as
+they stood before edge A. An overflow at edge A or A + 1 is not carried,
+although the drop behind it is, because that drop is counted in the new
+count, which is then at most 2 and exact. A carried flag would mark a count
+that lost nothing. Carrying it would also need a further register, since a
+count of 65,535 after edge A does not show whether the drop of edge A was
+counted or lost.
+
+Latencies, throughput, ports, pins and the abstract are those of release
+1.4. The change is made on the routed base layouts of release 1.4, in both
+grades, from the spare cells of section 19 and on the metal and via layers
+alone. The RTL and bench change is kept as a patch,
+``eco/saturation_flags.patch``, which make applies to a copy under
+``build/``, so that ``rtl/`` and ``tb/`` stay as release 1.4 has them.
+
+20.1 Layout of the change
+-------------------------
+
+The layout of the change on each grade is described below.
