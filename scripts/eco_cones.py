@@ -1104,7 +1104,159 @@ def find_cuts(old, new, result, start_cells, candidates, seed):
     return cuts
 
 
-def build_outputs(old, new, result, start_cells=None, seed=1):
+
+# ===========================================================================
+# Rectification of changed registers
+# ===========================================================================
+
+def register_value(design, name, values, mask):
+    """Logical value of a register (its next-state variable) and the output
+    pin and net that the cones read"""
+    instance, master, data, clock, outputs = design.registers[name]
+    for pin, net in sorted(outputs.items()):
+        if master.functions[pin] == master.state_vars[0]:
+            stored = values[net]
+        else:
+            stored = values[net] ^ mask
+        logical = stored ^ mask if master.state_inverted else stored
+        inverted = values[net] != logical
+        return logical, pin, net, inverted
+    raise InputError("added register %s drives nothing" % name)
+
+
+def rectify(old, new, result, name, cuts, start_cells, seed):
+    """A changed register whose new next state is its old one OR an added
+    register AND a select: n = o | (f & s). The old cone then stays as it
+    is, and only the select and one gate are new. Returns None where the
+    register does not take that form or no select is found."""
+    old_values, new_values, mask = result["values"]
+    patterns = mask.bit_length()
+    least = max(1, patterns // 100)
+    old_data = old.registers[name][2]
+    new_data = new.registers[name][2]
+    _, leaves = cone(new, [new_data])
+    added = [leaf for leaf in leaves if new.driver[leaf][0] == "reg"
+             and new.driver[leaf][1] in result["added"]]
+    flags = sorted(set(new.driver[leaf][1] for leaf in added))
+    if len(flags) != 1:
+        return None
+    flag = flags[0]
+
+    def care(old_values, new_values):
+        o = old_values[old_data]
+        n = new_values[new_data]
+        f = register_value(new, flag, new_values, mask)[0]
+        if o & ~n & mask or ~f & (n ^ o) & mask:
+            return None
+        return f & ~o & n & mask, f & ~o & ~n & mask
+
+    # The select is rare in random states (the ACK header takes a few in a
+    # thousand), so a few patterns of each value are enough here, and every
+    # candidate must agree on two more pattern sets.
+    sets = [care(old_values, new_values)]
+    rare = max(1, patterns // 1000)
+    if sets[0] is None or bin(sets[0][0]).count("1") < rare or bin(sets[0][1]).count("1") < rare:
+        return None
+    for extra in (1, 2):
+        values = {}
+        more_old = simulate(old, patterns, seed + 1000 * extra, values)
+        more_new = simulate(new, patterns, seed + 1000 * extra, values)
+        sets.append((more_old, more_new))
+    for extra in (1, 2):
+        more_old, more_new = sets[extra]
+        sets[extra] = (care(more_old, more_new), more_old, more_new)
+        if sets[extra][0] is None:
+            return None
+
+    def matches(value, ones, zeros):
+        if value & ones == ones and value & zeros == 0:
+            return False
+        if ~value & ones & mask == ones and ~value & zeros & mask == 0:
+            return True
+        return None
+
+    new_support = leaf_names(new, new_data)
+    candidates = []
+    ones, zeros = sets[0]
+    for net in cone(new, [new_data])[0]:
+        for _, out in new.cells[net].outputs:
+            if flag in [new.driver[leaf][1] for leaf in cone(new, [out])[1]
+                        if new.driver[leaf][0] == "reg"]:
+                continue
+            inverted = matches(new_values[out], ones, zeros)
+            if inverted is not None:
+                cost = len(cone(new, [out], cuts)[0]) if out not in cuts else 0
+                candidates.append((cost, "new", out, inverted))
+    for net, source in enumerate(old.driver):
+        if source[0] != "cell":
+            continue
+        value = old_values[net]
+        count = bin(value).count("1")
+        if count < least or patterns - count < least:
+            continue
+        inverted = matches(value, ones, zeros)
+        if inverted is None:
+            continue
+        cell = old.cells[source[1]]
+        if start_cells.get(cell.name) is None or family(start_cells[cell.name]) != family(cell.master.name):
+            continue
+        candidates.append((0, "old", net, inverted))
+    for cost, side, net, inverted in sorted(candidates, key=lambda item: (item[0], item[1] != "old", item[2])):
+        design = old if side == "old" else new
+        if not leaf_names(design, net) <= new_support:
+            continue
+        good = True
+        for extra in (1, 2):
+            (more_ones, more_zeros), more_old, more_new = sets[extra]
+            value = (more_old if side == "old" else more_new)[net]
+            if matches(value, more_ones, more_zeros) != inverted:
+                good = False
+        if good:
+            return {"flag": flag, "selects": [(side, net, inverted)], "cost": cost}
+
+    # Two selects of the new cone, where the new synthesis gates the added
+    # register with two nets (an OA332 with two different pins beside it)
+    def flag_free(net):
+        return flag not in [new.driver[leaf][1] for leaf in cone(new, [net])[1]
+                            if new.driver[leaf][0] == "reg"]
+
+    cells_in, leaves_in = cone(new, [new_data])
+    nets_in = [out for index in cells_in for _, out in new.cells[index].outputs] + list(leaves_in)
+    covering = []
+    for net in sorted(set(nets_in)):
+        if not flag_free(net):
+            continue
+        value = new_values[net]
+        for inverted in (False, True):
+            term = ~value & mask if inverted else value
+            if term & ones == ones:
+                cost = 0 if net in cuts or new.driver[net][0] != "cell" else len(cone(new, [net], cuts)[0])
+                covering.append((cost, net, inverted, term))
+    pairs = []
+    for first in range(len(covering)):
+        for second in range(first + 1, len(covering)):
+            cost_a, net_a, inverted_a, term_a = covering[first]
+            cost_b, net_b, inverted_b, term_b = covering[second]
+            if net_a != net_b and term_a & term_b & zeros == 0:
+                pairs.append((cost_a + cost_b, net_a, inverted_a, net_b, inverted_b))
+    for cost, net_a, inverted_a, net_b, inverted_b in sorted(pairs):
+        if not (leaf_names(new, net_a) | leaf_names(new, net_b)) <= new_support:
+            continue
+        good = True
+        for extra in (1, 2):
+            (more_ones, more_zeros), more_old, more_new = sets[extra]
+            term_a = ~more_new[net_a] & mask if inverted_a else more_new[net_a]
+            term_b = ~more_new[net_b] & mask if inverted_b else more_new[net_b]
+            term = term_a & term_b
+            if term & more_ones != more_ones or term & more_zeros:
+                good = False
+        if good:
+            return {"flag": flag, "selects": [("new", net_a, inverted_a), ("new", net_b, inverted_b)],
+                    "cost": cost}
+    return None
+
+
+def build_outputs(old, new, result, start_cells=None, seed=1, rectify_changed=False):
     rows = []
     cuts = {}
     if start_cells is not None:
@@ -1115,17 +1267,33 @@ def build_outputs(old, new, result, start_cells=None, seed=1):
     union_cells = set()
     register_pins = []
     registers = {"changed": [], "added": [], "removed": [], "clock_gates_changed": []}
+    rectified = []
     for name, reason in result["changed"]:
         new_reg = new.registers[name]
-        cells, leaves = cone(new, [new_reg[2]], cuts)
         old_cells, _ = cone(old, [old.registers[name][2]])
+        found = None
+        if rectify_changed and reason == "D":
+            found = rectify(old, new, result, name, cuts, start_cells, seed)
+        if found:
+            cells, leaves = set(), set()
+            for side, net, _ in found["selects"]:
+                if side == "new" and net not in cuts:
+                    more_cells, more_leaves = cone(new, [net], cuts)
+                    cells |= more_cells
+                    leaves |= more_leaves
+            rectified.append((name, found))
+            mode = "OR " + found["flag"]
+        else:
+            cells, leaves = cone(new, [new_reg[2]], cuts)
+            register_pins.append((name, new_reg[2]))
+            mode = ""
         union_cells |= cells
-        register_pins.append((name, new_reg[2]))
         registers["changed"].append({
             "name": name, "old_instance": old.registers[name][0],
-            "new_instance": new_reg[0], "cone_cells": len(cells), "leaves": len(leaves)})
+            "new_instance": new_reg[0], "cone_cells": len(cells), "leaves": len(leaves),
+            "rectified": bool(found)})
         rows.append(("CHANGED", name, old.registers[name][0], new_reg[0], len(cells),
-                     len(leaves), len(old_cells), reason))
+                     len(leaves), len(old_cells), "+".join(item for item in (reason, mode) if item)))
     for name in result["added"]:
         new_reg = new.registers[name]
         cells, leaves = cone(new, [new_reg[2]], cuts)
@@ -1157,7 +1325,8 @@ def build_outputs(old, new, result, start_cells=None, seed=1):
                      entry.get("cone_cells", 0), entry.get("leaves", 0), 0, reason))
 
     # Cells freed in the old netlist
-    swept = set(result["removed"]) | set(name for name, _ in result["changed"])
+    swept = set(result["removed"]) | set(name for name, _ in result["changed"]
+                                         if name not in dict(rectified))
     old_cone = set()
     for name in swept:
         old_cone |= cone(old, [old.registers[name][2]])[0]
@@ -1186,13 +1355,45 @@ def build_outputs(old, new, result, start_cells=None, seed=1):
     nets_json = {}
     for net in sorted(nets, key=lambda net: new.names[net]):
         nets_json[new.names[net]] = describe_net(new, net, internal, cuts)
+
+    # One gate for each rectified register: its start D net OR the added
+    # register AND the select
+    for name, found in sorted(rectified):
+        label = re.sub(r"[^A-Za-z0-9_]", "_", name)
+        old_name = "data:" + name
+        nets_json[old_name] = {"kind": "data_pin", "register": name,
+                               "pin": old.registers[name][1].data_pin}
+        _, flag_pin, flag_net, flag_inverted = register_value(new, found["flag"], result["values"][1],
+                                                              result["values"][2])
+        nets_json[new.names[flag_net]] = describe_net(new, flag_net, internal, cuts)
+        pins = {"O": old_name, "F": new.names[flag_net]}
+        terms = ["%sF" % ("~" if flag_inverted else "")]
+        for position, (side, net, inverted) in enumerate(found["selects"]):
+            if side == "old":
+                cell = old.cells[old.driver[net][1]]
+                pin = next(pin for pin, out in cell.outputs if out == net)
+                select_name = "start:%s/%s" % (cell.name, pin)
+                nets_json[select_name] = {"kind": "start", "instance": cell.name,
+                                          "master": cell.master.name, "pin": pin}
+            else:
+                select_name = new.names[net]
+                nets_json[select_name] = describe_net(new, net, internal, cuts)
+            pins["S%d" % position] = select_name
+            terms.append("%sS%d" % ("~" if inverted else "", position))
+        output = "rect_%s" % label
+        nets_json[output] = {"kind": "internal"}
+        pins["Y"] = output
+        cells_json.append({"name": output, "function": "O | (%s)" % " & ".join(terms), "pins": pins})
+        pins_json.append({"register": name, "pin": new.registers[name][1].data_pin, "net": output})
+    totals_rectified = len(rectified)
     reused = sum(1 for entry in nets_json.values() if entry["kind"] == "start")
 
     patch = {"old": old.path, "new": new.path, "registers": registers, "cells": cells_json,
              "register_pins": pins_json, "nets": nets_json}
     totals = {"changed": len(result["changed"]), "added": len(result["added"]),
               "removed": len(result["removed"]), "gates": len(result["gates"]),
-              "union": len(union_cells), "freed": len(freed), "reused": reused}
+              "union": len(union_cells), "freed": len(freed), "reused": reused,
+              "rectified": totals_rectified}
     return rows, totals, patch
 
 
@@ -1217,6 +1418,7 @@ def format_report(old, new, rows, totals, result, arguments, seconds):
     lines.append("registers removed          %d" % totals["removed"])
     lines.append("clock gates changed        %d" % totals["gates"])
     lines.append("cone cells                 %d" % totals["union"])
+    lines.append("registers rectified        %d" % totals["rectified"])
     lines.append("start nets reused          %d" % totals["reused"])
     lines.append("reuse refused, leaves      %d" % result.get("cuts_rejected", 0))
     lines.append("old cells freed            %d" % totals["freed"])
@@ -1260,6 +1462,9 @@ def main():
     parser.add_argument("--macro-dir", help="directory of NAME.lib for macros")
     parser.add_argument("--expect-changed", type=int)
     parser.add_argument("--fail-if-none", action="store_true")
+    parser.add_argument("--rectify", action="store_true",
+                        help="build a changed register from its start cone where it is that cone OR "
+                             "an added register AND a select (needs --start-def)")
     parser.add_argument("--start-def", help="DEF of the start layout: cones stop at nets that its "
                                             "gates from the old netlist compute")
     arguments = parser.parse_args()
@@ -1277,7 +1482,8 @@ def main():
         new = elaborate(read_netlist(arguments.new), library)
         result = compare(old, new, arguments.patterns, arguments.seed)
         start_cells = read_start_cells(arguments.start_def) if arguments.start_def else None
-        rows, totals, patch = build_outputs(old, new, result, start_cells, arguments.seed)
+        rows, totals, patch = build_outputs(old, new, result, start_cells, arguments.seed,
+                                             arguments.rectify)
     except InputError as error:
         print("eco_cones: error: %s" % error, file=sys.stderr)
         return 1
