@@ -2,9 +2,9 @@
 # spare_reach.mk : unused spare cells within reach of every unit
 # ---------------------------------------------------------------------------
 # Included by the Makefile, which defines FLOW_DIR, TOP and PLATFORM_DIR.
-# Both targets read the DEF as it stands and never rebuild it.
+# Every target reads the DEF as it stands and never rebuilds it.
 
-.PHONY: spare-reach spare-reach-case
+.PHONY: spare-reach spare-reach-case spare-left spare-left-case
 
 # ===========================================================================
 # Spare reach
@@ -30,6 +30,21 @@ spare-reach:
 	    --report $(dir $(SPARE_REACH_DEF))spare_reach.rpt
 
 # ===========================================================================
+# Spares left after a change
+# ===========================================================================
+# On the change's layout the check only reports what is left in reach and
+# which units fall below the need. It has no verdict and exits 0 unless an
+# input cannot be read.
+SPARE_LEFT_DEF ?= $(FLOW_DIR)_flags/final/$(TOP).def
+
+spare-left:
+	$(spare_reach_set)
+	@rm -f $(dir $(SPARE_LEFT_DEF))spare_left.rpt
+	python3 scripts/spare_reach.py $(SPARE_LEFT_DEF) --left $(SPARE_CENSUS_ARGS) $(SPARE_REACH_ARGS) \
+	    --report $(dir $(SPARE_LEFT_DEF))spare_left.rpt > /dev/null
+	@grep -e '^BELOW' -e '^SPARE REACH REPORT' $(dir $(SPARE_LEFT_DEF))spare_left.rpt
+
+# ===========================================================================
 # Case of the spare reach check
 # ===========================================================================
 # The check passes on the placed design. A copy with one NAND2 fewer than
@@ -51,6 +66,27 @@ spare-reach-case:
 	! python3 scripts/spare_reach.py $(SPARE_CASE_DEF) --census tests/cases/spare_census_bad.txt \
 	    $(SPARE_REACH_ARGS) 2> $(SPARE_CASE)/bad_census.log
 	grep -q 'line not understood' $(SPARE_CASE)/bad_census.log
+
+# A copy of the placed design with three AO22 near the stall control taken
+# off their tie nets: the report names the stall control's AO22 as below
+# the need, exits 0 and gives neither verdict. A bad census must fail.
+SPARE_LEFT_CASE = build/spare_left_case
+
+spare-left-case:
+	$(spare_reach_set)
+	@mkdir -p $(SPARE_LEFT_CASE)
+	@rm -f $(SPARE_LEFT_CASE)/bound.rpt
+	python3 tests/cases/bind_spares.py $(SPARE_CASE_DEF) $(SPARE_LEFT_CASE)/$(TOP).def \
+	    --unit u_stall_control --kind ao22 --short 3 $(SPARE_CENSUS_ARGS) $(SPARE_REACH_ARGS)
+	python3 scripts/spare_reach.py $(SPARE_LEFT_CASE)/$(TOP).def --left $(SPARE_CENSUS_ARGS) $(SPARE_REACH_ARGS) \
+	    --report $(SPARE_LEFT_CASE)/bound.rpt > /dev/null
+	grep -q '^BELOW u_stall_control ao22 ' $(SPARE_LEFT_CASE)/bound.rpt
+	grep -Eq '^SPARE REACH REPORT: [1-9][0-9]* of ' $(SPARE_LEFT_CASE)/bound.rpt
+	! grep -Eq 'SPARE REACH (PASS|FAIL)' $(SPARE_LEFT_CASE)/bound.rpt
+	! python3 scripts/spare_reach.py $(SPARE_LEFT_CASE)/$(TOP).def --left --census tests/cases/spare_census_bad.txt \
+	    $(SPARE_REACH_ARGS) 2> $(SPARE_LEFT_CASE)/bad_census.log
+	grep -q 'line not understood' $(SPARE_LEFT_CASE)/bad_census.log
+	@grep -e '^BELOW' -e '^SPARE REACH REPORT' $(SPARE_LEFT_CASE)/bound.rpt
 
 # The sign-off's fault: the final DEF short of one NAND2 in reach of the
 # stall control

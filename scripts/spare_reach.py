@@ -379,10 +379,18 @@ def is_unused(layout, masters, spare):
     return True
 
 
-def unused_spares(layout, masters):
+def spare_use(layout, masters):
+    """The unused and the used spares, in DEF order."""
     if TIE_MASTER not in masters or len(masters[TIE_MASTER].outputs) != 1:
         fail(f"the LEF files give no single output of {TIE_MASTER}")
-    return [spare for spare in layout.spares.values() if is_unused(layout, masters, spare)]
+    unused, used = [], []
+    for spare in layout.spares.values():
+        (unused if is_unused(layout, masters, spare) else used).append(spare)
+    return unused, used
+
+
+def unused_spares(layout, masters):
+    return spare_use(layout, masters)[0]
 
 
 # ===========================================================================
@@ -436,6 +444,33 @@ class Parser(argparse.ArgumentParser):
         fail(message)
 
 
+def count_by_kind(spares, reached):
+    counts = {unit: dict.fromkeys(KIND_ORDER, 0) for unit in UNITS}
+    for spare in spares:
+        for unit in reached[spare.name]:
+            counts[unit][spare.kind] += 1
+    return counts
+
+
+def used_lines(used, reached, width):
+    if not used:
+        return ["no spare is used"]
+    counts = count_by_kind(used, reached)
+    lines = [f"{'unit':<24}" + "".join(f"{kind:>{width}}" for kind in KIND_ORDER)]
+    for unit in UNITS:
+        if any(counts[unit].values()):
+            lines.append(f"{unit:<24}" + "".join(f"{counts[unit][kind]:>{width}}" for kind in KIND_ORDER))
+    lines.append(f"{'all spares':<24}" + "".join(f"{sum(spare.kind == kind for spare in used):>{width}}"
+                                                  for kind in KIND_ORDER))
+    lines.append("")
+
+    # A used spare outside every unit's reach is listed too, with no unit
+    for spare in used:
+        units = " ".join(unit for unit in UNITS if unit in reached[spare.name]) or "-"
+        lines.append(f"USED {spare.name} {spare.kind} {units}")
+    return lines
+
+
 def main():
     parser = Parser()
     parser.add_argument("def_file", metavar="DEF")
@@ -443,6 +478,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--reach", type=float, required=True, help="um")
     parser.add_argument("--report")
+    parser.add_argument("--left", action="store_true",
+                        help="list the spares left and used against the need, with no verdict")
     arguments = parser.parse_args()
     if not 0 < arguments.reach < math.inf:
         fail(f"the reach must be a length above 0 um, not {arguments.reach:g}")
@@ -450,14 +487,11 @@ def main():
     need = read_needs(arguments.census)
     masters = read_lefs(arguments.lef)
     layout = read_def(arguments.def_file, masters)
-    unused = unused_spares(layout, masters)
-    reached = units_in_reach(layout, unused, arguments.reach)
+    unused, used = spare_use(layout, masters)
+    reached = units_in_reach(layout, unused + used, arguments.reach)
+    have = count_by_kind(unused, reached)
 
-    have = {unit: dict.fromkeys(KIND_ORDER, 0) for unit in UNITS}
-    for spare in unused:
-        for unit in reached[spare.name]:
-            have[unit][spare.kind] += 1
-
+    # Spares left in reach of each unit
     width = max(len(kind) for kind in KIND_ORDER) + 2
     lines = [f"{'unit':<24} {'class':<8} {'cells':>6}" + "".join(f"{kind:>{width}}" for kind in KIND_ORDER)]
     shortfalls = []
@@ -472,20 +506,32 @@ def main():
         checked += 1
         lines.append(row + "".join(f"{str(have[unit][kind]) + '/' + str(wanted[kind]):>{width}}"
                                    for kind in KIND_ORDER))
-        shortfalls += [f"FAIL {unit} {kind} {have[unit][kind]} {wanted[kind]}"
+        shortfalls += [(unit, kind, have[unit][kind], wanted[kind])
                        for kind in KIND_ORDER if have[unit][kind] < wanted[kind]]
-    lines += shortfalls
-    if shortfalls:
-        lines.append(f"SPARE REACH FAIL: {len(shortfalls)} shortfalls")
+
+    # Verdict, or in the left mode the capacity for a next change. That mode
+    # must print neither verdict, because the sign-off's faults look for them.
+    if arguments.left:
+        lines = (["Spares left within reach, against the census need", ""] + lines
+                 + ["", "Spares used, by unit region and kind", ""] + used_lines(used, reached, width) + [""]
+                 + [f"BELOW {unit} {kind} {count} {wanted}" for unit, kind, count, wanted in shortfalls])
+        below = len({unit for unit, kind, count, wanted in shortfalls})
+        lines.append(f"SPARE REACH REPORT: {below} of {checked} units below the census need, "
+                     f"{len(used)} spares used, {len(unused)} unused, reach {arguments.reach:g} um")
     else:
-        lines.append(f"SPARE REACH PASS: {checked} units, {len(unused)} unused spares, reach {arguments.reach:g} um")
+        lines += [f"FAIL {unit} {kind} {count} {wanted}" for unit, kind, count, wanted in shortfalls]
+        if shortfalls:
+            lines.append(f"SPARE REACH FAIL: {len(shortfalls)} shortfalls")
+        else:
+            lines.append(f"SPARE REACH PASS: {checked} units, {len(unused)} unused spares, "
+                         f"reach {arguments.reach:g} um")
 
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if arguments.report:
         with open(arguments.report, "w") as handle:
             handle.write(text)
-    sys.exit(1 if shortfalls else 0)
+    sys.exit(1 if shortfalls and not arguments.left else 0)
 
 
 if __name__ == "__main__":
