@@ -573,11 +573,14 @@ DOT_UNIT_CELLS = 8
 DOT_SIZE = 7
 
 
-MARK_FILL = colour("#ff00c8")
-MARK_SIZE = 4
+# Fill, size and frame in pixels of each mark set, in the order given. A
+# later set is drawn larger and on top, so that its cells stay visible
+# inside a cluster of the earlier set's cells. Every hue is taken by some
+# unit, so the second set is white in a heavy frame.
+MARK_STYLES = [("#ff00c8", 4, 1), ("#ffffff", 9, 2)]
 
 
-def draw_layout(design, path, mark=None, mark_label=""):
+def draw_layout(design, path, marks=()):
     cells = design["cells"]
     units = [unit for unit in UNIT_COLOURS if any(cell["unit"] == unit for cell in cells)]
     entries = [(unit, UNIT_COLOURS[unit]) for unit in units] + [(NEUTRAL_NAME, NEUTRAL)]
@@ -613,17 +616,22 @@ def draw_layout(design, path, mark=None, mark_label=""):
     draw_macros(canvas, design)
     draw_frames(canvas, design)
 
-    # Cells that the pattern marks, drawn over the shading at a legible size
-    marked = [cell for cell in cells if mark is not None and mark(cell["name"])]
-    if mark is not None and not marked:
-        raise PictureError("no cell of the layout is to be marked")
-    for cell in marked:
-        x0, y0, x1, y1 = canvas.to_pixels(cell["box"])
-        x = (x0 + x1) / 2
-        y = (y0 + y1) / 2
-        dot = (x - MARK_SIZE / 2, y - MARK_SIZE / 2, x + MARK_SIZE / 2, y + MARK_SIZE / 2)
-        canvas.fill(dot, MARK_FILL)
-        canvas.frame(dot, INK, 1)
+    # Marked cells, drawn over the shading at a legible size
+    if len(marks) > len(MARK_STYLES):
+        raise PictureError(f"{len(marks)} mark sets, but only {len(MARK_STYLES)} mark styles")
+    mark_entries = []
+    for (label, mark), (shade, size, edge) in zip(marks, MARK_STYLES):
+        marked = [cell for cell in cells if mark(cell["name"])]
+        if not marked:
+            raise PictureError(f"no cell of the layout is in the mark set '{label}'")
+        for cell in marked:
+            x0, y0, x1, y1 = canvas.to_pixels(cell["box"])
+            x = (x0 + x1) / 2
+            y = (y0 + y1) / 2
+            dot = (x - size / 2, y - size / 2, x + size / 2, y + size / 2)
+            canvas.fill(dot, colour(shade))
+            canvas.frame(dot, INK, edge)
+        mark_entries.append((f"{label} ({len(marked)} cells)", shade, edge))
 
     draw_macro_labels(canvas, design)
     draw_pins(canvas, design)
@@ -633,15 +641,13 @@ def draw_layout(design, path, mark=None, mark_label=""):
     swatch = 13
     x = MARGIN
     y = canvas.legend_top + EDGE_STRIP + 16
-    if marked:
-        entries = entries + [(f"{mark_label} ({len(marked)} cells)", "#ff00c8")]
-    for name, shade in entries:
+    for name, shade, edge in [entry + (1,) for entry in entries] + mark_entries:
         needed = swatch + 6 + canvas.text_width(name, LABEL_SIZE) + 22
         if x + needed > PICTURE_WIDTH - MARGIN:
             x = MARGIN
             y += 24
         canvas.fill((x, y - swatch / 2, x + swatch, y + swatch / 2), colour(shade))
-        canvas.frame((x, y - swatch / 2, x + swatch, y + swatch / 2), INK, 1)
+        canvas.frame((x, y - swatch / 2, x + swatch, y + swatch / 2), INK, edge)
         x += swatch + 6 + canvas.text(name, x + swatch + 6, y, LABEL_SIZE, anchor="left") + 22
     canvas.text("Logic cells without a unit in their name are shaded by the unit "
                 "of the cells they connect to.", MARGIN, y + 24, 10, anchor="left")
@@ -743,23 +749,31 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--density", required=True)
     parser.add_argument("--bin", type=float, default=5.0)
-    parser.add_argument("--mark", help="file whose lines start with the names of the cells to mark")
-    parser.add_argument("--mark-label", default="marked cells", help="legend entry of the marked cells")
+    parser.add_argument("--mark", action="append", default=[],
+                        help="file whose lines start with the names of the cells to mark, "
+                             "repeated for a further set in its own style")
+    parser.add_argument("--mark-label", action="append", default=[],
+                        help="legend entry of each mark set, in the order of --mark")
     options = parser.parse_args()
-    mark = None
-    if options.mark:
+    if len(options.mark_label) > len(options.mark):
+        print(f"layout_picture: FAIL {len(options.mark_label)} mark labels for {len(options.mark)} mark files",
+              file=sys.stderr)
+        return 1
+    labels = options.mark_label + ["marked cells"] * (len(options.mark) - len(options.mark_label))
+    marks = []
+    for path, label in zip(options.mark, labels):
         try:
-            with open(options.mark) as handle:
+            with open(path) as handle:
                 names = {unescape(line.split()[0]) for line in handle if line.strip()}
         except OSError as error:
-            print(f"layout_picture: FAIL cannot read {options.mark}: {error}", file=sys.stderr)
+            print(f"layout_picture: FAIL cannot read {path}: {error}", file=sys.stderr)
             return 1
-        mark = names.__contains__
+        marks.append((label, names.__contains__))
 
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")
     try:
         design = build_design(options.def_file, platform)
-        draw_layout(design, options.layout, mark, options.mark_label)
+        draw_layout(design, options.layout, marks)
         summary = draw_density(design, options.density, options.bin)
     except PictureError as error:
         print(f"layout_picture: FAIL {error}", file=sys.stderr)
