@@ -145,6 +145,7 @@ include flow/backend.mk
 include flow/change.mk
 include flow/spare_reach.mk
 include flow/spare_timing.mk
+include flow/spare_change.mk
 
 # ===========================================================================
 # Verification
@@ -195,9 +196,12 @@ signoff-early: ci-flow
 # hold buffer and setup path reports on their cases; the 1.25 GHz grade's
 # specification and bench at its period; the cone finder and the except
 # list of a late change on their cases; the spare reach on the placed
-# design and on a copy short of spares.
+# design and on a copy short of spares; the report of spares left on a
+# copy with some of them used; the scripts of the metal-only change on
+# their cases.
 CI_CHECKS = signoff-function xcheck ci-flow equiv signoff-early hold-buffer-cases setup-path-cases \
-            grade-function eco-cone-cases frozen-except-case spare-reach-case
+            grade-function eco-cone-cases frozen-except-case spare-reach-case spare-left-case \
+            change-script-cases
 
 ci: $(CI_CHECKS)
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
@@ -237,14 +241,14 @@ setup-path-cases: $(FLOW_DIR)/place_detail/$(TOP).odb
 	! $(MAKE) --no-print-directory setup-paths SETUP_DESIGN=$< SETUP_TAG=no_clock \
 	    FLOW_SDC=tests/cases/setup_paths_no_clock.sdc
 
-# Whole rebuild to GDS and hand-off views, then the full sign-off run and
-# the project's own checks.
-# SIGNOFF_ARGS can add --record or --release.
+# Whole rebuild of the base layout to GDS and hand-off views, with the
+# project's own checks and the spare reach check, ahead of either sign-off
+# run (flow/spare_change.mk). SIGNOFF_ARGS can add --record or --release.
 SIGNOFF_ARGS ?=
 
-signoff: finish views xcheck scan-shift backend-checks spare-reach
+.PHONY: base-checks
+base-checks: finish views xcheck scan-shift backend-checks spare-reach
 	$(MAKE) --no-print-directory model-check pictures
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # ===========================================================================
 # Pictures and pin tables

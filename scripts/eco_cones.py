@@ -1470,6 +1470,8 @@ def main():
     arguments = parser.parse_args()
     if arguments.patterns < 1:
         parser.error("--patterns must be positive")
+    if arguments.rectify and not arguments.start_def:
+        parser.error("--rectify needs --start-def")
 
     start = time.time()
     try:

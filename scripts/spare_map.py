@@ -41,24 +41,21 @@ def read_text(path):
 def cell_groups(text):
     """Each cell group of a Liberty text as (name, start, end)"""
     groups = []
+    braces = re.compile(r"[{}]")
     for match in eco_cones.CELL_START.finditer(text):
         brace = text.find("{", match.end())
         if brace < 0:
             raise MapError("cell %s has no body" % match.group(1))
         depth = 0
-        position = brace
-        while position < len(text):
-            character = text[position]
-            if character == "{":
-                depth += 1
-            elif character == "}":
-                depth -= 1
-                if depth == 0:
-                    break
-            position += 1
-        if depth != 0:
+        end = None
+        for token in braces.finditer(text, brace):
+            depth += 1 if token.group() == "{" else -1
+            if depth == 0:
+                end = token.end()
+                break
+        if end is None:
             raise MapError("cell %s is not closed" % match.group(1))
-        groups.append((match.group(1), match.start(), position + 1))
+        groups.append((match.group(1), match.start(), end))
     return groups
 
 
@@ -270,7 +267,13 @@ def main():
             else:
                 paths, _ = eco_cones.default_liberty()
             library = eco_cones.Library(paths, None)
-            combinational = [master for master in kinds if not library.master(master).kind == "flop"]
+            combinational = []
+            for master in kinds:
+                found = library.master(master)
+                if found is None:
+                    raise MapError("no Liberty cell for spare kind %s" % master)
+                if found.kind != "flop":
+                    combinational.append(master)
             spare_liberty(paths, combinational, arguments.liberty_out)
             inputs, outputs = write_cones(patch, library, arguments.module, arguments.verilog)
             print("spare_map: %d cells and %d gates of the patch, %d inputs, %d outputs"
