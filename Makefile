@@ -198,10 +198,10 @@ signoff-early: ci-flow
 # list of a late change on their cases; the spare reach on the placed
 # design and on a copy short of spares; the report of spares left on a
 # copy with some of them used; the scripts of the metal-only change on
-# their cases.
+# their cases; the patched bench on the patched RTL with its mutants.
 CI_CHECKS = signoff-function xcheck ci-flow equiv signoff-early hold-buffer-cases setup-path-cases \
             grade-function eco-cone-cases frozen-except-case spare-reach-case spare-left-case \
-            change-script-cases
+            change-script-cases change-function
 
 ci: $(CI_CHECKS)
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"

@@ -189,6 +189,17 @@ change-files: change-finish $(CHANGE_FLOW)/synth/$(TOP)_bound.v
 	@ls -l $(CHANGE_FLOW)/synth/$(TOP)_bound.v $(CHANGE_FLOW)/final/$(TOP).def $(CHANGE_FLOW)/final/$(TOP).gds
 
 # ===========================================================================
+# Bench of the patched copy
+# ===========================================================================
+# Landing check of the change: the patched bench on the patched RTL, with
+# its mutants, at the 1.06 GHz grade's period. Coverage and the 1.25 GHz
+# grade's period run in the change's whole sign-off.
+.PHONY: change-function
+change-function: $(CHANGE_LIST)
+	signoff run signoff/$(TOP)_flags.toml --only lock,design,bench,mutants \
+	    -j $(SIGNOFF_CORES) --out build/signoff-change-function
+
+# ===========================================================================
 # Sign-off
 # ===========================================================================
 # make signoff builds the base of the grade with its own checks and the
