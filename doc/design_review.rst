@@ -445,3 +445,91 @@ changed as stated.
        there count in the channel's density.
      - Floorplan check of the placed design (CI) and the density pictures
        of both base layouts (runs/images)
+
+5. Review of the metal-only change
+==================================
+
+The plan of release 1.5 (the saturation flags built from the spare cells
+of release 1.4) was reviewed once against the project at release 1.4,
+before the patch and the change stage were written. The four serious
+findings and one minor finding below were accepted, and the plan was
+changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 34 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - Serious
+     - Drop count at 65,535 with its flag 0, a CONFIG with bit 5 alone and
+       an unmatched FILL header at edge A - 1: the drop counted at A
+       overflows, the ACK reports 65,535 with the flag 0, and the clear
+       loads the count with 1. A flag carried into the new count like the
+       drop would read 1 on a count of 1 that lost nothing, and carrying
+       the overflow of A needs a fourth register, since 65,535 after A does
+       not tell 65,534 + 1 from 65,535 + 1.
+     - Every flag is 0 after the clear at A + 1, since the new counts are
+       then at most 2 and exact. The interface's section 6.3 gains the row.
+     - Bench of the patched copy, flag test (drop count at 65,535, drops
+       at A - 1, A and A + 1 around a bit-5 clear, flag in the ACK and in
+       the next status read), on the RTL and in the sign-off's gate-level
+       runs of both grades (runs/35_change_signoff.rst)
+   * - M2
+     - Serious
+     - Freeing only the bound spares of ``dont_touch``: connecting a
+       spare's input first disconnects it from the cluster's tie net, which
+       is ``dont_touch``, and the database stops (ODB-0372). Freeing the tie
+       nets too makes the stage's spare check stop on every bound spare
+       that lost ``dont_touch``.
+     - For each touched cluster the stage frees the bound spares and the
+       tie net, rewires, and sets ``dont_touch`` back on both before the
+       database is written.
+     - The change stage of both grades and its log
+       (runs/34_change_trial.rst, runs/35_change_signoff.rst)
+   * - M3
+     - Serious
+     - The flags reach the link output through gates beside the west-edge
+       pins, about 20 um from the stall control's column, whose AO22 stand
+       at exactly their need. Binding the nearest spares leaves the stall
+       control below its census need, the reach check fails, and ``make
+       signoff`` stops, since the check is its prerequisite.
+     - Binding prefers spares that keep every unit at its census need. The
+       reach check stays a prerequisite of the base's sign-off; on the
+       change's layout it runs in a report mode that lists what is left and
+       which units fall below the census, and that mode is not a pass.
+     - ``make spare-reach`` on both base layouts (pass) and ``make
+       spare-left`` on both changes (0 of 38 units below the need), in
+       runs/35_change_signoff.rst; ``spare-left-case`` in CI
+   * - M4
+     - Serious
+     - The patched synthesis names the flag registers under
+       ``u_configuration``, while the layout keeps ``spare_<n>_sdfh_0``, and
+       equivalence found no partner for renamed added registers in release
+       1.3. Taking the synthesis names instead adds and removes three cells,
+       changes the clock tree's sinks by name and fails the stage's spare
+       check.
+     - Bound spares keep their names, and the flag registers of the
+       change's synthesis netlist are renamed to their spares. Equivalence
+       and the RTL check run on the first binding before the rest of the
+       layout work.
+     - Trial of equivalence, RTL, frozen and structure checks on the 1.25
+       GHz grade's first binding (runs/34_change_trial.rst); the sign-off's
+       equivalence of both grades (runs/35_change_signoff.rst)
+   * - M5
+     - Minor
+     - The reach of 24.5 um was derived on a path with +244.9 ps of layout
+       slack, while the flag cones start at the FILL compare and the
+       disabled adder's carry. The new configurations have no rows in the
+       record file, so its check fails until a first ``--record``. A spare
+       flop's QN already drives the next flop's scan input.
+     - The cones are timed on the base layout before binding, the first
+       sign-off of each new configuration runs with ``--record``, and QN
+       only gains loads.
+     - ``make change-cone-timing`` of both grades, the record rows in
+       ``runs/signoff.csv``, and scan shift through all 16 chains of both
+       changes' netlists (runs/35_change_signoff.rst)

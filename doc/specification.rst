@@ -1233,12 +1233,14 @@ layers kept, and the sign-off's frozen check holds them.
 1. The RTL and bench change is committed as a patch in ``eco/``, which make
    applies to a copy, so that ``rtl/``, ``tb/`` and the base flow stay as
    release 1.4 has them.
-2. The cone finder (``scripts/eco_cones.py``) compares the base synthesis
-   with that of the patched copy and lists the changed registers and their
-   cones. Each cone cell is decomposed into spare kinds as in section 19.1.
-3. Each cone cell is mapped to unused spares of its kinds within reach of
-   the unit, nearest the cone's loads first. A register takes a spare flop,
-   whose D and QN are rewired, and whose clock and chain stay as they are.
+2. The cone finder (``scripts/eco_cones.py``) compares the base layout's
+   netlist with the synthesis of the patched copy and lists the changed
+   registers and their cones. The cones are mapped onto the spare kinds
+   alone (section 20.1).
+3. Each cone cell is bound to an unused spare of its kind near its pins. A
+   register takes a spare flop, whose D is rewired and whose QN only gains
+   loads, since its net already drives the next flop's scan input. Its
+   clock and chain stay as they are.
 4. The spares' inputs are taken off the tie net and joined to the cone's
    nets. Gates that the change no longer needs are disconnected and stay
    in place, with their inputs tied. Nothing is placed, moved or resized.
@@ -1299,4 +1301,68 @@ alone. The RTL and bench change is kept as a patch,
 20.1 Layout of the change
 -------------------------
 
-The layout of the change on each grade is described below.
+The change is a stage of its own (``flow/spare_change.mk``), run on each
+grade's routed base database after the base's timing ECO. It adds, removes,
+moves and resizes no cell, fill included, and changes only pins of bound
+spares and the data inputs of changed registers.
+
+1. The patched copy is synthesized with the grade's script and constraints.
+2. The cone finder compares it with the base layout's own netlist, in which
+   scan flops count as plain flops and the spares are left out
+   (``scripts/functional_netlist.py``). Repair can change the logic around
+   a gate that keeps its synthesis name, so a cut taken from the base
+   synthesis is not safe (runs/34_change_trial.rst). A cone stops at a net
+   that a base gate already computes.
+3. The three flags are added registers. Link output bits 3:1 are changed
+   registers whose new next state is the base one OR the flag AND the ACK
+   header's select. Such a register keeps its base cone, and only the
+   select and one OR term are new (``--rectify``). The cone finder checks
+   the form on three sets of random states, and equivalence proves it.
+4. The new logic is written as one module of plain logic and mapped onto a
+   Liberty file that holds only the combinational spare kinds
+   (``scripts/spare_map.py``). The mapping is built for the fewest cells.
+5. The cones are timed on the base layout before any spare is bound, with
+   each new cell at the mean of its pins, once with the wire as placed and
+   once with the whole reach on every new net
+   (``scripts/change_cone_timing.tcl``). The change stage runs only after
+   both meet setup and hold.
+6. Each cell is bound to the nearest unused spare of its kind, flops first
+   (``scripts/spare_bind.py``). A spare whose use would leave a unit below
+   its census need within the reach is taken only where no other spare of
+   the kind lies within a reach of the nearest, and the binding report
+   names such units.
+7. The stage (``flow/spare_change.tcl``) frees the touched clusters' bound
+   spares and tie nets of ``dont_touch``, because a pin cannot leave a
+   ``dont_touch`` net, rewires them, and sets ``dont_touch`` back on both
+   before the database is written. It stops if a bound spare is in use, if
+   any other pin leaves its net, if a spare flop loses its clock, scan
+   enable or scan input, or if any cell differs from the base afterwards.
+8. Nets whose pins changed lose their wires and are routed incrementally.
+   The router may also reroute neighbouring wires, which the sign-off
+   counts as ``nets_rerouted``.
+9. The synthesis netlist of the patched copy, with each flag register
+   renamed to its spare flop (``scripts/bound_netlist.py``), is the
+   sign-off's synthesis netlist, so that equivalence pairs each flag with
+   its spare.
+
+The result on each grade is listed below (run 35).
+
+=================================  ============  ============
+Item                               1.06 GHz      1.25 GHz
+=================================  ============  ============
+Changed registers                  3 (rectified) 3 (rectified)
+Added registers                    3             3
+Cone cells of the synthesis        7 + 3 OR      7 + 3 OR
+Spares bound                       28            27
+  of them INVx1 / NAND2 / NOR2     9 / 7 / 9     8 / 7 / 9
+  of them SDFH                     3             3
+Clusters touched                   6             8
+Nets with changed pins             46            47
+Router violations                  0             0
+Cone timing before binding, setup  +90.2 ps      +18.2 ps
+=================================  ============  ============
+
+The spares left for a next change are reported by ``make spare-left`` on
+the change's final DEF against the census. This report is no pass: the
+reach check on the base layout remains the judged check and a
+prerequisite of the base's sign-off.
