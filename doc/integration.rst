@@ -508,3 +508,53 @@ against a least flat port hold of 17.4 ps at 1.06 GHz (link inputs) and
 18.7 ps at 1.25 GHz (emulation and link inputs) (run 32).
 
 Release 1.3 stays buildable from commit b86c788 (README, section 2).
+
+13. Release 1.5
+===============
+
+Release 1.5 is release 1.4's base layout of each grade with the status
+saturation flags (interface, section 7) built from its spare cells on the
+metal and via layers alone (specification, section 20). No cell was added,
+removed, moved or resized, and the outline, pins, pin order, supply pins,
+clock tree and LEF abstract are release 1.4's. For the chip this means:
+
+* The status register sent in every ACK carries the flags in bits 3:1. A
+  driver that masked bits 15:1 as 0 must now read bits 3:1. Bits 15:4 stay
+  0, and the counters, their clear and every latency are unchanged.
+* The LEF abstract of both grades is unchanged, byte for byte
+  (``views/pge.lef``), and a floorplan made for release 1.3 or 1.4 takes
+  release 1.5 as it stands.
+* The timing models of the change (``views/pge_flags_ss.lib``,
+  ``pge_flags_tt.lib``, ``pge_flags_ff.lib`` and the ``pge_1g25_flags_``
+  models) replace those of release 1.4. The model check passed on both
+  grades, and the hand-off constraints are unchanged.
+* The clock insertion delay to the 929 port registers is within 0.1 ps of
+  section 12's table at every corner, since the clock tree is kept (clock
+  report of the change's final layout).
+* The GDS, netlist and parasitics are the change's (``make change-views``
+  and ``make change-views GRADE=1g25``, from ``build/flow_flags`` and
+  ``build/flow_1g25_flags``).
+* The spare lists ``views/pge_flags_spares.txt`` and
+  ``views/pge_1g25_flags_spares.txt`` mark the bound spares with their
+  nets.
+
+The spares bound by the change and those left for a next one are listed
+below (``make spare-left``). The capacity left is the count of unused
+spares within the reach of each unit against the census need of section
+19 of the specification. No unit of either grade falls below it. The least
+margins are those of the base layout, which the change did not touch: the
+stall control's AO22 at exactly their need, and one spare over the need
+for some kinds at the port units.
+
+======================================  ===================  ===================
+Item                                    1.06 GHz             1.25 GHz
+======================================  ===================  ===================
+Spares bound                            28                   27
+Of them INVx1 / NAND2 / NOR2 / SDFH     9 / 7 / 9 / 3        8 / 7 / 9 / 3
+Unused spares left, ties aside          2,263 of 2,291       2,235 of 2,262
+Units below the census need             0 of 38              0 of 38
+======================================  ===================  ===================
+
+Release 1.4 stays buildable from this tree: ``make finish``, ``make
+views`` and ``make signoff-base`` rebuild and judge the base layouts, which
+the change reads and never writes.

@@ -6,7 +6,164 @@
 Paging engine release notes
 ==============================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 is the first metal-only change of the paging engine: the
+status register gains three sticky saturation flags in bits 3:1
+(*Paging engine interface*, section 7), built on each grade's routed base
+layout of release 1.4 from its spare cells, on the metal and via layers
+alone (*Paging engine specification*, section 20). No cell was added,
+removed, moved or resized, fill included; the outline, pins, pin order,
+clock tree and LEF abstract are release 1.4's. Run 36, from a fresh clone,
+gave SIGNOFF PASS for the change configurations of both grades with
+``--record``, and ``--release`` on the same builds gave SIGNOFF PASS with
+nothing open. The base configurations ``pge`` and ``pge_1g25`` still pass
+on the base layouts (run 35).
+
+1.1 What changed and why
+------------------------
+
+* The flags (runs 34 and 35). A flag is set at the edge at which its
+  counter would pass 65,535, and cleared by reset and by CONFIG bit 5 at
+  edge A + 1. An overflow at edge A or A + 1 is not carried, since the new
+  counts are then exact (design review M1). The RTL and bench change is
+  the patch ``eco/saturation_flags.patch``, which make applies to a copy
+  under ``build/change/src``; ``rtl/`` and ``tb/`` are release 1.4's.
+* The change stage (``flow/spare_change.mk``, ``flow/spare_change.tcl``).
+  The patched copy is synthesized, its changed cones are found against the
+  base layout's own netlist, the three changed link output bits keep their
+  base cones and gain one OR term each, the new logic is mapped onto the
+  spare kinds alone, timed on the base layout before binding, bound to the
+  nearest unused spares that keep every unit at its census need, and
+  rewired on the routed base database, with ``dont_touch`` freed and set
+  back around the rewiring (M2, M3). The flags use spare flops in place:
+  D moves off the tie net and QN only gains loads, and clock, scan enable
+  and scan input stay, so the tree and the chains are unchanged (M5).
+* Sign-off: ``signoff/pge_flags.toml`` and ``signoff/pge_1g25_flags.toml``
+  take the patched copy as RTL and bench, its synthesis with the flags
+  named after their spare flops as the synthesis netlist (M4), and a
+  ``[frozen]`` table on the base layout that keeps ``base_layers``,
+  ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, with
+  the goals ``cells_added``, ``cells_removed``, ``cells_moved`` and
+  ``cells_resized`` all 0 and ``nets_rerouted`` recorded. ``make signoff``
+  builds the base with its checks and the spare reach check, then the
+  change with its own checks, and runs the change's configuration; ``make
+  signoff-base`` runs the base's.
+* The spare reach check judges the base layouts and stays a prerequisite
+  of their sign-off. On the change's layout ``make spare-left`` lists the
+  spares left against the census; that report is not a pass.
+* Hand-off: timing models of the change at SS, TT and FF for both grades
+  and the spare lists with the bound spares marked. The abstract is
+  unchanged.
+
+1.2 Figures
+-----------
+
+The main figures of the change against release 1.4's base layouts (run
+32). Figures that rest on the kit's abstract SRAM views are estimates
+(est.). No figure of the layout moved by more than 2%.
+
+===============================  ==================  ==================  ==================  ==================
+Figure                           1.06 GHz, run 32    1.06 GHz, run 36    1.25 GHz, run 32    1.25 GHz, run 36
+===============================  ==================  ==================  ==================  ==================
+Setup slack, func, SS            +103.3 ps (est.)    +103.0 ps (est.)    +74.4 ps (est.)     +75.0 ps (est.)
+Hold slack, func and shift, FF   +8.8 ps             +8.8 ps             +10.0 ps            +10.0 ps
+Shift mode, setup at SS          +4.31 ns            +4.31 ns            +4.29 ns            +4.29 ns
+Port register skew (sign-off)    36.5 ps             36.5 ps             29.5 ps             29.5 ps
+Placed cells                     37,938              37,938              38,055              38,055
+Cell area                        6,901 um²           6,901 um²           6,947 um²           6,947 um²
+Wire length                      667,464 um          668,177 um          677,578 um          678,257 um
+Standard-cell power              13.72 mW            13.72 mW            16.21 mW            16.21 mW
+Static drop, VDD                 1.89% (est.)        1.89% (est.)        2.22% (est.)        2.22% (est.)
+Spares bound                     -                   28                  -                   27
+Nets rerouted (sign-off)         -                   112                 -                   138
+===============================  ==================  ==================  ==================  ==================
+
+The change's synthesis netlist (the patched copy synthesized at the
+grade's period) has 28,331 cells at 1.06 GHz against the base synthesis's
+27,672 (+2.4%) and 27,519 against 27,568 at 1.25 GHz. That netlist is only
+the reference of the equivalence check; the layout keeps the base cells.
+
+The flag cones were timed before binding on the base layout at SS, with
+each new cell at the mean of its pins: +99.5 ps at 1.06 GHz and +30.8 ps
+at 1.25 GHz as placed, and +90.2 and +18.2 ps with the whole reach of
+24.5 um on every new net, against 943 and 800 ps less 28 ps of
+uncertainty. After binding, routing and extraction, the changed and added
+registers' worst setup was +82.4 and +65.3 ps and their worst hold +55.4
+and +54.8 ps in the flow's timing. The change stage took 21 and 22 s on 4
+threads, against about 4 minutes for the base flow from floorplan to the
+timing ECO; finding, mapping, timing and binding the cones took about a
+minute more.
+
+1.3 Views
+---------
+
+Both grades' LEF abstracts are byte-identical to ``views/pge.lef``. The
+six timing models of the change replace release 1.4's, and the model check
+passed on both grades. The GDS, netlist and parasitics are the change's.
+The hand-off constraints are unchanged. The integration notes (section 13)
+list what the chip takes and the spares left.
+
+1.4 What was not rerun
+----------------------
+
+The Murphi models were not rerun: the flags add no message and no state to
+the link protocol. The census of spare needs was not redone for this
+change; the spares left are reported against the census of release 1.3's
+change. Release 1.4's base sign-off was rerun on the working build's base
+layouts (run 35), not on the fresh clone of run 36, whose base layouts are
+the same byte for byte.
+
+1.5 Known weaknesses of release 1.5
+-----------------------------------
+
+* The timing of the cones before binding assumes each new net carries at
+  most the reach. The binder may take a spare up to 30.6 um from a cell's
+  place, and a base net that gains a pin is estimated at the places, so
+  that model does not bound the binding that was made; the extracted
+  timing after binding is the judged figure.
+* The OR form of a changed register is found by random simulation on
+  three pattern sets, on a select that is 1 in a few states per thousand;
+  only equivalence proves it. A form that needs more than two selects is
+  not found, and its cone is then copied whole.
+* The cone finder's cuts on release 1.3's change came from the base
+  synthesis, which is unsafe where repair changed the logic around a gate
+  that keeps its name (run 34); release 1.3 passed equivalence, so no such
+  gate lay in its cones.
+* Binding prefers spares that keep every unit at its census need, but a
+  binding that cannot do so takes the nearest spare and only reports the
+  units left short.
+* The bench runs the flags test within the review run
+  (``+test=review,flags``), since the sign-off takes at most twelve bench
+  runs, so a failure of either reports that one run. The test takes about
+  930,000 cycles, most of them filling the out-of-window count one replayed
+  access at a time.
+* The bench sees the window flag cleared by bit 5 but not by reset, which
+  would need a second fill of 65,536 accesses; the reset clear is seen for
+  bits 1 and 3, and the RTL clears all three in one branch. The exact edge
+  is seen for bit 1 only, since the other two counts cannot change near
+  edge A. The scan shift of the flags is covered by ``make scan-shift`` on
+  the netlists, not by the bench.
+* A probe of the bench found that, with the engine disabled and emulation
+  edges given while a clearing CONFIG runs, accesses counted at edge A are
+  lost from the disabled count. The interface's section 6.3 rests on the
+  clock controller giving no emulation edge while ``stall`` is high
+  (interface, section 3), which the bench's controller obeys; the clear
+  logic is release 1.3's, and the flags do not change it.
+* As in release 1.4: the spare count above the 2 to 4% first expected,
+  the reach resting on one path of release 1.3's change, spare flops not
+  ``dont_touch``, no ``[[allow]]`` for the spares, tight spare columns at
+  the west edge, setup that follows the placement, abstract typical-only
+  SRAM views, input port registers with about half of the hold cells, no
+  full layout in CI, the surviving mutant of release 1.0
+  (``rtl/tag_state.sv``, line 48), pessimistic macro power in the drop
+  analysis, a cut-down Murphi model, functional-mode timing models only
+  and picture shading by inference.
+* No limit misstates the requirements, so ``signoff/pending`` does not
+  exist.
+
+2. Release 1.4
 ==============
 
 Release 1.4 is a new base layout of both speed grades, laid out from
@@ -19,7 +176,7 @@ Run 32, from a fresh clone, gave SIGNOFF PASS for both grades with
 ``--record``, and run 33, ``--release`` on the same builds, gave SIGNOFF
 PASS with nothing open.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 * Spare cells (runs 30 to 32). Identical clusters of 29 LVT spares and a
@@ -56,7 +213,7 @@ PASS with nothing open.
   ``views/pge_1g25_spares.txt``, written by ``make views``), and timing
   models rebuilt from the base layouts.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main figures of run 32 against release 1.3 (run 28). Figures that rest
@@ -85,7 +242,7 @@ follows the new placement, as the 1.06 GHz grade's 0.5% less wire under
 the same rule shows. Setup and hold moved by at most 8.6 ps, within 2% of
 the period.
 
-1.3 Views
+2.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``, so a
@@ -95,7 +252,7 @@ passed on both grades. The GDS, netlist and parasitics are the base
 layouts'. The hand-off constraints are unchanged. The integration notes
 (section 12) list what the chip takes.
 
-1.4 What was not rerun
+2.4 What was not rerun
 ----------------------
 
 The bench and ``tb/`` are those of release 1.3 and are locked; the Murphi
@@ -105,7 +262,7 @@ specification's section 19.6 is untried. Release 1.3 was rebuilt from its
 commit for the census and the reach (run 31), and its sign-off was not run
 again.
 
-1.5 Known weaknesses of release 1.4
+2.5 Known weaknesses of release 1.4
 -----------------------------------
 
 * The spare count, 6.2% and 6.1% of the standard cells, lies above the 2
@@ -138,7 +295,7 @@ again.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 adds CONFIG bit 5, clear counters, which reads and restarts the
@@ -154,7 +311,7 @@ grades with ``--record``, and run 29, ``--release`` on the same builds,
 gave SIGNOFF PASS with nothing open. The start, cone and ECO targets named
 below stand at commit b86c788, from which release 1.3 is built.
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 * The interface (section 6.3, the ACK rows and section 7) and the
@@ -206,7 +363,7 @@ below stand at commit b86c788, from which release 1.3 is built.
   eco-equiv`` proves the ECO's final netlist against ``rtl/`` and fails on
   release 1.2's.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of run 28 against release 1.2 (run 24). Figures that rest
@@ -237,7 +394,7 @@ the record's 2% of the period. The ECO stage, with the synthesis of
 ``rtl/`` and the cone finder, took 2 min 49 s and 1 min 7 s against 6 min
 51 s and 5 min 18 s for the start's whole flow.
 
-2.3 Views
+3.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``. The six
@@ -247,7 +404,7 @@ timing models were rebuilt from the ECO layouts (``views/pge_ss.lib``,
 netlist and parasitics are the ECO layouts'. The hand-off constraints are
 unchanged. The integration notes (section 11) say what the chip takes.
 
-2.4 Changes of the bench
+3.4 Changes of the bench
 ------------------------
 
 The function changed, so the bench is no longer held unchanged; every
@@ -412,7 +569,7 @@ first survived in the changed code (``rtl/configuration.sv``, line 146,
 bit 14 of the out-of-window count stuck at 0) is caught by the
 out-of-window case.
 
-2.5 What was not rerun
+3.5 What was not rerun
 ----------------------
 
 The Murphi models were not rerun; the clear adds no packet and no state
@@ -424,7 +581,7 @@ models are not checksummed, only their routed and final DEF and final
 netlist. The bad inputs of the project's older scripts were not repeated
 by hand; the committed faults ran in both sign-offs.
 
-2.6 Known weaknesses of release 1.3
+3.6 Known weaknesses of release 1.3
 -----------------------------------
 
 * The cone finder decides by random simulation which registers changed
@@ -459,7 +616,7 @@ by hand; the committed faults ran in both sign-offs.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 adds the 1.25 GHz speed grade: the same design synthesized and
@@ -476,7 +633,7 @@ to byte-identical layouts (run 25); the rest are records, documents and a
 CI check. The RTL, the outline, the macros, the
 pins and the 1.06 GHz constraints are unchanged.
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 * The specification's limits for the grade are locked in
@@ -520,7 +677,7 @@ pins and the 1.06 GHz constraints are unchanged.
 * The specification (section 11.1), the interface and the integration
   notes (section 10) state the grade's clock, budgets and views.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of run 24 against release 1.1 (run 20). Figures that rest
@@ -553,7 +710,7 @@ latencies (seven-cycle hits on every bank, the stall at three cycles) and
 miss costs are the same in both grades, on the RTL and on each final
 netlist.
 
-3.3 Views
+4.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``
@@ -563,7 +720,7 @@ with its new ECO; the 1.25 GHz grade's are ``views/pge_1g25_ss.lib``,
 ``[[rebuilt]]`` entries. The integration notes give each grade's insertion
 delays, model residuals and stall timing, and which views a chip takes.
 
-3.4 What was not rerun
+4.4 What was not rerun
 ----------------------
 
 The RTL did not change. The bench, coverage and mutants ran in both
@@ -580,7 +737,7 @@ read. The
 TT and FF setup of the grade and the shift mode were judged by sign-off
 only. CI does not build the grade's layout.
 
-3.5 Known weaknesses of release 1.2
+4.5 Known weaknesses of release 1.2
 -----------------------------------
 
 * The 1.25 GHz grade's hold at FF is +7.0 ps, less than the 1.06 GHz
@@ -591,19 +748,19 @@ only. CI does not build the grade's layout.
   clock-to-output with a 10% derate.
 * The input port registers still take the largest share of hold cells
   (800 of 1,675 at 1.25 GHz, 835 of 1,974 at 1.06 GHz), for the reason
-  given in section 4.5.
+  given in section 5.5.
 * The link inputs keep the least setup margin of the ports at 1.25 GHz,
   66.5 ps flat at SS.
 * The grade's margins, SRAM clock advance and placement density are the
   1.06 GHz grade's; they were not tuned for 800 ps because the grade closed
   with them.
 * The surviving mutant of release 1.0 still survives in both grades
-  (``rtl/tag_state.sv``, line 48; section 9).
+  (``rtl/tag_state.sv``, line 48; section 10).
 * As in earlier releases: abstract typical-only SRAM views, pessimistic
   macro power in the drop analysis, a cut-down Murphi model, functional-mode
   timing models only, and picture shading by inference.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with its hold repair done at the cause. The RTL,
@@ -618,7 +775,7 @@ work (commit 23cadd5, without the hold delay cells) was signed off in runs
 failed the sign-off's slew limit on two pins (run 19), which the ECO
 stage now repairs.
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 Release 1.0 carried 13,660 hold buffers, 29% of its 47,554 placed cells,
@@ -655,7 +812,7 @@ sign-off's on the same wires. The changes:
 * The README and these notes no longer claim a tag: each release is named
   by its commit.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main figures of run 20 against run 12 (release 1.0) are listed below.
@@ -690,33 +847,33 @@ registers now take the largest share: their inputs change at the mean
 clock arrival with no minimum delay, and they are clocked 10 to 15 ps
 after the mean.
 
-4.3 Views
+5.3 Views
 ---------
 
 The LEF abstract is byte-identical to release 1.0's, pins included. The
 three timing models were rebuilt and committed. The integration notes give
 the new insertion delays, model residuals and stall timing (run 20).
 
-4.4 What was not rerun
+5.4 What was not rerun
 ----------------------
 
 The RTL did not change, so the bench, coverage and mutants were rerun
 only as parts of the whole sign-off runs and of the landing checks, with
 the same results as release 1.0, and the Murphi models were not rerun. The checks of section
-8.2 that did not apply to release 1.0 do not apply to release 1.1 either.
-The bad-input demonstrations of section 8.1 were not repeated by hand; the
+9.2 that did not apply to release 1.0 do not apply to release 1.1 either.
+The bad-input demonstrations of section 9.1 were not repeated by hand; the
 committed faults ran in runs 16, 19 and 20. The new scripts ``hold_buffers.py``
 (CI case ``hold-buffer-cases``, a DEF without NETS) and ``power_split.py``
 (a file without its columns, by hand) were seen to fail on a bad input.
 ``hold_slack.tcl`` is a measurement, run by hand for run 14, with no bad
 input shown.
 
-4.5 Known weaknesses of release 1.1
+5.5 Known weaknesses of release 1.1
 -----------------------------------
 
 * The mutant of release 1.0 still survives (bit 6 of the offset in
   ``valid[{lookup_set[port], 1'b0} +: 2]``, ``rtl/tag_state.sv``, line 48;
-  section 9). The RTL did not change and no test was changed for it.
+  section 10). The RTL did not change and no test was changed for it.
 * Hold at FF has +10.9 ps of slack, less than release 1.0's 14.1 ps. The
   ECO stage's 6 ps cover the largest difference between the flow's
   extraction and sign-off's that run 14 found on release 1.0's layout; a
@@ -740,9 +897,9 @@ input shown.
   about 134 mW of macro power against the specification's 62 mW, the Murphi
   model is cut down, the timing models cover the functional mode only, and
   the pictures shade unnamed cells by inference, as in release 1.0
-  (section 9).
+  (section 10).
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 delivers the paging engine ``pge`` as a hard block for the
@@ -754,7 +911,7 @@ that commit, gave SIGNOFF PASS, and run 13, ``signoff run
 signoff/pge.toml --release`` on the same build, gave SIGNOFF PASS with
 nothing open.
 
-6. Delivered views
+7. Delivered views
 ==================
 
 The views are listed below. The LEF abstract and the timing models are
@@ -781,7 +938,7 @@ orientations, the clock insertion delay at each corner and the comparison
 of the timing models with the flat layout are given in *Paging engine
 integration notes*.
 
-7. Figures of release 1.0
+8. Figures of release 1.0
 =========================
 
 The main figures of run 12 are listed below. Figures that rest on the
@@ -811,10 +968,10 @@ Router violations               0
 Mutants caught                  29 of 30, and 20 of 20 in control
 ==============================  =======================================
 
-8. Checks of release 1.0
+9. Checks of release 1.0
 ========================
 
-8.1 Run and passed
+9.1 Run and passed
 ------------------
 
 The sign-off passed 30 checks in run 12: lock, rebuilt, size,
@@ -838,7 +995,7 @@ Layout pictures                    ``make pictures``                            
 Pin tables                         ``make pin-tables``                          a pin off the edge, by hand, run 09
 =================================  ===========================================  =======================================
 
-8.2 Not applicable or not run
+9.2 Not applicable or not run
 -----------------------------
 
 The checks below had nothing to judge, or were left out, for the reasons
@@ -866,8 +1023,8 @@ given.
   three requests in flight, one word a page, edges 0 to 4). *Model
   checking* lists what it leaves out.
 
-9. Known weaknesses of release 1.0
-==================================
+10. Known weaknesses of release 1.0
+===================================
 
 * One mutant survives of the 50 drawn, within the bars: bit 6 of the offset
   in ``valid[{lookup_set[port], 1'b0} +: 2]`` (``rtl/tag_state.sv``, line
@@ -882,7 +1039,7 @@ given.
 * The drop analysis adds the limits' per-macro power to the Liberty power of
   the abstract macros, so it charges about 134 mW of macro power against
   the specification's 62 mW. The drop of 1.89% is therefore pessimistic.
-* The Murphi replay model is cut down, as listed in section 8.2.
+* The Murphi replay model is cut down, as listed in section 9.2.
 * With the fixed pin order the link outputs kept less margin at placement
   (82 ps, against 151 ps with pins that followed the placement), because
   the outbound data pins now spread down the west edge.

@@ -1347,20 +1347,19 @@ spares and the data inputs of changed registers.
 
 The result on each grade is listed below (run 35).
 
-=================================  ============  ============
-Item                               1.06 GHz      1.25 GHz
-=================================  ============  ============
-Changed registers                  3 (rectified) 3 (rectified)
-Added registers                    3             3
-Cone cells of the synthesis        7 + 3 OR      7 + 3 OR
-Spares bound                       28            27
-  of them INVx1 / NAND2 / NOR2     9 / 7 / 9     8 / 7 / 9
-  of them SDFH                     3             3
-Clusters touched                   6             8
-Nets with changed pins             46            47
-Router violations                  0             0
-Cone timing before binding, setup  +90.2 ps      +18.2 ps
-=================================  ============  ============
+===================================  ===============  ===============
+Item                                 1.06 GHz         1.25 GHz
+===================================  ===============  ===============
+Changed registers, OR form           3                3
+Added registers                      3                3
+Cone cells of the synthesis          7 and 3 OR       7 and 3 OR
+Spares bound                         28               27
+Of them INVx1, NAND2, NOR2, SDFH     9, 7, 9, 3       8, 7, 9, 3
+Clusters touched                     6                8
+Nets with changed pins               46               47
+Router violations                    0                0
+Cone timing before binding, setup    +90.2 ps         +18.2 ps
+===================================  ===============  ===============
 
 The spares left for a next change are reported by ``make spare-left`` on
 the change's final DEF against the census. This report is no pass: the
