@@ -51,6 +51,11 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 32   1.25 GHz base, PASS        +74.4 ps    0           +10.0 ps    0         0      6,947 um²
 33   Release, 1.06 GHz, PASS    +103.3 ps   0           +8.8 ps     0         0      6,901 um²
 33   Release, 1.25 GHz, PASS    +74.4 ps    0           +10.0 ps    0         0      6,947 um²
+34   Change trial, 1.25 GHz     +64.9 ps    0           +10.0 ps    0         0      6,947 um²
+35   1.06 GHz change, bench     +103.0 ps   0           +8.8 ps     0         0      6,901 um²
+35   1.25 GHz change, bench     +75.0 ps    0           +10.0 ps    0         0      6,947 um²
+36   1.06 GHz change, PASS      +103.0 ps   0           +8.8 ps     0         0      6,901 um²
+36   1.25 GHz change, PASS      +75.0 ps    0           +10.0 ps    0         0      6,947 um²
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -125,9 +130,21 @@ figures in this table are the flow's, on its own extraction.
   ``--record``, against release 1.3.
 * ``33_release.rst``: the release runs of the sign-off on both grades'
   base builds.
+* ``34_change_trial.rst``: the first bindings of the saturation flags
+  change on the 1.25 GHz grade, the equivalence failure of cones cut at
+  the base synthesis, and the trial's four checks that then passed.
+* ``35_change_signoff.rst``: the first recorded sign-off of both grades'
+  change, which failed only on release 1.4's bench and the uncommitted
+  views, the change stage's figures, and the base configurations' release
+  runs.
+* ``36_change_release.rst``: the sign-off of both grades' change from a
+  fresh clone with ``--record`` and ``--release``.
 
-The figures of the last recorded sign-off run of each grade are kept in
-``signoff.csv`` (rows ``pge`` and ``pge_1g25`` from run 32), which the
-sign-off command writes and compares. ``images/pge_density.png`` and
-``images/pge_1g25_density.png`` are the placement densities of the two
-grades' release 1.4 base layouts (run 32), cell area in 5 um bins.
+The figures of the last recorded sign-off run of each configuration are
+kept in ``signoff.csv`` (rows ``pge`` and ``pge_1g25`` from run 32, rows
+``pge_flags`` and ``pge_1g25_flags`` from run 35, which run 36 wrote again
+unchanged), which the sign-off command writes and compares.
+``images/pge_density.png`` and ``images/pge_1g25_density.png`` are the
+placement densities of the two grades' release 1.4 base layouts (run 32),
+cell area in 5 um bins. The change moved no cell, so they are the
+densities of release 1.5 too.
