@@ -478,7 +478,7 @@ changed as stated.
      - Bench of the patched copy, flag test (drop count at 65,535, drops
        at A - 1, A and A + 1 around a bit-5 clear, flag in the ACK and in
        the next status read), on the RTL and in the sign-off's gate-level
-       runs of both grades (runs/35_change_signoff.rst)
+       runs of both grades (runs/36_change_release.rst)
    * - M2
      - Serious
      - Freeing only the bound spares of ``dont_touch``: connecting a
@@ -519,7 +519,7 @@ changed as stated.
        layout work.
      - Trial of equivalence, RTL, frozen and structure checks on the 1.25
        GHz grade's first binding (runs/34_change_trial.rst); the sign-off's
-       equivalence of both grades (runs/35_change_signoff.rst)
+       equivalence of both grades (runs/36_change_release.rst)
    * - M5
      - Minor
      - The reach of 24.5 um was derived on a path with +244.9 ps of layout

@@ -389,8 +389,9 @@ The outcome in each case that meets the clear is listed below.
      - Waits in the pending register. Its bit 5 clears the counters and
        flags only after its own ACK.
    * - A packet dropped at edge A or A + 1
-     - Carried into the new count. It sets no flag, even if the old count
-       was 65,535.
+     - Carried into the new count. If the old count was 65,535, the drop
+       at edge A sets bit 1 at that edge, and the clear makes it 0 again
+       at edge A + 1, so no status read sees it.
    * - Counter at 65,535
      - The ACK reports 65,535 with the counter's flag as it stood before
        edge A. The counter restarts from zero plus the drops of A and
