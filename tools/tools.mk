@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
 # tools.mk : command lines of the synthesis, layout and equivalence tools
 # ---------------------------------------------------------------------------
-# Included by the Makefile, which defines TOP, FLOW_DIR, SOURCE_LIST and
-# NUM_THREADS. No other file names these tools.
+# Included by the Makefile, which defines TOP, FLOW_DIR, SOURCE_LIST,
+# NUM_THREADS and the benches of the checks. No other file names these
+# tools.
 
 # ===========================================================================
 # Synthesis
@@ -101,7 +102,7 @@ XCHECK_MODELS = sim/fakeram_256x64.sv sim/fakeram_32x46.sv sim/fakeregfile_64x64
 
 define run_xcheck
 @mkdir -p $(1)
-poppy sim $(XCHECK_MODELS) -f $(2) scripts/xcheck_tb.sv --top xcheck_tb --seed 1 \
+poppy sim $(XCHECK_MODELS) -f $(2) $(XCHECK_BENCH) --top xcheck_tb --seed 1 \
     > $(1)/xcheck.log 2>&1 || { grep -m 10 -E 'error|FAIL' $(1)/xcheck.log; exit 1; }
 @grep -q '^XCHECK PASS' $(1)/xcheck.log || { echo "xcheck: no pass line in $(1)/xcheck.log"; exit 1; }
 @grep '^XCHECK' $(1)/xcheck.log
@@ -113,7 +114,7 @@ endef
 # $(call run_scan_shift,OUT_DIR,NETLIST,MODELS): the shift bench on the final
 # netlist with the kit's cell models, timing checks and paths off.
 define run_scan_shift
-poppy sim -I $(1) $(1)/cells.v $$(cat $(1)/kit_files.f) $(3) $(2) scripts/scan_shift_tb.sv \
+poppy sim -I $(1) $(1)/cells.v $$(cat $(1)/kit_files.f) $(3) $(2) $(SCAN_SHIFT_BENCH) \
     --top scan_shift_tb -nospecify +patterns=$(abspath $(1)) \
     > $(1)/scan_shift.log 2>&1 || { tail -n 20 $(1)/scan_shift.log; exit 1; }
 endef
