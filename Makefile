@@ -4,9 +4,13 @@
 SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 
-TOP         := pge
 NUM_THREADS ?= 4
-SOURCE_LIST ?= rtl/files.f
+
+# Benches of the reset and scan checks, which the size can take from its
+# generated copy
+XCHECK_DIR       ?= build/xcheck
+XCHECK_BENCH     ?= scripts/xcheck_tb.sv
+SCAN_SHIFT_BENCH ?= scripts/scan_shift_tb.sv
 
 # Speed grade: 1g06 (1.06 GHz, the default) or 1g25 (1.25 GHz). Each
 # builds into its own folder with its own constraints and sign-off file.
@@ -15,7 +19,15 @@ ifeq ($(wildcard flow/grade_$(GRADE).mk),)
 $(error no speed grade $(GRADE): flow/grade_$(GRADE).mk is missing)
 endif
 
+# Size: 16 frame banks (pge, the default) or 8 (the derivative pge_8banks).
+# The size file names the top, the sources and the size's own folders.
+BANKS       ?= 16
+ifeq ($(wildcard flow/size_$(BANKS)banks.mk),)
+$(error no size of $(BANKS) banks: flow/size_$(BANKS)banks.mk is missing)
+endif
+
 include flow/settings.mk
+include flow/size_$(BANKS)banks.mk
 include flow/grade_$(GRADE).mk
 include tools/tools.mk
 
@@ -28,10 +40,11 @@ all: place
 # Content stamps
 # ===========================================================================
 # A stage depends on the stamp of its inputs, which is rewritten only when
-# their content changes, so dates alone never redo a stage.
+# their content changes, so dates alone never redo a stage. The size is
+# part of every stamp.
 define write_stamp
 @mkdir -p $(@D)
-@sha256sum $(1) > $@.new
+@{ sha256sum $(1); echo "size $(NUM_BANKS) banks, top $(TOP)"; } > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -40,7 +53,7 @@ SOURCES    = $(filter-out +% -%,$(call list_words,$(SOURCE_LIST)))
 INCLUDES   = $(foreach dir,$(patsubst +incdir+%,%,$(filter +incdir+%,$(call list_words,$(SOURCE_LIST)))), \
                  $(wildcard $(dir)/*.svh $(dir)/*.vh))
 
-LAYOUT_INPUTS = flow/settings.mk flow/grade_$(GRADE).mk flow/stage.tcl $(FLOW_SDC) tools/tools.mk
+LAYOUT_INPUTS = flow/settings.mk flow/size_$(BANKS)banks.mk flow/grade_$(GRADE).mk flow/stage.tcl $(FLOW_SDC) tools/tools.mk
 
 # ===========================================================================
 # Synthesis
@@ -146,6 +159,7 @@ include flow/change.mk
 include flow/spare_reach.mk
 include flow/spare_timing.mk
 include flow/spare_change.mk
+include flow/size.mk
 
 # ===========================================================================
 # Verification
@@ -159,7 +173,7 @@ model:
 	$(MAKE) -f formal/model.mk model
 
 xcheck:
-	$(call run_xcheck,build/xcheck,$(SOURCE_LIST))
+	$(call run_xcheck,$(XCHECK_DIR),$(SOURCE_LIST))
 
 # Scan shift through every chain of a netlist, on the kit's cell models.
 # The chains and the expected stream come from the netlist itself.
@@ -171,7 +185,7 @@ SCAN_MODELS  = sim/fakeram_256x64.sv sim/fakeram_32x46.sv sim/fakeregfile_64x64.
 scan-shift:
 	@test -f $(NETLIST) || { echo "scan-shift: no netlist $(NETLIST)"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_chains.py --netlist $(NETLIST) --kit $(SCAN_KIT) --out $(SCAN_DIR)
+	python3 scripts/scan_chains.py --netlist $(NETLIST) --kit $(SCAN_KIT) --out $(SCAN_DIR) --top $(TOP)
 	$(call run_scan_shift,$(SCAN_DIR),$(NETLIST),$(SCAN_MODELS))
 	@grep -e '^scan_shift' -e '^SCAN SHIFT' $(SCAN_DIR)/scan_shift.log
 	@grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log
@@ -225,6 +239,23 @@ hold-buffer-cases:
 	grep -Eq '^input +1 +1 ' build/hold_buffers_small.rpt
 	! python3 scripts/hold_buffers.py --stage cts=tests/cases/hold_buffers_no_nets.def
 	! python3 scripts/hold_buffers.py --stage cts=tests/cases/hold_buffers_small.def --limit 2
+
+# The checksum check of the 16-bank releases on two case files: it passes
+# on them as they are, and fails on a copy with one cell moved by one site
+# and on a copy with a file missing.
+RELEASE_SUMS_CASE = build/release_sums_case
+
+.PHONY: release-sums-case
+release-sums-case:
+	bash scripts/release_sums.sh tests/cases/release_sums.sha256 tests/cases
+	rm -rf $(RELEASE_SUMS_CASE) && mkdir -p $(RELEASE_SUMS_CASE)
+	cp tests/cases/change_base.def tests/cases/change_base_layout.v $(RELEASE_SUMS_CASE)/
+	sed -i 's/_01_ AND2x2_ASAP7_75t_L + PLACED ( 2000 1080 )/_01_ AND2x2_ASAP7_75t_L + PLACED ( 2054 1080 )/' \
+	    $(RELEASE_SUMS_CASE)/change_base.def
+	! cmp -s tests/cases/change_base.def $(RELEASE_SUMS_CASE)/change_base.def
+	! bash scripts/release_sums.sh tests/cases/release_sums.sha256 $(RELEASE_SUMS_CASE)
+	cp tests/cases/change_base.def $(RELEASE_SUMS_CASE)/ && rm $(RELEASE_SUMS_CASE)/change_base_layout.v
+	! bash scripts/release_sums.sh tests/cases/release_sums.sha256 $(RELEASE_SUMS_CASE)
 
 # Setup paths by class (scripts/setup_paths.tcl) on the placed design with
 # the grade's constraints, and with constraints that time no path, which

@@ -56,7 +56,10 @@ $(FLOW_DIR)/final/inputs.sha256: FORCE | $(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb
 $(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/inputs.sha256
 	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb,$(FLOW_DIR)/final,layout.log)
 
+# A 16-bank layout is held to release 1.5's checksums (RELEASE_SUMS of the
+# size), so that the build stops where a rebuilt file differs.
 finish: $(FLOW_DIR)/final/$(TOP).odb
+	$(if $(RELEASE_SUMS),bash scripts/release_sums.sh $(RELEASE_SUMS) $(FLOW_DIR))
 
 # ===========================================================================
 # Hand-off views

@@ -8,6 +8,7 @@
 # ===========================================================================
 export PLATFORM_DIR          = $(FLOW_HOME)/platforms/asap7
 export TOP
+export NUM_BANKS
 export DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDFL*
 
 # The flow times the functional mode with the scan enable free, so that it

@@ -204,13 +204,16 @@ change-function: $(CHANGE_LIST)
 # ===========================================================================
 # make signoff builds the base of the grade with its own checks and the
 # spare reach check, then the change with its checks, and runs the change's
-# configuration. make signoff-base runs the base's configuration.
+# configuration. make signoff-base runs the base's configuration. The
+# eight-bank derivative has no change (flow/size.mk).
 CHANGE_CONFIG = $(basename $(SIGNOFF_CONFIG))_flags.toml
 
 .PHONY: signoff signoff-base
+ifndef SIZE_SOURCE
 signoff: base-checks change-files change-views change-xcheck change-scan-shift change-checks change-spares-left
 	$(MAKE) --no-print-directory change-model-check change-pictures
 	signoff run $(CHANGE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+endif
 
 signoff-base: base-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)

@@ -1,0 +1,13 @@
+# ---------------------------------------------------------------------------
+# size_16banks.mk : the 16-bank block pge
+# ---------------------------------------------------------------------------
+# The size read without BANKS, and the one that rtl/ and tb/ hold. Its
+# floorplan settings are those of flow/settings.mk.
+
+TOP         := pge
+NUM_BANKS   := 16
+SOURCE_LIST ?= rtl/files.f
+
+# The layouts of release 1.5 in each flow folder of this size, which a
+# rebuild must equal byte for byte (make finish stops otherwise)
+RELEASE_SUMS = eco/checksums/$(notdir $(FLOW_DIR)).sha256
