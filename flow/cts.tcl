@@ -81,7 +81,8 @@ puts "FLOW: [llength $macro_clocks] macro clock pins taken off the tree"
 # Trunk
 # ===========================================================================
 # The trunk runs east from the clock pin along the middle of the central
-# channel. It has a tap for each column of registers: the west end, the
+# channel, or of the single bank row, whose taps then stand in the pin
+# channels. It has a tap for each column of registers: the west end, the
 # pin channel of each bank pair, and the centre column. Every register is
 # hung on the tap nearest to it, and the tree builder balances the subtrees
 # below the taps, so the later taps in the east set the insertion delay.
@@ -108,7 +109,11 @@ foreach inst [$block getInsts] {
         dict lappend bank_edges upright [microns [$box xMin]]
     }
 }
-set trunk_y [expr {([tcl::mathfunc::min {*}$north_low] + [tcl::mathfunc::max {*}$south_high]) / 2}]
+if {[llength $north_low] && [llength $south_high]} {
+    set trunk_y [expr {([tcl::mathfunc::min {*}$north_low] + [tcl::mathfunc::max {*}$south_high]) / 2}]
+} else {
+    set trunk_y [expr {[microns [[$block getDieArea] yMax]] / 2}]
+}
 
 # Pin channels lie between a mirrored bank and the upright bank east of it.
 set tap_x [list [expr {([microns [[$block getCoreArea] xMin]] + $west_edge) / 2}]]

@@ -54,8 +54,6 @@ set east_group   [expr {$core_right - $::env(EAST_END) - $group_width}]
 set centre_west  [expr {$west_group + $group_width}]
 set centre_east  $east_group
 set centre_mid   [expr {($centre_west + $centre_east) / 2}]
-set north_row    [expr {$core_top - $bank_height}]
-set south_row    $margin
 
 puts "FLOW: centre column [format %.2f $centre_west] to [format %.2f $centre_east]"
 
@@ -63,17 +61,28 @@ puts "FLOW: centre column [format %.2f $centre_west] to [format %.2f $centre_eas
 # Frame banks
 # ===========================================================================
 # Each pair faces its pins across a shared channel: the west bank is
-# mirrored (pins east), the east bank is not (pins west). Banks 0 to 7 go
-# west, 8 to 15 east, four to a row, north row first.
+# mirrored (pins east), the east bank is not (pins west). The first half of
+# the banks goes west and the second east, two pairs to a row, north row
+# first. Two rows stand flush with the core edges; a single row, where the
+# core is too low for two and a channel, stands across the middle, on the
+# M4 grid of its pins.
 set banks [macros_of fakeram_256x64]
-if {[llength $banks] != 16} {
-    error "expected 16 frame banks, found [llength $banks]"
+if {[llength $banks] != $::env(NUM_BANKS)} {
+    error "expected $::env(NUM_BANKS) frame banks, found [llength $banks]"
+}
+set rows [expr {[llength $banks] / 8}]
+if {$rows == 2} {
+    set row_places [list [expr {$core_top - $bank_height}] $margin]
+} elseif {$rows == 1} {
+    set row_places [list [snap [expr {($die_height - $bank_height) / 2}] 0.048]]
+} else {
+    error "no floorplan for [llength $banks] frame banks"
 }
 
 set channels {}
 set index 0
 foreach group_x [list $west_group $east_group] {
-    foreach row_y [list $north_row $south_row] {
+    foreach row_y $row_places {
         foreach pair {0 1} {
             set pair_x [expr {$group_x + $pair * ($pair_width + $::env(PAIR_GAP))}]
             set west_x [snap $pair_x 0.054]
@@ -150,14 +159,16 @@ foreach box $channels {
     create_blockage -region $box -max_density $::env(CHANNEL_DENSITY)
 }
 
-# The central channel carries the crossbar along the block. Soft blockages
-# at the mouths of the pin channels keep its turns into them free of cells.
+# The central channel, or with one row the strips north and south of it,
+# carries the crossbar along the block. Soft blockages at the mouths of the
+# pin channels keep its turns into them free of cells.
 set mouth $::env(MOUTH_DEPTH)
 foreach box $channels {
     lassign $box x1 y1 x2 y2
-    if {$y1 > $south_row} {
+    if {$y1 > $margin + 0.001} {
         create_blockage -region [list $x1 [expr {$y1 - $mouth}] $x2 $y1] -soft
-    } else {
+    }
+    if {$y2 < $core_top - 0.001} {
         create_blockage -region [list $x1 $y2 $x2 [expr {$y2 + $mouth}]] -soft
     }
 }

@@ -33,20 +33,37 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 \
 
 # M6 is the only layer that runs in x over a bank row, and the crossbar
 # returns need nearly all of its tracks there. Over the bank rows it gets
-# a few narrow straps at a coarse pitch, enough to join M5 to M7. The
-# central channel between the rows gets the full strap pitch.
+# a few narrow straps at a coarse pitch, enough to join M5 to M7. The bands
+# between and beside the rows get the full strap pitch.
+set core_low [[$block getCoreArea] yMin]
+set dbu [$block getDbUnitsPerMicron]
+set row_bottoms {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        set bottom [expr {([[$inst getBBox] yMin] - $core_low) / double($dbu)}]
+        if {$bottom ni $row_bottoms} {
+            lappend row_bottoms $bottom
+        }
+    }
+}
+set row_bottoms [lsort -real $row_bottoms]
+
 set bank_pitch    $::env(M6_BANK_PITCH)
 set channel_pitch $::env(M6_CHANNEL_PITCH)
 set bank_straps   [expr {int(($bank_height - 4.0) / $bank_pitch) + 1}]
-set channel_low   [expr {$bank_height + 1.0}]
-set channel_straps [expr {int(($height - 2 * $bank_height - 2.0) / $channel_pitch) + 1}]
-
-add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.160 \
-    -pitch $bank_pitch -offset 2.000 -number_of_straps $bank_straps
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
-    -pitch $channel_pitch -offset $channel_low -number_of_straps $channel_straps
-add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.160 \
-    -pitch $bank_pitch -offset [expr {$height - $bank_height + 2.0}] -number_of_straps $bank_straps
+set band_low      0.0
+foreach bottom [concat $row_bottoms $height] {
+    if {$bottom - $band_low >= 2.0} {
+        set band_straps [expr {int(($bottom - $band_low - 2.0) / $channel_pitch) + 1}]
+        add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
+            -pitch $channel_pitch -offset [expr {$band_low + 1.0}] -number_of_straps $band_straps
+    }
+    if {$bottom < $height} {
+        add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.160 \
+            -pitch $bank_pitch -offset [expr {$bottom + 2.0}] -number_of_straps $bank_straps
+        set band_low [expr {$bottom + $bank_height}]
+    }
+}
 
 # Upper straps and the block pins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 \

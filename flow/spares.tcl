@@ -59,14 +59,13 @@ set cluster_width [expr {max($lower_width, $offset)}]
 # ===========================================================================
 # Regions
 # ===========================================================================
-# The west end lies west of the first bank, the central channel between
-# the two bank rows, and the scan strip east of the last bank.
+# The west end lies west of the first bank and the scan strip east of the
+# last. The bands free of banks in y are the central channel between two
+# bank rows, or the strips north and south of a single row.
 set core      [$block getCoreArea]
-set die_mid   [expr {([$core yMin] + [$core yMax]) / 2}]
 set west_end  [$core xMax]
 set east_end  [$core xMin]
-set south_top [$core yMin]
-set north_low [$core yMax]
+set row_bands {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
         continue
@@ -75,18 +74,26 @@ foreach inst [$block getInsts] {
     set halo [$inst getHalo]
     set west_end [expr {min($west_end, [$box xMin] - [$halo xMin])}]
     set east_end [expr {max($east_end, [$box xMax] + [$halo xMax])}]
-    if {[$box yMin] > $die_mid} {
-        set north_low [expr {min($north_low, [$box yMin] - [$halo yMin])}]
-    } else {
-        set south_top [expr {max($south_top, [$box yMax] + [$halo yMax])}]
+    set band [list [expr {[$box yMin] - [$halo yMin]}] [expr {[$box yMax] + [$halo yMax]}]]
+    if {$band ni $row_bands} {
+        lappend row_bands $band
     }
 }
-if {$west_end >= $east_end || $south_top >= $north_low} {
+set channel_lines {}
+set free_low [$core yMin]
+foreach band [concat [lsort -integer -index 0 $row_bands] [list [list [$core yMax] [$core yMax]]]] {
+    lassign $band band_low band_high
+    if {$band_low - $free_low > [units $::env(SPARE_BIN)]} {
+        lappend channel_lines [expr {($free_low + $band_low) / 2}]
+        puts "FLOW: spare regions: band free of banks [format %.2f [microns $free_low]] to\
+            [format %.2f [microns $band_low]]"
+    }
+    set free_low [expr {max($free_low, $band_high)}]
+}
+if {$west_end >= $east_end || [llength $channel_lines] == 0} {
     error "no bank rows found"
 }
-set channel_y [expr {($south_top + $north_low) / 2}]
-puts "FLOW: spare regions: west end to [format %.2f [microns $west_end]], central channel\
-    [format %.2f [microns $south_top]] to [format %.2f [microns $north_low]], scan strip from\
+puts "FLOW: spare regions: west end to [format %.2f [microns $west_end]], scan strip from\
     [format %.2f [microns $east_end]]"
 
 # ===========================================================================
@@ -516,17 +523,19 @@ proc reach_area {points} {
 # ===========================================================================
 # Placement
 # ===========================================================================
-# A line of clusters along the central channel first, where the forward
-# and return paths of every bank pass. Then each unit short of clusters
+# A line of clusters along each band free of banks first, where the
+# forward and return paths of every bank pass. Then each unit short of clusters
 # gets them in the least dense bins within reach of any of its cells,
 # nearest its densest group of cells where shares are equal. Packed beside
 # the densest group, they took 49 ps from the miss handler's worst path in
 # the first trial and 60 ps in a later one.
 set channel_step [units $::env(SPARE_CHANNEL_PITCH)]
 set columns [expr {int(($east_end - $west_end) / $channel_step)}]
-for {set column 0} {$column < $columns} {incr column} {
-    add_cluster_near [expr {$west_end + $channel_step / 2 + $column * $channel_step}] $channel_y \
-        [expr {$channel_step / 2}]
+foreach channel_y $channel_lines {
+    for {set column 0} {$column < $columns} {incr column} {
+        add_cluster_near [expr {$west_end + $channel_step / 2 + $column * $channel_step}] $channel_y \
+            [expr {$channel_step / 2}]
+    }
 }
 set base [llength $clusters]
 
