@@ -12,7 +12,6 @@
 # time from the neighbour's budget.
 set platform  $::env(PLATFORM_DIR)
 set def       [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/final/pge.def"}]
-set spef_dir  [file dirname $def]
 set corners   {ss tt ff}
 set macros    {fakeram_256x64 fakeram_32x46 fakeregfile_64x64}
 set port_sets {emu* link* stall step_enable}
@@ -49,8 +48,9 @@ read_sdc $sdc
 # A corner without parasitics gets no section.
 set timed {}
 foreach corner $corners {
-    if {[file exists $spef_dir/pge_$corner.spef]} {
-        read_spef -corner $corner $spef_dir/pge_$corner.spef
+    set spef [file rootname $def]_$corner.spef
+    if {[file exists $spef]} {
+        read_spef -corner $corner $spef
         lappend timed $corner
     }
 }
