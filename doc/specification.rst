@@ -1365,3 +1365,131 @@ The spares left for a next change are reported by ``make spare-left`` on
 the change's final DEF against the census. This report is no pass: the
 reach check on the base layout remains the judged check and a
 prerequisite of the base's sign-off.
+
+21. Eight-bank derivative
+=========================
+
+The eight-bank derivative ``pge_8banks`` is a second block built from the
+same RTL with ``NUM_BANKS`` = 8, for a chip that needs less page capacity
+per quadrant. It holds 8 frame banks, 32 frames and 16 KB, and it is built
+at 1.06 GHz only. Its level, top cell, LEF macro, Liberty cell, GDS top cell
+and netlist module are all named ``pge_8banks``, so that no view of it can
+be taken for the 16-bank block ``pge``. The 16-bank block of releases 1.4
+and 1.5 is unchanged and is still built from the same tree.
+
+The derivative has the function of release 1.5, the saturation flags of
+section 20 included. Its ports, pin names, cycle behaviour, link packets,
+configuration and status register are those of the 16-bank block, and what
+differs at the ports is given in *Paging engine interface*, section 10. The
+RTL's units follow ``NUM_BANKS``, and the hit pipeline of section 4 keeps
+its depth, so a hit returns 7 cycles after capture for every bank and the
+stall reaches its register 3 cycles after capture.
+
+21.1 Addressing
+---------------
+
+At 8 banks the fields of a port address are those below. Bits 2:0 are
+ignored as in section 3.
+
+============  =====  ================================================
+Field         Bits   Use
+============  =====  ================================================
+word in page  8:3    Bank = bits 5:3, row within the frame = bits 8:6
+set           12:9   One of 16 sets
+tag           35:13  23 bits, compared with both ways of the set
+page number   35:9   27 bits, checked against the window size
+============  =====  ================================================
+
+A frame is named by its set and way, frame = 2 x set + way, which gives 32
+frames. Frame f occupies rows 8f to 8f + 7 of every bank, so the bank row
+address is the frame number followed by address bits 8:6, and the 32 frames
+fill the 256 rows of a bank. A page spreads over all 8 banks, and
+consecutive words fall in consecutive banks. The same-bank compare of the
+queue decision (section 6) uses bits 5:3.
+
+21.2 Tag macros and frame state
+-------------------------------
+
+The tag macros stay ``fakeram_32x46``, one per port, because the kit has no
+shallower macro. The set index has 4 bits, so 16 of the 32 rows are used
+and the top bit of the row address is tied low. A row holds way 0 in bits
+22:0 and way 1 in bits 45:23 as in section 3, and with a 23-bit tag every
+bit of both fields is used.
+
+The valid, dirty and LRU flops of the tag state cover 32 frames in 16 sets.
+A flush or an invalidate acts on those 32 frames.
+
+21.3 Capacity and bank conflicts
+--------------------------------
+
+The derivative holds 32 frames of 512 bytes, 16 KB, which is half the
+capacity of the 16-bank block. With random addresses two requests of one
+cycle fall in one bank twice as often as at 16 banks, and every such
+conflict queues a request and stalls the emulation (section 6). The
+sustained workload has no conflicts, so its hit throughput is that of the
+16-bank block, 4 x 64 bits x 1.06 GHz = 271 Gb/s. The conflict rate is
+reported by the random runs at each size, section 21.12.
+
+21.4 Build
+----------
+
+The bank count and the top name are chosen at build time, by ``make
+BANKS=8``, from one committed settings file, ``flow/size_8banks.mk``. Make
+writes a copy of ``rtl/`` and ``tb/``, applies ``eco/saturation_flags.patch``
+to it as for the 16-bank change, sets ``NUM_BANKS`` to 8 and renames the top
+to ``pge_8banks``. The bench's bank count is set in the bench's own
+package, apart from the RTL's, from the same build-time choice. Every
+generated file states that it is generated and by what. ``rtl/`` and
+``tb/`` stay as the frozen 16-bank design has them.
+
+The derivative has the build folders listed below. The bank count is part
+of what every stage stamp hashes, so a build of one size can neither reuse
+nor overwrite a database of the other.
+
+==============================  ==================================================
+Folder                          Contents
+==============================  ==================================================
+``build/change_8banks/src``     Generated copy of ``rtl/`` and ``tb/`` with the
+                                patch, at 8 banks
+``build/flow_8banks``           Synthesis and layout stages
+``build/signoff/pge_8banks``    Sign-off output
+==============================  ==================================================
+
+At 8 banks the bench runs every test of the 16-bank bench. Its reference
+model follows the fields of section 21.1. The sustained workload preloads
+two pages for each of the 16 sets, built from the set field of the size,
+draws rows from all 8 rows of a frame and drives all 8 banks from all four
+ports without conflict. Requests are counted as meeting in one bank on the
+bank field of the size.
+
+21.5 Outline
+------------
+
+The outline follows the rule of section 16.1, with the derivative's macros
+and the cell area of its first full synthesis. That synthesis of the 8-bank
+copy gave 22,961 cells, 9,879 of them registers, and an area of
+10,467.4 um² including 6,358.2 um² of macros, so C = 4,109.2 um². The
+16-bank synthesis of the same patched RTL gives 28,353 cells.
+
+::
+
+   macro area  = 8 x (16.72 x 42.0) + 4 x (6.08 x 11.2) + 2 x (8.36 x 28.0)
+               = 8 x 702.2 + 4 x 68.1 + 2 x 234.1 = 6,358 um²
+
+   A           = (4,109.2 + 6,358.2) / 0.47 = 22,271 um²
+
+The core must hold at least A. The die is a 3.5:1 rectangle whose height is
+a multiple of 2.16 um, and the core lies 2.16 um inside the die on every
+side. A die 82.08 um high gives a core of 282.96 x 77.76 um (22,003 um²),
+which is less than A. The next height, 84.24 um, gives the outline below,
+which is 45.1% full at the start.
+
+=========  ===================  ==========
+Item       Size (um)            Area (um²)
+=========  ===================  ==========
+Die        294.84 x 84.24       24,837
+Core       290.52 x 79.92       23,218
+=========  ===================  ==========
+
+The core is 79.92 um high, too low for two bank rows of 42 um and a channel
+between them, so each side holds one row of two bank pairs (section 21.6).
