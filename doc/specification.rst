@@ -1493,3 +1493,220 @@ Core       290.52 x 79.92       23,218
 
 The core is 79.92 um high, too low for two bank rows of 42 um and a channel
 between them, so each side holds one row of two bank pairs (section 21.6).
+
+21.6 Floorplan
+--------------
+
+The derivative keeps the 3.5:1 outline and the edges of the 16-bank block,
+with ports 0 and 1 on the north edge, ports 2 and 3 on the south edge, the
+link and ``stall`` on the west edge and the scan pins on the east edge. The
+eight banks lie in one row across the middle of the height, banks 0 to 3
+west and banks 4 to 7 east of the centre column, as sketched below with
+the x positions of the frozen die.
+
+::
+
+   y = 84.24 +--------+----------------------+---------------+----------------------+---+
+             | west   |     north strip      | port 0 port 1 |     north strip      | s |
+   y = 63.12 | end    +----------------------+  tag    tag   +----------------------+ c |
+             | link   | [b0|ch|b1][b2|ch|b3] |  lookups,     | [b4|ch|b5][b6|ch|b7] | a |
+             | config |       bank row       |  crossbar     |       bank row       | n |
+   y = 21.12 | miss   +----------------------+  core, slots  +----------------------+   |
+             | queue  |     south strip      |  tag    tag   |     south strip      |   |
+             | stall  |                      | port 2 port 3 |                      |   |
+       y = 0 +--------+----------------------+---------------+----------------------+---+
+             0      45.36                 138.59          194.05                287.28 294.84
+
+The regions in x are listed below. The core starts 2.16 um inside the die,
+so the west end holds 43.2 um of core, and a margin of 2.16 um lies between
+the east strip and the east edge of the die.
+
+===============  ================  ==========  =======================================================
+Region           x (um)            Width (um)  Contents
+===============  ================  ==========  =======================================================
+west end         0 to 45.36        45.36       Link receive and transmit, configuration, miss handler,
+                                               both queue macros, stall and ``step_enable`` registers
+west bank group  45.36 to 138.59   93.23       Banks 0 to 3, one row of two pairs
+centre column    138.59 to 194.05  55.46       Port input and output registers, tag macros, lookups,
+                                               tag state, staging, crossbar core, return slots
+east bank group  194.05 to 287.28  93.23       Banks 4 to 7, one row of two pairs
+east strip       287.28 to 292.68  5.4         Scan pins and the ends of the chains
+===============  ================  ==========  =======================================================
+
+In y the bank row occupies 21.12 to 63.12 um. The north strip (63.12 to
+82.08 um) and the south strip (2.16 to 21.12 um) are 18.96 um high each.
+They hold the port registers under their pins and carry the buses along the
+block.
+
+The banks keep the pairing of section 12. Each pair is a mirrored west bank
+(MY, pins east) and an unrotated east bank (R0, pins west) face to face
+across a pin channel of 12.1 um, and the pair holds banks 2j and 2j + 1.
+Pairs are 2.16 um apart on their pin-free edges. The pin channels are
+capped at 55% placement density. The forward buses reach a pin channel
+from the strip on either side, so soft blockages keep both mouths of every
+pin channel free.
+
+The four tag macros sit in the centre column, one per port on the side of
+its pins, as in the 16-bank block. They stand 12.96 um from the core's
+north and south edges and 16.2 um apart about the midpoint of the column
+(166.32 um). The queue macros sit at the west end at x = 21.6 um, stacked
+about the middle of the height (42.12 um) with a gap of 2.16 um, with their
+pins facing east. Every macro has a halo of 0.54 um.
+
+The power grid is that of section 13 applied to one bank row. The M6
+straps run at the full pitch over both strips, and narrow, coarse M6 straps
+run over the bank row. The clock trunk runs east from the ``clk`` pin along
+the middle of the height, with taps at the west end, in each pin channel
+and in the centre column.
+
+21.7 Pin placement
+------------------
+
+The pins keep the order and layers of section 12.1, at offsets derived for
+the derivative's die. The groups on each edge are listed below, with
+offsets along the edge from the die's south-west corner.
+
+==========  ==================  ====  =====  ================  ==================
+Edge        Group               Pins  Layer  Pitch             Offsets (um)
+==========  ==================  ====  =====  ================  ==================
+north       port 0              166   M5     3 tracks, 0.144   142.284 to 166.044
+north       port 1              166   M5     3 tracks, 0.144   166.620 to 190.380
+south       port 2              166   M5     3 tracks, 0.144   142.284 to 166.044
+south       port 3              166   M5     3 tracks, 0.144   166.620 to 190.380
+west        link outbound       130   M4     4 tracks, 0.192   9.324 to 34.092
+west        controls            4     M4     24 tracks, 1.152  40.956 to 44.412
+west        link inbound        130   M4     4 tracks, 0.192   50.124 to 74.892
+east        scan                34    M4     one pair a chain  4.188 to 80.076
+==========  ==================  ====  =====  ================  ==================
+
+Each port counts outward from the midpoint of the centre column
+(166.32 um), ports 0 and 2 to the west and ports 1 and 3 to the east, in
+the order of section 12.1. Half the centre column is 27.73 um, which holds
+577 M5 tracks. With a gap of six tracks on each side of the midpoint, a
+pitch of three tracks places 166 pins over 501 tracks (24.0 um) and leaves
+two free tracks between pins. A pitch of four tracks would need
+6 + 165 x 4 = 666 tracks, more than the half holds.
+
+On the west edge, ``clk`` stands at the middle of the height (42.12 um), in
+line with the gap between the queue macros. ``rst_n`` is one step of 24
+tracks below it, and ``step_enable`` and ``stall`` one and two steps above,
+as in the 16-bank block. Half of the edge holds 877 M4 tracks, and a link
+group of 130 pins at four tracks takes 517 of them. The groups keep the 193
+tracks (9.3 um) from the corners that the 16-bank block keeps, so each
+starts 167 tracks (8.02 um) from the middle. The inbound group runs north
+and the outbound group south.
+
+On the east edge each chain has its ``scan_in`` ten tracks above and its
+``scan_out`` ten tracks below the middle of its band, chain c at
+2.16 + (c + 0.5) x 4.995 um. ``scan_en`` and ``test_mode`` stand ten tracks
+above and below the middle of the edge, between chains 7 and 8.
+
+The full order of the derivative, with the layer and offset of every pin,
+is generated from its LEF abstract in *Paging engine integration notes*.
+
+21.8 Sizes and margins
+----------------------
+
+The height of the core is the bank row and two strips,
+18.96 + 42.0 + 18.96 = 79.92 um. A bank group is two pairs of
+16.72 + 12.096 + 16.72 um with 2.16 um between them, 93.23 um, as in the
+16-bank block. The west end is sized to what it holds, 43.2 um of core, and
+the centre column takes the rest of the core's length,
+290.52 - 43.2 - 2 x 93.23 - 5.4 = 55.46 um. The centre column is about half
+as wide as in the 16-bank block and holds the same port logic, so its
+density is the floorplan's first risk and is checked on the trial
+placement (run 38). The strips are set by the height left over, and the channel
+width and its cap follow section 16.2, because a bank and its registers are
+the same at both sizes.
+
+The midpoint of the centre column lies 166.32 um from the west edge,
+against 208.44 um in the 16-bank block, and the farthest pin channel lies
+nearer to the centre column. Every distance that section 16.5 times from
+the centre column to a pin channel or to the west end is therefore shorter
+than at 16 banks.
+
+The trial placement of the frozen outline gave the figures below (run 38).
+The setup figure is taken with ideal clocks on a path that starts at a
+macro, so it is an estimate.
+
+===============================  ==========================================
+Figure                           Trial placement, run 38
+===============================  ==========================================
+Cells after detailed placement   28,514
+Utilization of the core          51.7%
+Setup WNS at SS                  +49.1 ps (est.), replay queue macro's read
+                                 data to its read pointer
+Hold WNS at FF before repair     -14.6 ps
+Global-route overflow            0
+SLVT cells                       4.4%
+===============================  ==========================================
+
+Hold is repaired at the clock tree and ECO stages as section 16.7 states,
+so the trial's hold figure before repair is not a margin.
+
+21.9 Spare cells
+----------------
+
+The spare cells follow section 19. The need is the 1.06 GHz census of
+section 19.1, and the reach is 24.5 um (section 19.3). That reach was
+derived at 800 ps, so it is conservative at 943 ps. Every control unit
+needs the whole census in reach and every other unit a quarter of it, as
+section 19.4 states, with the clusters of section 19.2.
+
+The trial placement holds the clusters listed below (run 38).
+
+===============================  ==========================================
+Clusters                         Count
+===============================  ==========================================
+In two lines along the strips    22
+For units short of the need      45
+Total                            67
+Spares                           2,010
+Share of cells                   7.3% of the 27,395 cells at that stage
+===============================  ==========================================
+
+The spare reach check runs on the derivative's final DEF and takes its list
+of units from the design, so that it judges banks 0 to 7 and no bank that
+the derivative lacks.
+
+21.10 Targets
+-------------
+
+Every limit of the 1.06 GHz grade holds for the derivative, and none is
+relaxed. The targets are listed below.
+
+==========================  ==============================================================
+Target                      Limit
+==========================  ==============================================================
+Clock, ``func``             943 ps (1.06 GHz), setup at SS (0.63 V, 100 C)
+Uncertainty and variation   28 ps setup, 8 ps hold, 5% OCV
+Hold                        Closed at SS and at FF
+Clock, ``shift``            10 ns (100 MHz)
+Port budgets                Those of section 11 (377 ps, 424 ps, 519 ps)
+Static IR drop              At most 3% per rail, with 3.5 mW per frame bank and 1 mW per
+                            tag or queue macro
+Layers                      Signals and clocks on M1 to M7
+SLVT                        At most 35% of cells
+Hit throughput              At least 270 Gb/s on the sustained workload
+Hit latency                 At most 7 cycles, the same for every bank
+Stall latency               At most 4 cycles
+Miss cost on the link       32 link cycles per clean miss and 64 per dirty miss, beyond
+                            the board latency
+Outline                     The die of section 21.11, as a goal on ``die_area_um2``
+==========================  ==============================================================
+
+21.11 RTL freeze
+----------------
+
+The derivative's RTL is frozen with the outline of section 21.5, a die of
+294.84 x 84.24 um (24,837 um²) and a core of 290.52 x 79.92 um
+(23,218 um²). The outline never grows after the freeze. It joins the
+derivative's limits as a goal on ``die_area_um2``, and a floorplan that
+cannot close inside it is redesigned from the data flow.
+
+21.12 Results of the first full pass
+------------------------------------
+
+The figures of the derivative's first full pass, from synthesis to
+sign-off, are given in the run record of run 39 and in the README, together
+with the bank conflict rate of the random runs at both sizes.
