@@ -109,16 +109,17 @@ The tag macro row of a set holds two 23-bit fields, way 0 in bits 22:0 and
 way 1 in bits 45:23. With 16 banks the top bit of each field is zero.
 
 The sizing parameter ``NUM_BANKS`` takes 8 or 16, because the word interleave
-is taken from address bits. Only 16 banks are built. With 8 banks the bank is
-bits 5:3, the row within the frame is bits 8:6, and there are 32 frames in
-16 sets (bits 12:9) with a 23-bit tag (bits 35:13). Capacity halves and the
-bank conflict rate doubles for random addresses.
+is taken from address bits. Both counts are built. The main block ``pge``
+has 16 banks, and the eight-bank derivative ``pge_8banks`` is a second block
+for a chip that needs less page capacity per quadrant (section 21). With 8
+banks capacity halves and the bank conflict rate doubles for random
+addresses. The derivative's address fields are given in section 21.1.
 
-The count was set from the trial synthesis. At 16 banks the RTL synthesizes
-to 27,700 cells and the routed design holds 42,337, below the planned 48,000.
-Eight banks would remove about half of the bank registers, crossbar lanes and
-macros and move the count further away, so ``NUM_BANKS`` stays at 16. The
-difference from the plan is not made up by added logic.
+The count of the main block was set from the trial synthesis. At 16 banks the
+RTL synthesizes to 27,700 cells and the routed design holds 42,337, below the
+planned 48,000. Eight banks would remove about half of the bank registers,
+crossbar lanes and macros and move the count further away, so the main block
+keeps 16 banks. The difference from the plan is not made up by added logic.
 
 4. Hit pipeline
 ===============
@@ -522,9 +523,9 @@ to the pins. The pin channels are capped at 55% placement density, and soft
 blockages keep the mouths of the pin channels free where the forward buses
 turn into them.
 
-At 8 banks the outline is between 81 and 88 um high for 4,500 to 6,500 um² of
-cells, which is too low for two bank rows and a channel. Each side then holds
-one row of two bank pairs.
+At 8 banks the outline is too low for two bank rows and a channel, so each
+side holds one row of two bank pairs. That floorplan is the eight-bank
+derivative's and is given in section 21.6.
 
 12.1 Pin placement
 ------------------
