@@ -589,3 +589,39 @@ depend on it.
        rise of ``stall`` until its fall.
    * - Fill writes and the hit pipeline
      - Cannot meet. Fills run while the hit pipeline is empty.
+
+10. Eight-bank derivative
+=========================
+
+The eight-bank derivative ``pge_8banks`` (*Paging engine specification*,
+section 21) has the ports of this document with the same names, widths,
+directions, edges and layers. Its capture and release rules, request order,
+link packets, configuration, status register with the saturation flags,
+reset, latencies and miss costs are those of sections 2 to 9. It is built
+at 1.06 GHz only, so the budgets of section 1 apply at 943 ps.
+
+The derivative differs at the ports only in its capacity and its bank
+conflict rate. The fields that set them are listed below.
+
+=========================  =========================  =========================
+Item                       ``pge``                    ``pge_8banks``
+=========================  =========================  =========================
+Frames                     64, in 32 sets of 2 ways   32, in 16 sets of 2 ways
+Capacity                   32 KB                      16 KB
+Bank                       Address bits 6:3           Address bits 5:3
+Set                        Address bits 13:9          Address bits 12:9
+Tag                        Address bits 35:14         Address bits 35:13
+=========================  =========================  =========================
+
+In the derivative, case 2 of the queue decision (section 4) compares
+address bits 5:3, so a request is queued when it shares those bits with a
+lower-numbered port's request of the same cycle. With random addresses such
+conflicts are twice as frequent as in ``pge``. Every outcome of section 9
+holds with the fields above. The page number (bits 35:9), the window, the
+board address and the word order of the data beats are unchanged.
+
+The pins stand in the same order on each edge, but at other offsets,
+because the derivative's die is 294.84 x 84.24 um. The offsets are given in
+*Paging engine specification*, section 21.7, and in the pin order
+generated from the derivative's LEF abstract in *Paging engine integration
+notes*.
