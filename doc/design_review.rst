@@ -533,3 +533,120 @@ changed as stated.
      - ``make change-cone-timing`` of both grades, the record rows in
        ``runs/signoff.csv``, and scan shift through all 16 chains of both
        changes' netlists (runs/35_change_signoff.rst)
+
+6. Review of the eight-bank derivative
+======================================
+
+The plan of release 1.6, the eight-bank derivative ``pge_8banks``
+(*Paging engine specification*, section 21), was reviewed once against the
+project at release 1.5. The review found that the RTL's units already
+follow ``NUM_BANKS`` and that the hit and stall paths keep their depth at
+8 banks. The four serious and five minor findings below were accepted, and
+the plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 34 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - Serious
+     - The first plan kept the 16-bank height of 103.68 um and took the
+       length from 47%, about 210 x 103.68 um. That outline is 2.0:1, while
+       the requirements ask for 3.5:1 and the floorplan check in CI accepts
+       no ratio outside 3.5 ± 0.01.
+     - The derivative keeps 3.5:1 and 47% by the rule of the
+       specification's section 16.1. Each side holds one row of two bank
+       pairs across the middle of the height, the port registers stand in
+       strips north and south of it, and the derivative has its own pin
+       table with the pitch derived on each edge.
+     - Floorplan check (``make check-floorplan BANKS=8``) at 3.5:1 on the
+       derivative's placed design; trial placement, run 38, with the centre
+       column's density
+   * - D2
+     - Serious
+     - The length was taken as A / 103.68 with A a core area. The core is
+       then 205.68 x 99.36 um and starts 50.2% full, outside the floorplan
+       check's band, and the outline would be frozen that way.
+     - The core holds at least A, the die height is a multiple of 2.16 um
+       and the core lies 2.16 um inside the die, as the specification's
+       section 16.1 states.
+     - Outline derivation in the specification's section 21.5 from the
+       first 8-bank synthesis; floorplan check's utilization band
+   * - D3
+     - Serious
+     - The sustained workload preloads 64 pages over sets 0 to 31, built by
+       ``make_page`` with a 5-bit set. With 16 sets four pages compete for
+       each set of two ways, half of the steady phase misses, ``stall``
+       rises in the hit window and the hit throughput falls far below
+       270 Gb/s. Rows are drawn from 4, so rows 4 to 7 of an 8-row frame
+       are never used.
+     - The preload and the pool hold twice as many pages as there are sets,
+       built from the set field of the size. Rows are drawn from every row
+       of a frame, the distinct-bank helper uses the bank field of the size,
+       and the conflict-free pattern is chosen for 8 banks.
+     - Sustained workload at 8 banks: ``hit_gbps`` of at least 270 with no
+       stall in the hit window, latency on all 8 banks (bench, run 39)
+   * - D4
+     - Serious
+     - No SHA-256 of release 1.4's base layouts or release 1.5's change
+       was committed, so a rebuild had nothing to be compared with. A base
+       moved by one snap step would become the change's start, the frozen
+       check would compare it with itself and pass, and release 1.5 would
+       be signed off on base layers that differ from its masks.
+     - Before ``rtl/``, ``tb/``, ``flow/`` or the Makefile changes, the
+       SHA-256 of both grades' base (timing ECO DEF and netlist) and change
+       (final DEF and netlist) is committed from a build of commit ce26785.
+       Both 16-bank builds stop on a mismatch, with a case that must fail,
+       and the sums are never renewed to make a build pass.
+     - Checksums ``eco/checksums/*.sha256`` from a clean build of commit
+       ce26785 (run 37), checked by ``make finish`` of each 16-bank flow
+       folder; case ``make release-sums-case``
+   * - D5
+     - Minor
+     - At the first outline the centre column is 49.8 um wide, at about 76%
+       local density, and 166 pins on each half of it need a pitch of three
+       tracks. The 16-bank pin offsets, up to 256 um, lie off the
+       derivative's die.
+     - The west end is sized to its contents and the centre column takes
+       the rest. The derivative has its own pin table with the pitch
+       derived on each edge.
+     - Trial placement's density map and pin table, run 38
+   * - D6
+     - Minor
+     - ``random_requests`` marks banks on ``word[3:0]``. At 8 banks word 11
+       looks free after bank 3 is taken, so the flush case of R1 gets
+       queued writes and no longer tests what it should.
+     - Banks are marked on the bank field of the size.
+     - Random and config runs at 8 banks (bench)
+   * - D7
+     - Minor
+     - With ``BANKS=8`` at 1.06 GHz make still uses ``build/flow``,
+       ``signoff/pge.toml`` and ``build/change/src``, and the stage stamps
+       hash files only. An 8-bank run can then overwrite the frozen start
+       of release 1.5's change.
+     - The flow folder, the patched copy, the top name and the sign-off
+       configuration follow from the bank count, and the count is stamped.
+     - Both sizes built in one tree with the 16-bank checksums matching
+       afterwards (run 37 and run 39)
+   * - D8
+     - Minor
+     - The level has no spare census, and the reach check lists
+       ``bank[0..15]``.
+     - The 1.06 GHz census is the need and 24.5 um the reach. The reach
+       check takes its list of units from the design.
+     - Spare reach check on the derivative's final DEF, unit list from the
+       design
+   * - D9
+     - Minor
+     - Both blocks would carry the cell name ``pge`` in the LEF, Liberty,
+       GDS and netlist.
+     - The derivative's top is ``pge_8banks``, and each of its views is
+       checked for that name.
+     - Views of the derivative named ``pge_8banks``, checked by the
+       sign-off's views and by the LEF, Liberty, GDS and netlist names
+       (run 39)
