@@ -117,8 +117,9 @@ Where a later finding changed an earlier fix, the earlier row says so.
      - At 8 banks the outline is about 88 um high, and two 42 um bank rows
        leave a channel of 4 to 6 um.
      - At 8 banks each side holds one row of two bank pairs.
-     - Floorplan run at the bank count chosen after trial synthesis (16 is
-       built, and the 8-bank floorplan is not run)
+     - Floorplan run at the bank count chosen after trial synthesis (16 for
+       the main block), and the 8-bank floorplan of the derivative
+       (section 6, D1)
    * - R11
      - Minor
      - The SRAM views need 50 ps of hold at FF, and a flop beside a macro
