@@ -1429,7 +1429,7 @@ cycle fall in one bank twice as often as at 16 banks, and every such
 conflict queues a request and stalls the emulation (section 6). The
 sustained workload has no conflicts, so its hit throughput is that of the
 16-bank block, 4 x 64 bits x 1.06 GHz = 271 Gb/s. The conflict rate is
-reported by the random runs at each size, section 21.12.
+reported by the random runs at each size (section 21.12).
 
 21.4 Build
 ----------
@@ -1608,17 +1608,16 @@ is generated from its LEF abstract in *Paging engine integration notes*.
 21.8 Sizes and margins
 ----------------------
 
-The height of the core is the bank row and two strips,
-18.96 + 42.0 + 18.96 = 79.92 um. A bank group is two pairs of
-16.72 + 12.096 + 16.72 um with 2.16 um between them, 93.23 um, as in the
-16-bank block. The west end is sized to what it holds, 43.2 um of core, and
+The core is 79.92 um high, which holds the bank row of 42.0 um and two
+strips of 18.96 um. A bank group is two pairs of 16.72 + 12.096 + 16.72 um
+with 2.16 um between them, 93.23 um, as in the 16-bank block, since a bank,
+its pin channel and the channel's density cap (section 16.2) are the same
+at both sizes. The west end is sized to what it holds, 43.2 um of core, and
 the centre column takes the rest of the core's length,
 290.52 - 43.2 - 2 x 93.23 - 5.4 = 55.46 um. The centre column is about half
 as wide as in the 16-bank block and holds the same port logic, so its
-density is the floorplan's first risk and is checked on the trial
-placement (run 38). The strips are set by the height left over, and the channel
-width and its cap follow section 16.2, because a bank and its registers are
-the same at both sizes.
+density is the floorplan's first risk. It is checked on the trial
+placement (run 38).
 
 The midpoint of the centre column lies 166.32 um from the west edge,
 against 208.44 um in the 16-bank block, and the farthest pin channel lies
