@@ -584,14 +584,15 @@ the plan was changed as stated.
        ``make_page`` with a 5-bit set. With 16 sets four pages compete for
        each set of two ways, half of the steady phase misses, ``stall``
        rises in the hit window and the hit throughput falls far below
-       270 Gb/s. Rows are drawn from 4, so rows 4 to 7 of an 8-row frame
-       are never used.
+       270 Gb/s. Rows are drawn from the first 4 of a frame, so rows 4 to 7
+       of an 8-row frame are never used.
      - The preload and the pool hold twice as many pages as there are sets,
        built from the set field of the size. Rows are drawn from every row
-       of a frame, the distinct-bank helper uses the bank field of the size,
-       and the conflict-free pattern is chosen for 8 banks.
-     - Sustained workload at 8 banks: ``hit_gbps`` of at least 270 with no
-       stall in the hit window, latency on all 8 banks (bench, run 39)
+       of a frame, the distinct-bank function uses the bank field of the
+       size, and the conflict-free pattern is chosen for 8 banks.
+     - Sustained workload at 8 banks, with ``hit_gbps`` of at least 270, no
+       stall in the hit window and the latency of all 8 banks (bench, run
+       39)
    * - D4
      - Serious
      - No SHA-256 of release 1.4's base layouts or release 1.5's change
