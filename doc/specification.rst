@@ -109,16 +109,17 @@ The tag macro row of a set holds two 23-bit fields, way 0 in bits 22:0 and
 way 1 in bits 45:23. With 16 banks the top bit of each field is zero.
 
 The sizing parameter ``NUM_BANKS`` takes 8 or 16, because the word interleave
-is taken from address bits. Only 16 banks are built. With 8 banks the bank is
-bits 5:3, the row within the frame is bits 8:6, and there are 32 frames in
-16 sets (bits 12:9) with a 23-bit tag (bits 35:13). Capacity halves and the
-bank conflict rate doubles for random addresses.
+is taken from address bits. Both counts are built. The main block ``pge``
+has 16 banks, and the eight-bank derivative ``pge_8banks`` is a second block
+for a chip that needs less page capacity per quadrant (section 21). With 8
+banks capacity halves and the bank conflict rate doubles for random
+addresses. The derivative's address fields are given in section 21.1.
 
-The count was set from the trial synthesis. At 16 banks the RTL synthesizes
-to 27,700 cells and the routed design holds 42,337, below the planned 48,000.
-Eight banks would remove about half of the bank registers, crossbar lanes and
-macros and move the count further away, so ``NUM_BANKS`` stays at 16. The
-difference from the plan is not made up by added logic.
+The count of the main block was set from the trial synthesis. At 16 banks the
+RTL synthesizes to 27,700 cells and the routed design holds 42,337, below the
+planned 48,000. Eight banks would remove about half of the bank registers,
+crossbar lanes and macros and move the count further away, so the main block
+keeps 16 banks. The difference from the plan is not made up by added logic.
 
 4. Hit pipeline
 ===============
@@ -522,9 +523,9 @@ to the pins. The pin channels are capped at 55% placement density, and soft
 blockages keep the mouths of the pin channels free where the forward buses
 turn into them.
 
-At 8 banks the outline is between 81 and 88 um high for 4,500 to 6,500 um² of
-cells, which is too low for two bank rows and a channel. Each side then holds
-one row of two bank pairs.
+At 8 banks the outline is too low for two bank rows and a channel, so each
+side holds one row of two bank pairs. That floorplan is the eight-bank
+derivative's and is given in section 21.6.
 
 12.1 Pin placement
 ------------------
@@ -1365,3 +1366,347 @@ The spares left for a next change are reported by ``make spare-left`` on
 the change's final DEF against the census. This report is no pass: the
 reach check on the base layout remains the judged check and a
 prerequisite of the base's sign-off.
+
+21. Eight-bank derivative
+=========================
+
+The eight-bank derivative ``pge_8banks`` is a second block built from the
+same RTL with ``NUM_BANKS`` = 8, for a chip that needs less page capacity
+per quadrant. It holds 8 frame banks, 32 frames and 16 KB, and it is built
+at 1.06 GHz only. Its level, top cell, LEF macro, Liberty cell, GDS top cell
+and netlist module are all named ``pge_8banks``, so that no view of it can
+be taken for the 16-bank block ``pge``. The 16-bank block of releases 1.4
+and 1.5 is unchanged and is still built from the same tree.
+
+The derivative has the function of release 1.5, the saturation flags of
+section 20 included. Its ports, pin names, cycle behaviour, link packets,
+configuration and status register are those of the 16-bank block, and what
+differs at the ports is given in *Paging engine interface*, section 10. The
+RTL's units follow ``NUM_BANKS``, and the hit pipeline of section 4 keeps
+its depth, so a hit returns 7 cycles after capture for every bank and the
+stall reaches its register 3 cycles after capture.
+
+21.1 Addressing
+---------------
+
+At 8 banks the fields of a port address are those below. Bits 2:0 are
+ignored as in section 3.
+
+============  =====  ================================================
+Field         Bits   Use
+============  =====  ================================================
+word in page  8:3    Bank = bits 5:3, row within the frame = bits 8:6
+set           12:9   One of 16 sets
+tag           35:13  23 bits, compared with both ways of the set
+page number   35:9   27 bits, checked against the window size
+============  =====  ================================================
+
+A frame is named by its set and way, frame = 2 x set + way, which gives 32
+frames. Frame f occupies rows 8f to 8f + 7 of every bank, so the bank row
+address is the frame number followed by address bits 8:6, and the 32 frames
+fill the 256 rows of a bank. A page spreads over all 8 banks, and
+consecutive words fall in consecutive banks. The same-bank compare of the
+queue decision (section 6) uses bits 5:3.
+
+21.2 Tag macros and frame state
+-------------------------------
+
+The tag macros stay ``fakeram_32x46``, one per port, because the kit has no
+shallower macro. The set index has 4 bits, so 16 of the 32 rows are used
+and the top bit of the row address is tied low. A row holds way 0 in bits
+22:0 and way 1 in bits 45:23 as in section 3, and with a 23-bit tag every
+bit of both fields is used.
+
+The valid, dirty and LRU flops of the tag state cover 32 frames in 16 sets.
+A flush or an invalidate acts on those 32 frames.
+
+21.3 Capacity and bank conflicts
+--------------------------------
+
+The derivative holds 32 frames of 512 bytes, 16 KB, which is half the
+capacity of the 16-bank block. With random addresses two requests of one
+cycle fall in one bank twice as often as at 16 banks, and every such
+conflict queues a request and stalls the emulation (section 6). The
+sustained workload has no conflicts, so its hit throughput is that of the
+16-bank block, 4 x 64 bits x 1.06 GHz = 271 Gb/s. The conflict rate is
+reported by the random runs at each size (section 21.12).
+
+21.4 Build
+----------
+
+The bank count and the top name are chosen at build time, by ``make
+BANKS=8``, from one committed settings file, ``flow/size_8banks.mk``. Make
+writes a copy of ``rtl/`` and ``tb/``, applies ``eco/saturation_flags.patch``
+to it as for the 16-bank change, sets ``NUM_BANKS`` to 8 and renames the top
+to ``pge_8banks``. The bench's bank count is set in the bench's own
+package, apart from the RTL's, from the same build-time choice. Every
+generated file states that it is generated and by what. ``rtl/`` and
+``tb/`` stay as the frozen 16-bank design has them.
+
+The derivative has the build folders listed below. The bank count is part
+of what every stage stamp hashes, so a build of one size can neither reuse
+nor overwrite a database of the other.
+
+==============================  ==================================================
+Folder                          Contents
+==============================  ==================================================
+``build/change_8banks/src``     Generated copy of ``rtl/`` and ``tb/`` with the
+                                patch, at 8 banks
+``build/flow_8banks``           Synthesis and layout stages
+``build/signoff/pge_8banks``    Sign-off output
+==============================  ==================================================
+
+At 8 banks the bench runs every test of the 16-bank bench. Its reference
+model follows the fields of section 21.1. The sustained workload preloads
+two pages for each of the 16 sets, built from the set field of the size,
+draws rows from all 8 rows of a frame and drives all 8 banks from all four
+ports without conflict. Requests are counted as meeting in one bank on the
+bank field of the size.
+
+21.5 Outline
+------------
+
+The outline follows the rule of section 16.1, with the derivative's macros
+and the cell area of its first full synthesis. That synthesis of the 8-bank
+copy gave 22,961 cells, 9,879 of them registers, and an area of
+10,467.4 um² including 6,358.2 um² of macros, so C = 4,109.2 um². The
+16-bank synthesis of the same patched RTL gives 28,353 cells.
+
+::
+
+   macro area  = 8 x (16.72 x 42.0) + 4 x (6.08 x 11.2) + 2 x (8.36 x 28.0)
+               = 8 x 702.2 + 4 x 68.1 + 2 x 234.1 = 6,358 um²
+
+   A           = (4,109.2 + 6,358.2) / 0.47 = 22,271 um²
+
+The core must hold at least A. The die is a 3.5:1 rectangle whose height is
+a multiple of 2.16 um, and the core lies 2.16 um inside the die on every
+side. A die 82.08 um high gives a core of 282.96 x 77.76 um (22,003 um²),
+which is less than A. The next height, 84.24 um, gives the outline below,
+which is 45.1% full at the start.
+
+=========  ===================  ==========
+Item       Size (um)            Area (um²)
+=========  ===================  ==========
+Die        294.84 x 84.24       24,837
+Core       290.52 x 79.92       23,218
+=========  ===================  ==========
+
+The core is 79.92 um high, too low for two bank rows of 42 um and a channel
+between them, so each side holds one row of two bank pairs (section 21.6).
+
+21.6 Floorplan
+--------------
+
+The derivative keeps the 3.5:1 outline and the edges of the 16-bank block,
+with ports 0 and 1 on the north edge, ports 2 and 3 on the south edge, the
+link and ``stall`` on the west edge and the scan pins on the east edge. The
+eight banks lie in one row across the middle of the height, banks 0 to 3
+west and banks 4 to 7 east of the centre column, as sketched below with
+the x positions of the frozen die.
+
+::
+
+   y = 84.24 +--------+----------------------+---------------+----------------------+---+
+             | west   |     north strip      | port 0 port 1 |     north strip      | s |
+   y = 63.12 | end    +----------------------+  tag    tag   +----------------------+ c |
+             | link   | [b0|ch|b1][b2|ch|b3] |  lookups,     | [b4|ch|b5][b6|ch|b7] | a |
+             | config |       bank row       |  crossbar     |       bank row       | n |
+   y = 21.12 | miss   +----------------------+  core, slots  +----------------------+   |
+             | queue  |     south strip      |  tag    tag   |     south strip      |   |
+             | stall  |                      | port 2 port 3 |                      |   |
+       y = 0 +--------+----------------------+---------------+----------------------+---+
+             0      45.36                 138.59          194.05                287.28 294.84
+
+The regions in x are listed below. The core starts 2.16 um inside the die,
+so the west end holds 43.2 um of core, and a margin of 2.16 um lies between
+the east strip and the east edge of the die.
+
+===============  ================  ==========  =======================================================
+Region           x (um)            Width (um)  Contents
+===============  ================  ==========  =======================================================
+west end         0 to 45.36        45.36       Link receive and transmit, configuration, miss handler,
+                                               both queue macros, stall and ``step_enable`` registers
+west bank group  45.36 to 138.59   93.23       Banks 0 to 3, one row of two pairs
+centre column    138.59 to 194.05  55.46       Port input and output registers, tag macros, lookups,
+                                               tag state, staging, crossbar core, return slots
+east bank group  194.05 to 287.28  93.23       Banks 4 to 7, one row of two pairs
+east strip       287.28 to 292.68  5.4         Scan pins and the ends of the chains
+===============  ================  ==========  =======================================================
+
+In y the bank row occupies 21.12 to 63.12 um. The north strip (63.12 to
+82.08 um) and the south strip (2.16 to 21.12 um) are 18.96 um high each.
+They hold the port registers under their pins and carry the buses along the
+block.
+
+The banks keep the pairing of section 12. Each pair is a mirrored west bank
+(MY, pins east) and an unrotated east bank (R0, pins west) face to face
+across a pin channel of 12.1 um, and the pair holds banks 2j and 2j + 1.
+Pairs are 2.16 um apart on their pin-free edges. The pin channels are
+capped at 55% placement density. The forward buses reach a pin channel
+from the strip on either side, so soft blockages keep both mouths of every
+pin channel free.
+
+The four tag macros sit in the centre column, one per port on the side of
+its pins, as in the 16-bank block. They stand 12.96 um from the core's
+north and south edges and 16.2 um apart about the midpoint of the column
+(166.32 um). The queue macros sit at the west end at x = 21.6 um, stacked
+about the middle of the height (42.12 um) with a gap of 2.16 um, with their
+pins facing east. Every macro has a halo of 0.54 um.
+
+The power grid is that of section 13 applied to one bank row. The M6
+straps run at the full pitch over both strips, and narrow, coarse M6 straps
+run over the bank row. The clock trunk runs east from the ``clk`` pin along
+the middle of the height, with taps at the west end, in each pin channel
+and in the centre column.
+
+21.7 Pin placement
+------------------
+
+The pins keep the order and layers of section 12.1, at offsets derived for
+the derivative's die. The groups on each edge are listed below, with
+offsets along the edge from the die's south-west corner.
+
+==========  ==================  ====  =====  ================  ==================
+Edge        Group               Pins  Layer  Pitch             Offsets (um)
+==========  ==================  ====  =====  ================  ==================
+north       port 0              166   M5     3 tracks, 0.144   142.284 to 166.044
+north       port 1              166   M5     3 tracks, 0.144   166.620 to 190.380
+south       port 2              166   M5     3 tracks, 0.144   142.284 to 166.044
+south       port 3              166   M5     3 tracks, 0.144   166.620 to 190.380
+west        link outbound       130   M4     4 tracks, 0.192   9.324 to 34.092
+west        controls            4     M4     24 tracks, 1.152  40.956 to 44.412
+west        link inbound        130   M4     4 tracks, 0.192   50.124 to 74.892
+east        scan                34    M4     one pair a chain  4.188 to 80.076
+==========  ==================  ====  =====  ================  ==================
+
+Each port counts outward from the midpoint of the centre column
+(166.32 um), ports 0 and 2 to the west and ports 1 and 3 to the east, in
+the order of section 12.1. Half the centre column is 27.73 um, which holds
+577 M5 tracks. With a gap of six tracks on each side of the midpoint, a
+pitch of three tracks places 166 pins over 501 tracks (24.0 um) and leaves
+two free tracks between pins. A pitch of four tracks would need
+6 + 165 x 4 = 666 tracks, more than the half holds.
+
+On the west edge, ``clk`` stands at the middle of the height (42.12 um), in
+line with the gap between the queue macros. ``rst_n`` is one step of 24
+tracks below it, and ``step_enable`` and ``stall`` one and two steps above,
+as in the 16-bank block. Half of the edge holds 877 M4 tracks, and a link
+group of 130 pins at four tracks takes 517 of them. The groups keep the 193
+tracks (9.3 um) from the corners that the 16-bank block keeps, so each
+starts 167 tracks (8.02 um) from the middle. The inbound group runs north
+and the outbound group south.
+
+On the east edge each chain has its ``scan_in`` ten tracks above and its
+``scan_out`` ten tracks below the middle of its band, chain c at
+2.16 + (c + 0.5) x 4.995 um. ``scan_en`` and ``test_mode`` stand ten tracks
+above and below the middle of the edge, between chains 7 and 8.
+
+The full order of the derivative, with the layer and offset of every pin,
+is generated from its LEF abstract in *Paging engine integration notes*.
+
+21.8 Sizes and margins
+----------------------
+
+The core is 79.92 um high, which holds the bank row of 42.0 um and two
+strips of 18.96 um. A bank group is two pairs of 16.72 + 12.096 + 16.72 um
+with 2.16 um between them, 93.23 um, as in the 16-bank block, since a bank,
+its pin channel and the channel's density cap (section 16.2) are the same
+at both sizes. The west end is sized to what it holds, 43.2 um of core, and
+the centre column takes the rest of the core's length,
+290.52 - 43.2 - 2 x 93.23 - 5.4 = 55.46 um. The centre column is about half
+as wide as in the 16-bank block and holds the same port logic, so its
+density is the floorplan's first risk. It is checked on the trial
+placement (run 38).
+
+The midpoint of the centre column lies 166.32 um from the west edge,
+against 208.44 um in the 16-bank block, and the farthest pin channel lies
+nearer to the centre column. Every distance that section 16.5 times from
+the centre column to a pin channel or to the west end is therefore shorter
+than at 16 banks.
+
+The trial placement of the frozen outline gave the figures below (run 38).
+The setup figure is taken with ideal clocks on a path that starts at a
+macro, so it is an estimate.
+
+===============================  ==========================================
+Figure                           Trial placement, run 38
+===============================  ==========================================
+Cells after detailed placement   28,514
+Utilization of the core          51.7%
+Setup WNS at SS                  +49.1 ps (est.), replay queue macro's read
+                                 data to its read pointer
+Hold WNS at FF before repair     -14.6 ps
+Global-route overflow            0
+SLVT cells                       4.4%
+===============================  ==========================================
+
+Hold is repaired at the clock tree and ECO stages as section 16.7 states,
+so the trial's hold figure before repair is not a margin.
+
+21.9 Spare cells
+----------------
+
+The spare cells follow section 19. The need is the 1.06 GHz census of
+section 19.1, and the reach is 24.5 um (section 19.3). That reach was
+derived at 800 ps, so it is conservative at 943 ps. Every control unit
+needs the whole census in reach and every other unit a quarter of it, as
+section 19.4 states, with the clusters of section 19.2.
+
+The trial placement holds the clusters listed below (run 38).
+
+===============================  ==========================================
+Clusters                         Count
+===============================  ==========================================
+In two lines along the strips    22
+For units short of the need      45
+Total                            67
+Spares                           2,010
+Share of cells                   7.3% of the 27,395 cells at that stage
+===============================  ==========================================
+
+The spare reach check runs on the derivative's final DEF and takes its list
+of units from the design, so that it judges banks 0 to 7 and no bank that
+the derivative lacks.
+
+21.10 Targets
+-------------
+
+Every limit of the 1.06 GHz grade holds for the derivative, and none is
+relaxed. The targets are listed below.
+
+==========================  ==============================================================
+Target                      Limit
+==========================  ==============================================================
+Clock, ``func``             943 ps (1.06 GHz), setup at SS (0.63 V, 100 C)
+Uncertainty and variation   28 ps setup, 8 ps hold, 5% OCV
+Hold                        Closed at SS and at FF
+Clock, ``shift``            10 ns (100 MHz)
+Port budgets                Those of section 11 (377 ps, 424 ps, 519 ps)
+Static IR drop              At most 3% per rail, with 3.5 mW per frame bank and 1 mW per
+                            tag or queue macro
+Layers                      Signals and clocks on M1 to M7
+SLVT                        At most 35% of cells
+Hit throughput              At least 270 Gb/s on the sustained workload
+Hit latency                 At most 7 cycles, the same for every bank
+Stall latency               At most 4 cycles
+Miss cost on the link       32 link cycles per clean miss and 64 per dirty miss, beyond
+                            the board latency
+Outline                     The die of section 21.11, as a goal on ``die_area_um2``
+==========================  ==============================================================
+
+21.11 RTL freeze
+----------------
+
+The derivative's RTL is frozen with the outline of section 21.5, a die of
+294.84 x 84.24 um (24,837 um²) and a core of 290.52 x 79.92 um
+(23,218 um²). The outline never grows after the freeze. It joins the
+derivative's limits as a goal on ``die_area_um2``, and a floorplan that
+cannot close inside it is redesigned from the data flow.
+
+21.12 Results of the first full pass
+------------------------------------
+
+The figures of the derivative's first full pass, from synthesis to
+sign-off, are given in the run record of run 39 and in the README, together
+with the bank conflict rate of the random runs at both sizes.
