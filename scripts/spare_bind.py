@@ -278,11 +278,11 @@ def main():
         reached = spare_reach.units_in_reach(layout, unused, arguments.reach)
         for spare in unused:
             spare.centre_um = (spare.centre[0] / (2.0 * layout.dbu), spare.centre[1] / (2.0 * layout.dbu))
-        have = {unit: dict.fromkeys(spare_reach.KIND_ORDER, 0) for unit in spare_reach.UNITS}
+        have = {unit: dict.fromkeys(spare_reach.KIND_ORDER, 0) for unit in layout.units}
         for spare in unused:
             for unit in reached[spare.name]:
                 have[unit][spare.kind] += 1
-        wanted = {unit: spare_reach.unit_need(unit, need) for unit in spare_reach.UNITS}
+        wanted = {unit: spare_reach.unit_need(unit, need) for unit in layout.units}
         places, registers = read_places(arguments.def_file, masters)
         bound, records, ideal = bind(mapped, places, registers, unused, reached, have, wanted, arguments.reach)
     except (BindError, OSError, ValueError, KeyError) as error:

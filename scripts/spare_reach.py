@@ -38,13 +38,10 @@ FLOP_DATA = {"sdfh": "D"}
 # ===========================================================================
 # Units
 # ===========================================================================
+# The control units are named, so that a layout without one fails. Every
+# other unit is taken from the cells of the layout and follows the bank count.
 CONTROL_UNITS = ["u_link_receive", "u_link_transmit", "u_configuration",
                  "u_miss_handler", "u_replay_queue", "u_stall_control"]
-OTHER_UNITS = (["u_reset_sync", "u_tag_state", "u_forward_crossbar", "u_return_crossbar"]
-               + [f"port[{port}].{name}" for port in range(4)
-                  for name in ("u_lookup", "u_port_input", "u_port_output")]
-               + [f"bank[{bank}].u_frame_bank" for bank in range(16)])
-UNITS = CONTROL_UNITS + OTHER_UNITS
 
 SPARE = re.compile(r"^spare_([^_]+)_(.+)$")
 DOT = re.compile(r"(?<!\\)\.")
@@ -66,6 +63,12 @@ def unit_of(name):
         if part.startswith("u_"):
             return unescape(".".join(parts[:index + 1]))
     return None
+
+
+def unit_order(unit):
+    """Units without an index first, then by name with indices as numbers"""
+    words = re.split(r"\[(\d+)\]", unit)
+    return (len(words) > 1, [(int(word), "") if index % 2 else (0, word) for index, word in enumerate(words)])
 
 
 def unit_need(unit, need):
@@ -189,6 +192,7 @@ class Layout:
         self.components = None
         self.nets = None
         self.cells = {}
+        self.units = []
         self.spares = {}
         self.ties = {}
         self.pin_net = {}
@@ -240,8 +244,6 @@ def add_component(layout, masters, words):
     unit = unit_of(name)
     if unit is None:
         return
-    if unit not in UNITS:
-        fail(f"{unescape(name)} belongs to {unit}, which is no unit of the block")
     layout.cells.setdefault(unit, []).append(centre_of(layout, masters, words, name, master))
 
 
@@ -353,6 +355,7 @@ def read_def(path, masters):
     for unit in CONTROL_UNITS:
         if unit not in layout.cells:
             fail(f"{path} holds no cell of control unit {unit}")
+    layout.units = CONTROL_UNITS + sorted(layout.cells.keys() - set(CONTROL_UNITS), key=unit_order)
     clusters = sorted({spare.cluster for spare in layout.spares.values()} - layout.ties.keys())
     if clusters:
         fail(f"spare cluster {clusters[0]} has no tie cell ({len(clusters)} clusters without one)")
@@ -406,7 +409,7 @@ def units_in_reach(layout, spares, reach):
     inner = int(limit // step) - 1
     outer = int(limit // step) + 1
     bins = {}
-    for index, unit in enumerate(UNITS):
+    for index, unit in enumerate(layout.units):
         for x, y in layout.cells.get(unit, ()):
             u, v = x + y, x - y
             bins.setdefault((u // step, v // step), {}).setdefault(index, []).append((u, v))
@@ -432,7 +435,7 @@ def units_in_reach(layout, spares, reach):
                 if index not in found and any(abs(pu - u) <= limit and abs(pv - v) <= limit
                                               for pu, pv in points):
                     found.add(index)
-        reached[spare.name] = {UNITS[index] for index in found}
+        reached[spare.name] = {layout.units[index] for index in found}
     return reached
 
 
@@ -444,20 +447,20 @@ class Parser(argparse.ArgumentParser):
         fail(message)
 
 
-def count_by_kind(spares, reached):
-    counts = {unit: dict.fromkeys(KIND_ORDER, 0) for unit in UNITS}
+def count_by_kind(units, spares, reached):
+    counts = {unit: dict.fromkeys(KIND_ORDER, 0) for unit in units}
     for spare in spares:
         for unit in reached[spare.name]:
             counts[unit][spare.kind] += 1
     return counts
 
 
-def used_lines(used, reached, width):
+def used_lines(units, used, reached, width):
     if not used:
         return ["no spare is used"]
-    counts = count_by_kind(used, reached)
+    counts = count_by_kind(units, used, reached)
     lines = [f"{'unit':<24}" + "".join(f"{kind:>{width}}" for kind in KIND_ORDER)]
-    for unit in UNITS:
+    for unit in units:
         if any(counts[unit].values()):
             lines.append(f"{unit:<24}" + "".join(f"{counts[unit][kind]:>{width}}" for kind in KIND_ORDER))
     lines.append(f"{'all spares':<24}" + "".join(f"{sum(spare.kind == kind for spare in used):>{width}}"
@@ -466,8 +469,8 @@ def used_lines(used, reached, width):
 
     # A used spare outside every unit's reach is listed too, with no unit
     for spare in used:
-        units = " ".join(unit for unit in UNITS if unit in reached[spare.name]) or "-"
-        lines.append(f"USED {spare.name} {spare.kind} {units}")
+        names = " ".join(unit for unit in units if unit in reached[spare.name]) or "-"
+        lines.append(f"USED {spare.name} {spare.kind} {names}")
     return lines
 
 
@@ -489,21 +492,15 @@ def main():
     layout = read_def(arguments.def_file, masters)
     unused, used = spare_use(layout, masters)
     reached = units_in_reach(layout, unused + used, arguments.reach)
-    have = count_by_kind(unused, reached)
+    have = count_by_kind(layout.units, unused, reached)
 
     # Spares left in reach of each unit
     width = max(len(kind) for kind in KIND_ORDER) + 2
     lines = [f"{'unit':<24} {'class':<8} {'cells':>6}" + "".join(f"{kind:>{width}}" for kind in KIND_ORDER)]
     shortfalls = []
-    checked = 0
-    for unit in UNITS:
+    for unit in layout.units:
         wanted = unit_need(unit, need)
-        cells = len(layout.cells.get(unit, ()))
-        row = f"{unit:<24} {'control' if unit in CONTROL_UNITS else 'other':<8} {cells:>6}"
-        if cells == 0:
-            lines.append(row + "".join(f"{'-/' + str(wanted[kind]):>{width}}" for kind in KIND_ORDER))
-            continue
-        checked += 1
+        row = f"{unit:<24} {'control' if unit in CONTROL_UNITS else 'other':<8} {len(layout.cells[unit]):>6}"
         lines.append(row + "".join(f"{str(have[unit][kind]) + '/' + str(wanted[kind]):>{width}}"
                                    for kind in KIND_ORDER))
         shortfalls += [(unit, kind, have[unit][kind], wanted[kind])
@@ -513,17 +510,18 @@ def main():
     # must print neither verdict, because the sign-off's faults look for them.
     if arguments.left:
         lines = (["Spares left within reach, against the census need", ""] + lines
-                 + ["", "Spares used, by unit region and kind", ""] + used_lines(used, reached, width) + [""]
+                 + ["", "Spares used, by unit region and kind", ""]
+                 + used_lines(layout.units, used, reached, width) + [""]
                  + [f"BELOW {unit} {kind} {count} {wanted}" for unit, kind, count, wanted in shortfalls])
         below = len({unit for unit, kind, count, wanted in shortfalls})
-        lines.append(f"SPARE REACH REPORT: {below} of {checked} units below the census need, "
+        lines.append(f"SPARE REACH REPORT: {below} of {len(layout.units)} units below the census need, "
                      f"{len(used)} spares used, {len(unused)} unused, reach {arguments.reach:g} um")
     else:
         lines += [f"FAIL {unit} {kind} {count} {wanted}" for unit, kind, count, wanted in shortfalls]
         if shortfalls:
             lines.append(f"SPARE REACH FAIL: {len(shortfalls)} shortfalls")
         else:
-            lines.append(f"SPARE REACH PASS: {checked} units, {len(unused)} unused spares, "
+            lines.append(f"SPARE REACH PASS: {len(layout.units)} units, {len(unused)} unused spares, "
                          f"reach {arguments.reach:g} um")
 
     text = "\n".join(lines) + "\n"

@@ -26,8 +26,6 @@ parser.add_argument("--census", action="append", required=True)
 parser.add_argument("--lef", action="append", required=True)
 arguments = parser.parse_args()
 unit = spare_reach.unescape(arguments.unit)
-if unit not in spare_reach.UNITS:
-    fail(f"no unit {unit}")
 if arguments.short < 1:
     fail("--short must be 1 or more")
 

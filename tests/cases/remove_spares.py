@@ -27,8 +27,6 @@ parser.add_argument("--census", action="append", required=True)
 parser.add_argument("--lef", action="append", required=True)
 arguments = parser.parse_args()
 unit = spare_reach.unescape(arguments.unit)
-if unit not in spare_reach.UNITS:
-    fail(f"no unit {unit}")
 
 # Spares to remove
 need = spare_reach.unit_need(unit, spare_reach.read_needs(arguments.census))[arguments.kind]
