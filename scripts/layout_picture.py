@@ -41,7 +41,10 @@ MACRO_ROLES = [
     ("tag",   "fakeram_32x46",     re.compile(r"^port\[(\d+)\]\.u_lookup\.u_tag_ram\.u_macro$")),
     ("queue", "fakeregfile_64x64", re.compile(r"^u_replay_queue\.u_ram_(low|high)\.u_macro$")),
 ]
-MACRO_COUNTS = {"bank": 16, "tag": 4, "queue": 2}
+# The bank count is read from the layout and must be a power of two,
+# since address bits select the bank.
+MACRO_COUNTS = {"tag": 4, "queue": 2}
+BANK_SCOPE = re.compile(r"^bank\[(\d+)\]\.")
 
 # The low macro holds entry bits 63:0 and is queue 0
 QUEUE_HALVES = {"low": 0, "high": 1}
@@ -125,6 +128,7 @@ def read_def(path):
         raise PictureError(f"cannot read DEF {path}: {error.strerror}")
 
     units = None
+    design = None
     die = None
     rows = []
     components = []
@@ -143,6 +147,8 @@ def read_def(path):
                 fields = text.split()
                 if fields[0] == "UNITS" and len(fields) >= 4:
                     units = float(fields[3])
+                elif fields[0] == "DESIGN" and len(fields) >= 2:
+                    design = fields[1]
                 elif fields[0] == "DIEAREA":
                     points = [(int(x), int(y)) for x, y in POINT.findall(text)]
                     if len(points) < 2:
@@ -199,15 +205,15 @@ def read_def(path):
                                  if instance != "PIN"])
                     statement = None
 
-    if units is None or die is None or not rows:
-        raise PictureError(f"{path} lacks UNITS, DIEAREA or ROW statements")
+    if design is None or units is None or die is None or not rows:
+        raise PictureError(f"{path} lacks DESIGN, UNITS, DIEAREA or ROW statements")
     for key, found in (("COMPONENTS", components), ("PINS", pins), ("NETS", nets)):
         if key not in declared:
             raise PictureError(f"{path} has no {key} section")
         if section == key or declared[key] != len(found):
             raise PictureError(f"{path} declares {declared[key]} {key.lower()} but holds {len(found)}")
     pins = [(name, x / units, y / units) for name, x, y in (pin for pin in pins if pin)]
-    return units, die, rows, components, pins, nets
+    return design, units, die, rows, components, pins, nets
 
 
 # ===========================================================================
@@ -222,11 +228,15 @@ def macro_role(name, master):
     raise PictureError(f"macro {name} ({master}) has no role")
 
 
-def check_macro_roles(macros):
+def check_macro_roles(macros, banks):
+    if banks == 0:
+        raise PictureError("the layout has no frame bank")
+    if banks & (banks - 1):
+        raise PictureError(f"the layout names banks 0 to {banks - 1}, and {banks} is no power of two")
     found = collections.defaultdict(list)
     for macro in macros:
         found[macro["role"]].append(macro["index"])
-    for role, count in MACRO_COUNTS.items():
+    for role, count in dict(MACRO_COUNTS, bank=banks).items():
         indices = sorted(found[role])
         if indices != list(range(count)):
             raise PictureError(f"expected {role} 0 to {count - 1}, found {len(indices)} "
@@ -280,7 +290,7 @@ def assign_logic_cells(cells, macros, nets):
 
 def build_design(def_path, platform):
     sizes, blocks = read_kit(platform)
-    units, die, rows, components, pins, nets = read_def(def_path)
+    design_name, units, die, rows, components, pins, nets = read_def(def_path)
 
     def box(x, y, width, height, orient):
         if orient in ("E", "W", "FE", "FW"):
@@ -295,6 +305,10 @@ def build_design(def_path, platform):
         row = (x / units, y / units, x / units + count_x * step_x / units, y / units + height)
         core = row if core is None else (min(core[0], row[0]), min(core[1], row[1]),
                                          max(core[2], row[2]), max(core[3], row[3]))
+
+    # Every cell of a bank counts, so that a bank without its macro is seen
+    scopes = (BANK_SCOPE.match(component[0]) for component in components)
+    banks = 1 + max((int(scope.group(1)) for scope in scopes if scope), default=-1)
 
     macros = []
     cells = []
@@ -314,7 +328,7 @@ def build_design(def_path, platform):
         else:
             unit = unit_of(name)
             cells.append({"name": name, "box": shape, "unit": unit, "named": unit is not None})
-    check_macro_roles(macros)
+    check_macro_roles(macros, banks)
 
     unknown = sorted({cell["unit"] for cell in cells if cell["unit"]} - set(UNIT_COLOURS))
     if unknown:
@@ -323,8 +337,8 @@ def build_design(def_path, platform):
     assigned = assign_logic_cells(cells, macros, nets)
 
     die_um = tuple(value / units for value in die)
-    return {"die": die_um, "core": core, "macros": macros, "cells": cells, "taps": taps,
-            "pins": pins, "named": named, "assigned": assigned}
+    return {"name": design_name, "die": die_um, "core": core, "macros": macros, "cells": cells,
+            "taps": taps, "pins": pins, "named": named, "assigned": assigned}
 
 
 # ===========================================================================
@@ -635,7 +649,7 @@ def draw_layout(design, path, marks=()):
 
     draw_macro_labels(canvas, design)
     draw_pins(canvas, design)
-    draw_title(canvas, design, f"pge layout, {len(cells):,} standard cells")
+    draw_title(canvas, design, f"{design['name']} layout, {len(cells):,} standard cells")
 
     # Legend of the units
     swatch = 13
@@ -715,7 +729,7 @@ def draw_density(design, path, step):
     draw_frames(canvas, design)
     draw_macro_labels(canvas, design)
     draw_pins(canvas, design)
-    draw_title(canvas, design, f"pge placement density, {step:g} um bins")
+    draw_title(canvas, design, f"{design['name']} placement density, {step:g} um bins")
 
     # Colour scale
     left = MARGIN + 40
