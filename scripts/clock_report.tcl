@@ -2,9 +2,10 @@
 # clock_report.tcl : clock insertion and skew at the port registers
 # ---------------------------------------------------------------------------
 # openroad -exit scripts/clock_report.tcl, with PLATFORM_DIR set. CHECK_DEF
-# names the routed DEF (build/flow/final/pge.def); its folder holds the
-# SPEF of each corner. CHECK_SDC names the functional constraints of the
-# grade (constraints/func.sdc). The report goes to CHECK_REPORT, or to the
+# names the routed DEF (build/flow/final/pge.def), and the SPEF of each
+# corner lies beside it under the DEF's name and the corner (pge_ss.spef).
+# CHECK_SDC names the functional constraints of the grade
+# (constraints/func.sdc). The report goes to CHECK_REPORT, or to the
 # output. At every corner each port register's clock must lie within
 # CHECK_SKEW_LIMIT ps of the mean arrival at the port registers (30 unless
 # set; the smaller of 5% of the period and 30 ps at both grades): the ports'
@@ -12,7 +13,7 @@
 # time from the neighbour's budget.
 set platform  $::env(PLATFORM_DIR)
 set def       [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/final/pge.def"}]
-set spef_dir  [file dirname $def]
+set spef_root [file rootname $def]
 set corners   {ss tt ff}
 set macros    {fakeram_256x64 fakeram_32x46 fakeregfile_64x64}
 set port_sets {emu* link* stall step_enable}
@@ -49,8 +50,8 @@ read_sdc $sdc
 # A corner without parasitics gets no section.
 set timed {}
 foreach corner $corners {
-    if {[file exists $spef_dir/pge_$corner.spef]} {
-        read_spef -corner $corner $spef_dir/pge_$corner.spef
+    if {[file exists ${spef_root}_$corner.spef]} {
+        read_spef -corner $corner ${spef_root}_$corner.spef
         lappend timed $corner
     }
 }

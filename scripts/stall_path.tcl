@@ -2,12 +2,13 @@
 # stall_path.tcl : stall register and stall output at the slow corner
 # ---------------------------------------------------------------------------
 # openroad -exit scripts/stall_path.tcl, with PLATFORM_DIR set. CHECK_DEF
-# names the routed DEF (build/flow/final/pge.def); its folder holds
-# pge_ss.spef. CHECK_SDC names the functional constraints of the grade
-# (constraints/func.sdc). The report goes to CHECK_REPORT, or to the output.
+# names the routed DEF (build/flow/final/pge.def), and the SPEF of the slow
+# corner lies beside it under the DEF's name (pge_ss.spef). CHECK_SDC names
+# the functional constraints of the grade (constraints/func.sdc). The report
+# goes to CHECK_REPORT, or to the output.
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : ""}]
 set def      [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/final/pge.def"}]
-set spef     [file dirname $def]/pge_ss.spef
+set spef     [file rootname $def]_ss.spef
 set sdc      [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/func.sdc"}]
 set macros   {fakeram_256x64 fakeram_32x46 fakeregfile_64x64}
 
