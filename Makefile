@@ -132,6 +132,28 @@ check-floorplan:
 	    || { cat $(FLOW_DIR)/report/check_floorplan.log; exit 1; }
 	@tail -n 3 $(FLOW_DIR)/report/check_floorplan.log
 
+# Cases of the floorplan check. The check passes on the placed design. The
+# outline of the derivative's first plan (209.95 x 103.68 um, 2.0:1, 50.2%
+# at the start) must fail its outline and utilization, and a copy of the
+# placed design with its north bank row moved onto the core's south edge
+# must fail its bank rows.
+FLOORPLAN_CASE = $(FLOW_DIR)/floorplan_case
+
+.PHONY: check-floorplan-cases
+check-floorplan-cases:
+	$(MAKE) --no-print-directory check-floorplan
+	@mkdir -p $(FLOORPLAN_CASE)
+	! CHECK_DEF=tests/cases/pge_8banks_first_outline.def CHECK_AREA=tests/cases/pge_8banks_first_area.rpt \
+	    openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl > $(FLOORPLAN_CASE)/first_outline.log 2>&1
+	grep -q '^FAIL outline: aspect 2.025, not 3.5:1' $(FLOORPLAN_CASE)/first_outline.log
+	grep -q '^FAIL utilization: 50.2% at the start' $(FLOORPLAN_CASE)/first_outline.log
+	python3 tests/cases/move_bank_row.py $(FLOW_DIR)/place_detail/$(TOP).def $(FLOORPLAN_CASE)/$(TOP).def
+	! CHECK_DEF=$(FLOORPLAN_CASE)/$(TOP).def CHECK_AREA=$(FLOW_DIR)/synth/area.rpt \
+	    openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl > $(FLOORPLAN_CASE)/moved_row.log 2>&1
+	grep -q '^FAIL bank rows: row 0 at ' $(FLOORPLAN_CASE)/moved_row.log
+	@grep -h -e '^FAIL outline' -e '^FAIL utilization' -e '^FAIL bank rows' \
+	    $(FLOORPLAN_CASE)/first_outline.log $(FLOORPLAN_CASE)/moved_row.log
+
 # ===========================================================================
 # Equivalence
 # ===========================================================================
@@ -205,20 +227,30 @@ signoff-early: ci-flow
 	    -j $(SIGNOFF_CORES) --out build/signoff-early
 
 # Landing checks: specification, bench, mutants and coverage; the flow
-# through placement with its floorplan check; equivalence of the placed
-# netlist; constraints and taps on the placed design; the reset check; the
-# hold buffer and setup path reports on their cases; the 1.25 GHz grade's
-# specification and bench at its period; the cone finder and the except
-# list of a late change on their cases; the spare reach on the placed
-# design and on a copy short of spares; the report of spares left on a
-# copy with some of them used; the scripts of the metal-only change on
-# their cases; the patched bench on the patched RTL with its mutants.
-CI_CHECKS = signoff-function xcheck ci-flow equiv signoff-early hold-buffer-cases setup-path-cases \
+# through placement with its floorplan check and that check's cases;
+# equivalence of the placed netlist; constraints and taps on the placed
+# design; the reset check; the hold buffer and setup path reports on their
+# cases; the 1.25 GHz grade's specification and bench at its period; the
+# cone finder and the except list of a late change on their cases; the
+# spare reach on the placed design and on a copy short of spares; the
+# report of spares left on a copy with some of them used; the scripts of
+# the metal-only change on their cases; the patched bench on the patched
+# RTL with its mutants; the checksum check of the 16-bank releases on its
+# case; the eight-bank derivative's bench with its mutants.
+CI_CHECKS = signoff-function xcheck ci-flow check-floorplan-cases equiv signoff-early hold-buffer-cases setup-path-cases \
             grade-function eco-cone-cases frozen-except-case spare-reach-case spare-left-case \
-            change-script-cases change-function
+            change-script-cases change-function release-sums-case size-function
 
 ci: $(CI_CHECKS)
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
+
+# The eight-bank derivative's lock, design and bench checks, with its
+# mutants, on its generated copy. Its coverage runs in its whole sign-off.
+.PHONY: size-function
+size-function:
+	$(MAKE) --no-print-directory size-source BANKS=8
+	signoff run signoff/pge_8banks.toml --only lock,design,bench,mutants \
+	    -j $(SIGNOFF_CORES) --out build/signoff-function-8banks
 
 # The 1.25 GHz grade's lock, design and bench checks: the same RTL and
 # bench at 800 ps. Its mutants and coverage run in its whole sign-off.

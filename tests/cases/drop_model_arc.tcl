@@ -3,22 +3,25 @@
 # ---------------------------------------------------------------------------
 # deliberate test bug: a copy of the hand-off views loses every timing arc
 # of link_in_data[17] in the SS model, and the model check must report the
-# port. Usage: tclsh tests/cases/drop_model_arc.tcl VIEW_DIR COPY_DIR
-lassign $argv view_dir copy_dir
-if {[llength $argv] != 2} {
-    error "usage: tclsh drop_model_arc.tcl VIEW_DIR COPY_DIR"
+# port. Usage: tclsh tests/cases/drop_model_arc.tcl VIEW_DIR COPY_DIR [TOP]
+lassign $argv view_dir copy_dir top
+if {[llength $argv] ni {2 3}} {
+    error "usage: tclsh drop_model_arc.tcl VIEW_DIR COPY_DIR \[TOP\]"
+}
+if {$top eq ""} {
+    set top pge
 }
 
 # The views are damaged in place when both folders are one.
 if {[file normalize $copy_dir] ne [file normalize $view_dir]} {
     file mkdir $copy_dir
-    foreach name {pge_ss.lib pge_ff.lib pge_func.sdc} {
+    foreach name [list ${top}_ss.lib ${top}_ff.lib ${top}_func.sdc] {
         file copy -force $view_dir/$name $copy_dir/$name
     }
 }
 
 # Timing groups of the pin, counted by braces
-set path $copy_dir/pge_ss.lib
+set path $copy_dir/${top}_ss.lib
 set handle [open $path]
 set lines [split [read $handle] \n]
 close $handle
