@@ -47,6 +47,8 @@ Outline                3.5:1, die 362.88 x 103.68 um, frozen at RTL freeze
 The ports, registers and link packets are specified in *Paging engine
 interface*. The requirements on the clock controller, the link controller,
 the board and the chip are collected in *Paging engine integration notes*.
+A derivative with 8 frame banks, ``pge_8banks``, is built from the same RTL
+for chips that need less page capacity (section 21).
 
 2. Units
 ========
