@@ -12,18 +12,25 @@ period_ns="${PERIOD_NS:-0.943}"
 mkdir -p "$build"
 
 # Sources
+# A generated copy of the RTL and bench is run with its own lists, and its
+# runs come from the plusargs file beside its bench list.
+rtl_list="${RTL_LIST:-rtl/files.f}"
+bench_list="${BENCH_LIST:-tb/files.f}"
+plusargs_list="$(dirname "$bench_list")/plusargs.txt"
+for list in "$rtl_list" "$bench_list" "$plusargs_list"; do
+  if [ ! -f "$list" ]; then
+    echo "run_bench: $list is missing"
+    exit 1
+  fi
+done
 rtl_files=()
-if [ ! -f rtl/files.f ]; then
-  echo "run_bench: rtl/files.f is missing"
-  exit 1
-fi
 while read -r line; do
   [ -n "$line" ] && rtl_files+=("$line")
-done < <(grep -v '^\s*#' rtl/files.f)
+done < <(grep -v '^\s*#' "$rtl_list")
 bench_files=()
 while read -r line; do
   [ -n "$line" ] && bench_files+=("$line")
-done < <(grep -v '^\s*#' tb/files.f)
+done < <(grep -v '^\s*#' "$bench_list")
 
 # Build
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -38,9 +45,11 @@ fi
 
 # Runs
 failures=0
+runs=0
 total_start=$(date +%s.%N)
 while read -r args; do
   [ -z "$args" ] && continue
+  runs=$((runs + 1))
   name="$(echo "$args" | sed -e 's/^+//' -e 's/ +/,/g')"
   log="$build/run.$name.log"
   start=$(date +%s.%N)
@@ -56,8 +65,12 @@ while read -r args; do
     failures=$((failures + 1))
   fi
   grep '^FIGURE ' "$log" | sed 's/^/      /'
-done < tb/plusargs.txt
+done < "$plusargs_list"
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf 'total %.2f s, %d failed\n' "$total" "$failures"
+if [ $runs -eq 0 ]; then
+  echo "run_bench: no runs in $plusargs_list"
+  exit 1
+fi
 
 [ $failures -eq 0 ]
