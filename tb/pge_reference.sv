@@ -7,10 +7,13 @@ package pge_reference_pkg;
   // Sizes and link codes
   // ===========================================================================
   localparam int NUM_PORTS    = 4;
-  localparam int NUM_BANKS    = 16;
-  localparam int NUM_SETS     = 32;
+  localparam int NUM_BANKS    = pge_bench_size::BANKS;
+  localparam int BANK_BITS    = $clog2(NUM_BANKS);
+  localparam int NUM_SETS     = 2 * NUM_BANKS;
+  localparam int SET_BITS     = $clog2(NUM_SETS);
   localparam int NUM_WAYS     = 2;
   localparam int PAGE_WORDS   = 64;
+  localparam int FRAME_ROWS   = PAGE_WORDS / NUM_BANKS;
   localparam int PAGE_BEATS   = 32;
   localparam int RETURN_EDGES = 7;
 
@@ -48,6 +51,9 @@ package pge_reference_pkg;
 
   typedef request_t [NUM_PORTS-1:0] capture_set_t;
 
+  typedef bit [BANK_BITS-1:0] bank_t;
+  typedef bit [SET_BITS-1:0]  set_t;
+
   typedef struct packed {
     bit        window_change;
     bit        enable_engine;
@@ -63,7 +69,7 @@ package pge_reference_pkg;
   typedef struct packed {
     bit [63:0] data;
     bit        read;
-    bit [3:0]  bank;
+    bank_t     bank;
     bit [31:0] cycle;
   } return_entry_t;
 
@@ -74,12 +80,13 @@ package pge_reference_pkg;
     return address[35:9];
   endfunction
 
-  function automatic bit [4:0] set_of(bit [26:0] page);
-    return page[4:0];
+  // Fields of the bank count (Paging engine specification, section 3)
+  function automatic set_t set_of(bit [26:0] page);
+    return page[SET_BITS-1:0];
   endfunction
 
-  function automatic bit [3:0] bank_of(bit [35:0] address);
-    return address[6:3];
+  function automatic bank_t bank_of(bit [35:0] address);
+    return address[BANK_BITS+2:3];
   endfunction
 
   function automatic bit [5:0] word_of(bit [35:0] address);
@@ -271,7 +278,7 @@ package pge_reference_pkg;
     endfunction
 
     function int find_way(bit [26:0] page);
-      bit [4:0] set;
+      set_t set;
       set = set_of(page);
       for (int way = 0; way < NUM_WAYS; way++) begin
         if (frame_valid[set][way] && frame_page[set][way] == page) begin
@@ -313,7 +320,7 @@ package pge_reference_pkg;
     // Miss: victim, writeback with the fetch, fill
     // -------------------------------------------------------------------------
     function void fill(bit [26:0] page);
-      bit [4:0]   set;
+      set_t       set;
       int         victim;
       link_packet packet;
       longint     victim_word;
@@ -359,7 +366,7 @@ package pge_reference_pkg;
     // -------------------------------------------------------------------------
     function bit [63:0] access(request_t request);
       bit [26:0] page;
-      bit [4:0]  set;
+      set_t      set;
       bit [5:0]  word;
       int        way;
 

@@ -167,6 +167,8 @@ module pge_tb;
   // ===========================================================================
   // Request helpers
   // ===========================================================================
+  // Tags and sets as at 16 banks. At 8 banks sets s and s + 16 fall in one
+  // set with distinct tags, so every pair still names two pages.
   function automatic bit [26:0] make_page(int tag, int set);
     bit [26:0] page;
     page = {22'(tag), 5'(set)};
@@ -1181,7 +1183,8 @@ module pge_tb;
     // Two pairs on two banks
     phase("Two pairs on two banks");
     push_set(read_word(pages[0], word_in_bank(2, 0)), write_word(pages[3], word_in_bank(2, 1), random.next64()),
-             write_word(pages[1], word_in_bank(9, 2), random.next64()), read_word(pages[2], word_in_bank(9, 3)));
+             write_word(pages[1], word_in_bank(NUM_BANKS / 2 + 1, 2), random.next64()),
+             read_word(pages[2], word_in_bank(NUM_BANKS / 2 + 1, 3)));
 
     // A word written and read back in the following cycles
     phase("A word written and read back in the following cycles");
@@ -2459,6 +2462,10 @@ module pge_tb;
     end
     foreach (bank_port_seen[bank, port]) begin
       bank_port_seen[bank][port] = 1'b0;
+    end
+    $display("pge_tb: built for %0d banks", NUM_BANKS);
+    if (NUM_BANKS != 8 && NUM_BANKS != 16) begin
+      report_error($sformatf("bench built for %0d banks, expected 8 or 16", NUM_BANKS));
     end
 
     random     = new(64'(seed) * 64'd7919 + 64'd17);
