@@ -138,6 +138,7 @@ module pge_tb;
   int              worst_hit_latency = 0;
   int              bank_latency [NUM_BANKS];
   bit              bank_port_seen [NUM_BANKS][NUM_PORTS];
+  bit              bank_row_seen [NUM_BANKS][FRAME_ROWS];
   longint          window_first_cycle = 0;
   longint          window_last_cycle  = 0;
   real             window_first_ns    = 0.0;
@@ -173,6 +174,11 @@ module pge_tb;
     bit [26:0] page;
     page = {22'(tag), 5'(set)};
     return page;
+  endfunction
+
+  // Tag and set in the fields of the bench's bank count
+  function automatic bit [26:0] size_page(int tag, int set);
+    return (27'(tag) << SET_BITS) | 27'(set);
   endfunction
 
   function automatic request_t idle_request();
@@ -256,21 +262,25 @@ module pge_tb;
     return requests;
   endfunction
 
-  // Port p takes bank (4p + step) mod 16, so the four ports never meet and
-  // each port visits every bank
+  // Port p takes bank (p x banks / 4 + step) mod banks, so the four ports
+  // never meet and each port visits every bank
   function automatic capture_set_t workload_requests();
     capture_set_t requests;
     int           bank;
     int           row;
     bit [26:0]    page;
     for (int port = 0; port < NUM_PORTS; port++) begin
-      bank = (4 * port + workload_step) % NUM_BANKS;
-      row  = int'(random.below(4));
+      bank = (port * (NUM_BANKS / NUM_PORTS) + workload_step) % NUM_BANKS;
+      row  = int'(random.below(FRAME_ROWS));
       page = page_pool[random.below(page_pool.size())];
       if (random.chance(50)) begin
         requests[port] = write_word(page, word_in_bank(bank, row), random.next64());
       end else begin
         requests[port] = read_word(page, word_in_bank(bank, row));
+      end
+      if (bank_of(requests[port].address) != bank_t'(bank)) begin
+        report_error($sformatf("workload word %0d of bank %0d falls in bank %0d", word_in_bank(bank, row), bank,
+                               bank_of(requests[port].address)));
       end
     end
     workload_step++;
@@ -351,6 +361,7 @@ module pge_tb;
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (driven[port].valid) begin
           bank_port_seen[bank_of(driven[port].address)][port] = 1'b1;
+          bank_row_seen[bank_of(driven[port].address)][word_of(driven[port].address) / NUM_BANKS] = 1'b1;
         end
       end
     end
@@ -956,6 +967,11 @@ module pge_tb;
           report_error($sformatf("port %0d never reached bank %0d in the window", port, bank));
         end
       end
+      for (int row = 0; row < FRAME_ROWS; row++) begin
+        if (!bank_row_seen[bank][row]) begin
+          report_error($sformatf("row %0d of a frame in bank %0d never reached in the window", row, bank));
+        end
+      end
     end
     if (stall_latency_samples == 0 || worst_stall_latency > 3) begin
       report_error($sformatf("stall latency %0d cycles over %0d samples, expected at most 3",
@@ -975,10 +991,10 @@ module pge_tb;
 
     // Two pages in every set, four misses a cycle
     phase("Two pages in every set, four misses a cycle");
-    for (int index = 0; index < 64; index++) begin
-      pages.push_back(make_page((index < 32) ? 3 : 7, index % 32));
+    for (int index = 0; index < 2 * NUM_SETS; index++) begin
+      pages.push_back(size_page((index < NUM_SETS) ? 3 : 7, index % NUM_SETS));
     end
-    for (int index = 0; index < 64; index += 4) begin
+    for (int index = 0; index < 2 * NUM_SETS; index += 4) begin
       push_set(read_word(pages[index], 0), read_word(pages[index + 1], 1), read_word(pages[index + 2], 2),
                read_word(pages[index + 3], 3));
     end
@@ -2462,6 +2478,9 @@ module pge_tb;
     end
     foreach (bank_port_seen[bank, port]) begin
       bank_port_seen[bank][port] = 1'b0;
+    end
+    foreach (bank_row_seen[bank, row]) begin
+      bank_row_seen[bank][row] = 1'b0;
     end
     $display("pge_tb: built for %0d banks", NUM_BANKS);
     if (NUM_BANKS != 8 && NUM_BANKS != 16) begin
