@@ -230,11 +230,11 @@ module pge_tb;
   endtask
 
   function automatic capture_set_t random_requests();
-    capture_set_t requests;
-    bit [15:0]    banks_used;
-    bit [26:0]    page;
-    bit [5:0]     word;
-    int           earlier;
+    capture_set_t       requests;
+    bit [NUM_BANKS-1:0] banks_used;
+    bit [26:0]          page;
+    int                 word;
+    int                 earlier;
     banks_used = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       requests[port] = idle_request();
@@ -245,17 +245,17 @@ module pge_tb;
         requests[port].address = {requests[earlier].address[35:3], 3'(random.below(8))};
       end else begin
         page = page_pool[random.below(page_pool.size())];
-        word = 6'(random.below(PAGE_WORDS));
+        word = int'(random.below(PAGE_WORDS));
         if (port > 0 && random.chance(same_bank_percent)) begin
           earlier = int'(random.below(port));
-          word[3:0] = bank_of(requests[earlier].address);
+          word    = word_in_bank(int'(bank_of(requests[earlier].address)), word / NUM_BANKS);
         end
         if (distinct_banks) begin
-          while (banks_used[word[3:0]]) begin
-            word[3:0] = word[3:0] + 4'd1;
+          while (banks_used[word % NUM_BANKS]) begin
+            word = word_in_bank((word + 1) % NUM_BANKS, word / NUM_BANKS);
           end
         end
-        requests[port].address = {page, word, 3'(random.below(8))};
+        requests[port].address = {page, 6'(word), 3'(random.below(8))};
       end
       banks_used[bank_of(requests[port].address)] = 1'b1;
     end
