@@ -116,6 +116,10 @@ module pge_tb;
   capture_set_t    stimulus [$];
   capture_set_t    driven           = '0;
   bit              driven_workload  = 1'b0;
+  bit              driven_random    = 1'b0;
+  bit              driven_distinct  = 1'b0;
+  bit [NUM_PORTS-1:0] random_uniform = '0;
+  bit [NUM_PORTS-1:0] driven_uniform = '0;
   bit              capture_pending  = 1'b0;
   bit [26:0]       page_pool [$];
   int              valid_percent    = 100;
@@ -145,6 +149,10 @@ module pge_tb;
   real             window_last_ns     = 0.0;
   longint          window_accesses    = 0;
   longint          window_edges       = 0;
+  longint          conflict_requests  = 0;
+  longint          conflict_met       = 0;
+  longint          uniform_requests   = 0;
+  longint          uniform_met        = 0;
 
   // ===========================================================================
   // Clock
@@ -229,13 +237,15 @@ module pge_tb;
     end
   endtask
 
+  // Ports whose bank was drawn at random are marked in random_uniform
   function automatic capture_set_t random_requests();
     capture_set_t       requests;
     bit [NUM_BANKS-1:0] banks_used;
     bit [26:0]          page;
     int                 word;
     int                 earlier;
-    banks_used = '0;
+    banks_used     = '0;
+    random_uniform = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       requests[port] = idle_request();
       requests[port].valid = random.chance(valid_percent);
@@ -246,9 +256,11 @@ module pge_tb;
       end else begin
         page = page_pool[random.below(page_pool.size())];
         word = int'(random.below(PAGE_WORDS));
+        random_uniform[port] = !distinct_banks;
         if (port > 0 && random.chance(same_bank_percent)) begin
           earlier = int'(random.below(port));
           word    = word_in_bank(int'(bank_of(requests[earlier].address)), word / NUM_BANKS);
+          random_uniform[port] = 1'b0;
         end
         if (distinct_banks) begin
           while (banks_used[word % NUM_BANKS]) begin
@@ -328,6 +340,35 @@ module pge_tb;
     latency_starts.delete();
   endfunction
 
+  // Random requests that meet a lower port's request on their bank, in all
+  // and among those whose banks were drawn at random
+  function automatic void count_bank_conflicts();
+    bit met;
+    bit met_uniform;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (driven[port].valid) begin
+        met         = 1'b0;
+        met_uniform = 1'b0;
+        for (int earlier = 0; earlier < port; earlier++) begin
+          if (driven[earlier].valid && bank_of(driven[earlier].address) == bank_of(driven[port].address)) begin
+            met = 1'b1;
+            met_uniform |= driven_uniform[earlier];
+          end
+        end
+        conflict_requests++;
+        conflict_met += longint'(met);
+        if (driven_uniform[port]) begin
+          uniform_requests++;
+          uniform_met += longint'(met_uniform);
+        end
+        if (met && driven_distinct) begin
+          report_error($sformatf("port %0d meets a lower port on bank %0d in traffic drawn on distinct banks",
+                                 port, bank_of(driven[port].address)));
+        end
+      end
+    end
+  endfunction
+
   function automatic void capture_edge(bit stall_now);
     bit [NUM_PORTS-1:0] queued;
     int                 valid_count;
@@ -341,6 +382,10 @@ module pge_tb;
     edges_since_request = (valid_count > 0) ? 0 : edges_since_request + 1;
     if (valid_count > 0) begin
       last_request_cycle = cycle;
+    end
+
+    if (driven_random) begin
+      count_bank_conflicts();
     end
 
     queued = model.capture(driven, cycle);
@@ -581,6 +626,9 @@ module pge_tb;
     if (capture_next) begin
       driven          = next_requests(from_workload);
       driven_workload = from_workload;
+      driven_random   = (generator == GEN_RANDOM);
+      driven_distinct = driven_random && distinct_banks;
+      driven_uniform  = driven_random ? random_uniform : '0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         capture_pending |= driven[port].valid;
       end
@@ -590,6 +638,9 @@ module pge_tb;
         driven[port].valid = random.chance(50);
       end
       driven_workload = 1'b0;
+      driven_random   = 1'b0;
+      driven_distinct = 1'b0;
+      driven_uniform  = '0;
     end
     for (int port = 0; port < NUM_PORTS; port++) begin
       emu_valid[port] = driven[port].valid;
@@ -977,6 +1028,22 @@ module pge_tb;
       report_error($sformatf("stall latency %0d cycles over %0d samples, expected at most 3",
                              worst_stall_latency, stall_latency_samples));
     end
+  endtask
+
+  task automatic report_bank_conflicts();
+    real all_percent;
+    real uniform_percent;
+    if (conflict_requests == 0 || uniform_requests == 0) begin
+      report_error($sformatf("bank conflicts counted over %0d random requests, %0d of them on random banks",
+                             conflict_requests, uniform_requests));
+      return;
+    end
+    all_percent     = 100.0 * real'(conflict_met) / real'(conflict_requests);
+    uniform_percent = 100.0 * real'(uniform_met) / real'(uniform_requests);
+    $display("FIGURE bank_conflict_pct %0.2f", all_percent);
+    $display("FIGURE bank_conflict_uniform_pct %0.2f", uniform_percent);
+    $display("random: %0d banks, %0d of %0d requests meet a lower port on their bank, %0d of %0d on random banks",
+             NUM_BANKS, conflict_met, conflict_requests, uniform_met, uniform_requests);
   endtask
 
   // ===========================================================================
@@ -2451,6 +2518,7 @@ module pge_tb;
     wait_quiet();
     flush_engine();
     status_read();
+    report_bank_conflicts();
   endtask
 
   // ===========================================================================
