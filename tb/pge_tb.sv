@@ -116,6 +116,10 @@ module pge_tb;
   capture_set_t    stimulus [$];
   capture_set_t    driven           = '0;
   bit              driven_workload  = 1'b0;
+  bit              driven_random    = 1'b0;
+  bit              driven_distinct  = 1'b0;
+  bit [NUM_PORTS-1:0] random_uniform = '0;
+  bit [NUM_PORTS-1:0] driven_uniform = '0;
   bit              capture_pending  = 1'b0;
   bit [26:0]       page_pool [$];
   int              valid_percent    = 100;
@@ -138,12 +142,17 @@ module pge_tb;
   int              worst_hit_latency = 0;
   int              bank_latency [NUM_BANKS];
   bit              bank_port_seen [NUM_BANKS][NUM_PORTS];
+  bit              bank_row_seen [NUM_BANKS][FRAME_ROWS];
   longint          window_first_cycle = 0;
   longint          window_last_cycle  = 0;
   real             window_first_ns    = 0.0;
   real             window_last_ns     = 0.0;
   longint          window_accesses    = 0;
   longint          window_edges       = 0;
+  longint          conflict_requests  = 0;
+  longint          conflict_met       = 0;
+  longint          uniform_requests   = 0;
+  longint          uniform_met        = 0;
 
   // ===========================================================================
   // Clock
@@ -167,10 +176,17 @@ module pge_tb;
   // ===========================================================================
   // Request helpers
   // ===========================================================================
+  // Tags and sets as at 16 banks. At 8 banks sets s and s + 16 fall in one
+  // set with distinct tags, so every pair still names two pages.
   function automatic bit [26:0] make_page(int tag, int set);
     bit [26:0] page;
     page = {22'(tag), 5'(set)};
     return page;
+  endfunction
+
+  // Tag and set in the fields of the bench's bank count
+  function automatic bit [26:0] size_page(int tag, int set);
+    return (27'(tag) << SET_BITS) | 27'(set);
   endfunction
 
   function automatic request_t idle_request();
@@ -221,13 +237,15 @@ module pge_tb;
     end
   endtask
 
+  // Ports whose bank was drawn at random are marked in random_uniform
   function automatic capture_set_t random_requests();
-    capture_set_t requests;
-    bit [15:0]    banks_used;
-    bit [26:0]    page;
-    bit [5:0]     word;
-    int           earlier;
-    banks_used = '0;
+    capture_set_t       requests;
+    bit [NUM_BANKS-1:0] banks_used;
+    bit [26:0]          page;
+    int                 word;
+    int                 earlier;
+    banks_used     = '0;
+    random_uniform = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       requests[port] = idle_request();
       requests[port].valid = random.chance(valid_percent);
@@ -237,38 +255,44 @@ module pge_tb;
         requests[port].address = {requests[earlier].address[35:3], 3'(random.below(8))};
       end else begin
         page = page_pool[random.below(page_pool.size())];
-        word = 6'(random.below(PAGE_WORDS));
+        word = int'(random.below(PAGE_WORDS));
+        random_uniform[port] = !distinct_banks;
         if (port > 0 && random.chance(same_bank_percent)) begin
           earlier = int'(random.below(port));
-          word[3:0] = bank_of(requests[earlier].address);
+          word    = word_in_bank(int'(bank_of(requests[earlier].address)), word / NUM_BANKS);
+          random_uniform[port] = 1'b0;
         end
         if (distinct_banks) begin
-          while (banks_used[word[3:0]]) begin
-            word[3:0] = word[3:0] + 4'd1;
+          while (banks_used[word % NUM_BANKS]) begin
+            word = word_in_bank((word + 1) % NUM_BANKS, word / NUM_BANKS);
           end
         end
-        requests[port].address = {page, word, 3'(random.below(8))};
+        requests[port].address = {page, 6'(word), 3'(random.below(8))};
       end
       banks_used[bank_of(requests[port].address)] = 1'b1;
     end
     return requests;
   endfunction
 
-  // Port p takes bank (4p + step) mod 16, so the four ports never meet and
-  // each port visits every bank
+  // Port p takes bank (p x banks / 4 + step) mod banks, so the four ports
+  // never meet and each port visits every bank
   function automatic capture_set_t workload_requests();
     capture_set_t requests;
     int           bank;
     int           row;
     bit [26:0]    page;
     for (int port = 0; port < NUM_PORTS; port++) begin
-      bank = (4 * port + workload_step) % NUM_BANKS;
-      row  = int'(random.below(4));
+      bank = (port * (NUM_BANKS / NUM_PORTS) + workload_step) % NUM_BANKS;
+      row  = int'(random.below(FRAME_ROWS));
       page = page_pool[random.below(page_pool.size())];
       if (random.chance(50)) begin
         requests[port] = write_word(page, word_in_bank(bank, row), random.next64());
       end else begin
         requests[port] = read_word(page, word_in_bank(bank, row));
+      end
+      if (bank_of(requests[port].address) != bank_t'(bank)) begin
+        report_error($sformatf("workload word %0d of bank %0d falls in bank %0d", word_in_bank(bank, row), bank,
+                               bank_of(requests[port].address)));
       end
     end
     workload_step++;
@@ -316,6 +340,35 @@ module pge_tb;
     latency_starts.delete();
   endfunction
 
+  // Random requests that meet a lower port's request on their bank, in all
+  // and among those whose banks were drawn at random
+  function automatic void count_bank_conflicts();
+    bit met;
+    bit met_uniform;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (driven[port].valid) begin
+        met         = 1'b0;
+        met_uniform = 1'b0;
+        for (int earlier = 0; earlier < port; earlier++) begin
+          if (driven[earlier].valid && bank_of(driven[earlier].address) == bank_of(driven[port].address)) begin
+            met = 1'b1;
+            met_uniform |= driven_uniform[earlier];
+          end
+        end
+        conflict_requests++;
+        conflict_met += longint'(met);
+        if (driven_uniform[port]) begin
+          uniform_requests++;
+          uniform_met += longint'(met_uniform);
+        end
+        if (met && driven_distinct) begin
+          report_error($sformatf("port %0d meets a lower port on bank %0d in traffic drawn on distinct banks",
+                                 port, bank_of(driven[port].address)));
+        end
+      end
+    end
+  endfunction
+
   function automatic void capture_edge(bit stall_now);
     bit [NUM_PORTS-1:0] queued;
     int                 valid_count;
@@ -329,6 +382,10 @@ module pge_tb;
     edges_since_request = (valid_count > 0) ? 0 : edges_since_request + 1;
     if (valid_count > 0) begin
       last_request_cycle = cycle;
+    end
+
+    if (driven_random) begin
+      count_bank_conflicts();
     end
 
     queued = model.capture(driven, cycle);
@@ -349,6 +406,7 @@ module pge_tb;
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (driven[port].valid) begin
           bank_port_seen[bank_of(driven[port].address)][port] = 1'b1;
+          bank_row_seen[bank_of(driven[port].address)][word_of(driven[port].address) / NUM_BANKS] = 1'b1;
         end
       end
     end
@@ -568,6 +626,9 @@ module pge_tb;
     if (capture_next) begin
       driven          = next_requests(from_workload);
       driven_workload = from_workload;
+      driven_random   = (generator == GEN_RANDOM);
+      driven_distinct = driven_random && distinct_banks;
+      driven_uniform  = driven_random ? random_uniform : '0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         capture_pending |= driven[port].valid;
       end
@@ -577,6 +638,9 @@ module pge_tb;
         driven[port].valid = random.chance(50);
       end
       driven_workload = 1'b0;
+      driven_random   = 1'b0;
+      driven_distinct = 1'b0;
+      driven_uniform  = '0;
     end
     for (int port = 0; port < NUM_PORTS; port++) begin
       emu_valid[port] = driven[port].valid;
@@ -954,11 +1018,32 @@ module pge_tb;
           report_error($sformatf("port %0d never reached bank %0d in the window", port, bank));
         end
       end
+      for (int row = 0; row < FRAME_ROWS; row++) begin
+        if (!bank_row_seen[bank][row]) begin
+          report_error($sformatf("row %0d of a frame in bank %0d never reached in the window", row, bank));
+        end
+      end
     end
     if (stall_latency_samples == 0 || worst_stall_latency > 3) begin
       report_error($sformatf("stall latency %0d cycles over %0d samples, expected at most 3",
                              worst_stall_latency, stall_latency_samples));
     end
+  endtask
+
+  task automatic report_bank_conflicts();
+    real all_percent;
+    real uniform_percent;
+    if (conflict_requests == 0 || uniform_requests == 0) begin
+      report_error($sformatf("bank conflicts counted over %0d random requests, %0d of them on random banks",
+                             conflict_requests, uniform_requests));
+      return;
+    end
+    all_percent     = 100.0 * real'(conflict_met) / real'(conflict_requests);
+    uniform_percent = 100.0 * real'(uniform_met) / real'(uniform_requests);
+    $display("FIGURE bank_conflict_pct %0.2f", all_percent);
+    $display("FIGURE bank_conflict_uniform_pct %0.2f", uniform_percent);
+    $display("random: %0d banks, %0d of %0d requests meet a lower port on their bank, %0d of %0d on random banks",
+             NUM_BANKS, conflict_met, conflict_requests, uniform_met, uniform_requests);
   endtask
 
   // ===========================================================================
@@ -973,10 +1058,10 @@ module pge_tb;
 
     // Two pages in every set, four misses a cycle
     phase("Two pages in every set, four misses a cycle");
-    for (int index = 0; index < 64; index++) begin
-      pages.push_back(make_page((index < 32) ? 3 : 7, index % 32));
+    for (int index = 0; index < 2 * NUM_SETS; index++) begin
+      pages.push_back(size_page((index < NUM_SETS) ? 3 : 7, index % NUM_SETS));
     end
-    for (int index = 0; index < 64; index += 4) begin
+    for (int index = 0; index < 2 * NUM_SETS; index += 4) begin
       push_set(read_word(pages[index], 0), read_word(pages[index + 1], 1), read_word(pages[index + 2], 2),
                read_word(pages[index + 3], 3));
     end
@@ -1181,7 +1266,8 @@ module pge_tb;
     // Two pairs on two banks
     phase("Two pairs on two banks");
     push_set(read_word(pages[0], word_in_bank(2, 0)), write_word(pages[3], word_in_bank(2, 1), random.next64()),
-             write_word(pages[1], word_in_bank(9, 2), random.next64()), read_word(pages[2], word_in_bank(9, 3)));
+             write_word(pages[1], word_in_bank(NUM_BANKS / 2 + 1, 2), random.next64()),
+             read_word(pages[2], word_in_bank(NUM_BANKS / 2 + 1, 3)));
 
     // A word written and read back in the following cycles
     phase("A word written and read back in the following cycles");
@@ -2432,6 +2518,7 @@ module pge_tb;
     wait_quiet();
     flush_engine();
     status_read();
+    report_bank_conflicts();
   endtask
 
   // ===========================================================================
@@ -2459,6 +2546,13 @@ module pge_tb;
     end
     foreach (bank_port_seen[bank, port]) begin
       bank_port_seen[bank][port] = 1'b0;
+    end
+    foreach (bank_row_seen[bank, row]) begin
+      bank_row_seen[bank][row] = 1'b0;
+    end
+    $display("pge_tb: built for %0d banks", NUM_BANKS);
+    if (NUM_BANKS != 8 && NUM_BANKS != 16) begin
+      report_error($sformatf("bench built for %0d banks, expected 8 or 16", NUM_BANKS));
     end
 
     random     = new(64'(seed) * 64'd7919 + 64'd17);
