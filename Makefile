@@ -9,6 +9,8 @@ NUM_THREADS ?= 4
 # Benches of the reset and scan checks, which the size can take from its
 # generated copy
 XCHECK_DIR       ?= build/xcheck
+BENCH_LIST       ?= tb/files.f
+BENCH_DIR        ?= build/bench
 XCHECK_BENCH     ?= scripts/xcheck_tb.sv
 SCAN_SHIFT_BENCH ?= scripts/scan_shift_tb.sv
 
@@ -189,7 +191,8 @@ include flow/size.mk
 .PHONY: bench model xcheck signoff-function signoff-early ci signoff
 
 bench:
-	PERIOD_NS=$(BENCH_PERIOD_NS) tb/run_bench.sh
+	PERIOD_NS=$(BENCH_PERIOD_NS) RTL_LIST=$(SOURCE_LIST) BENCH_LIST=$(BENCH_LIST) BENCH_BUILD=$(BENCH_DIR) \
+	    tb/run_bench.sh
 
 model:
 	$(MAKE) -f formal/model.mk model

@@ -12,6 +12,8 @@ SOURCE_LIST ?= $(SIZE_SOURCE)/rtl/files.f
 FLOW_DIR    ?= build/flow_8banks
 SCAN_DIR    ?= build/scan_shift_8banks
 XCHECK_DIR   = build/xcheck_8banks
+BENCH_LIST   = $(SIZE_SOURCE)/tb/files.f
+BENCH_DIR    = build/bench_8banks
 XCHECK_BENCH     = $(SIZE_SOURCE)/scripts/xcheck_tb.sv
 SCAN_SHIFT_BENCH = $(SIZE_SOURCE)/scripts/scan_shift_tb.sv
 
