@@ -23,7 +23,7 @@ $(SIZE_SOURCE).mk: $(SIZE_SOURCE).sha256
 	rm -rf $(SIZE_SOURCE).new && mkdir -p $(SIZE_SOURCE).new/scripts
 	cp -r rtl tb $(SIZE_SOURCE).new/
 	cp $(SIZE_BENCHES) $(SIZE_SOURCE).new/scripts/
-	patch -s -d $(SIZE_SOURCE).new -p1 < $(SIZE_PATCH)
+	patch -s --no-backup-if-mismatch -d $(SIZE_SOURCE).new -p1 < $(SIZE_PATCH)
 	cd $(SIZE_SOURCE).new && sed -i -E 's/(localparam int NUM_BANKS +)= 16;/\1= $(NUM_BANKS);/' rtl/pge_pkg.sv \
 	    && grep -Eq 'localparam int NUM_BANKS += $(NUM_BANKS);' rtl/pge_pkg.sv
 	cd $(SIZE_SOURCE).new && sed -i -E 's/(localparam int BANKS +)= 16;/\1= $(NUM_BANKS);/' tb/pge_bench_size.sv \
