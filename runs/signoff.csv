@@ -122,6 +122,41 @@ pge_1g25_flags,setup_slack_ns,0.075036
 pge_1g25_flags,synth_cells,27519
 pge_1g25_flags,timed_endpoints,48459
 pge_1g25_flags,wire_length_um,678257
+pge_8banks,bench_bank_conflict_pct,20.19
+pge_8banks,bench_bank_conflict_uniform_pct,12.05
+pge_8banks,bench_board_latency_cycles,12
+pge_8banks,bench_clean_miss_cycles,44
+pge_8banks,bench_clean_miss_stall_cycles,75
+pge_8banks,bench_dirty_miss_cycles,76
+pge_8banks,bench_dirty_miss_stall_cycles,112
+pge_8banks,bench_hit_gbps,271.47
+pge_8banks,bench_hit_latency_bank0_cycles,7
+pge_8banks,bench_hit_latency_bank1_cycles,7
+pge_8banks,bench_hit_latency_bank2_cycles,7
+pge_8banks,bench_hit_latency_bank3_cycles,7
+pge_8banks,bench_hit_latency_bank4_cycles,7
+pge_8banks,bench_hit_latency_bank5_cycles,7
+pge_8banks,bench_hit_latency_bank6_cycles,7
+pge_8banks,bench_hit_latency_bank7_cycles,7
+pge_8banks,bench_hit_latency_cycles,7
+pge_8banks,bench_stall_latency_cycles,3
+pge_8banks,bench_workload_end_ns,3854.98
+pge_8banks,bench_workload_start_ns,1969.93
+pge_8banks,cell_area_um2,5741.05
+pge_8banks,clean_miss_link_cycles,32
+pge_8banks,core_area_um2,23218.4
+pge_8banks,die_area_um2,24837.3
+pge_8banks,dirty_miss_link_cycles,64
+pge_8banks,excepted_endpoints,5
+pge_8banks,exceptions,7
+pge_8banks,hold_slack_ns,0.009882
+pge_8banks,max_delays_ns,0.4
+pge_8banks,period_ns,0.943
+pge_8banks,power_mw,94.0442
+pge_8banks,setup_slack_ns,0.104409
+pge_8banks,synth_cells,22947
+pge_8banks,timed_endpoints,42435
+pge_8banks,wire_length_um,406504
 pge_flags,bench_board_latency_cycles,12
 pge_flags,bench_clean_miss_cycles,44
 pge_flags,bench_clean_miss_stall_cycles,75
