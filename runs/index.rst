@@ -56,6 +56,8 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 35   1.25 GHz change, bench     +75.0 ps    0           +10.0 ps    0         0      6,947 um²
 36   1.06 GHz change, PASS      +103.0 ps   0           +8.8 ps     0         0      6,901 um²
 36   1.25 GHz change, PASS      +75.0 ps    0           +10.0 ps    0         0      6,947 um²
+38   8 banks, placement trial   +49.1 ps    0           -14.6 ps    0         n/a    5,657 um²
+39   8 banks, whole, PASS       +104.4 ps   0           +9.9 ps     0         0      5,741 um²
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -139,12 +141,24 @@ figures in this table are the flow's, on its own extraction.
   runs.
 * ``36_change_release.rst``: the sign-off of both grades' change from a
   fresh clone with ``--record`` and ``--release``.
+* ``37_release_checksums.rst``: the checksums of release 1.5's layouts
+  from a clean build of its commit, their check and its case, and the
+  16-bank layouts rebuilt after the size change, still matching them.
+* ``38_8banks_trial.rst``: the first synthesis of the eight-bank
+  derivative, its outline, and its trial placements with the density of
+  the centre column and the strips.
+* ``39_8banks_first_pass.rst``: the derivative's first full pass, its
+  recorded sign-off, its figures and its surviving mutant.
 
 The figures of the last recorded sign-off run of each configuration are
 kept in ``signoff.csv`` (rows ``pge`` and ``pge_1g25`` from run 32, rows
 ``pge_flags`` and ``pge_1g25_flags`` from run 35, which run 36 wrote again
-unchanged), which the sign-off command writes and compares.
+unchanged, and ``pge_8banks`` from run 39), which the sign-off command
+writes and compares.
 ``images/pge_density.png`` and ``images/pge_1g25_density.png`` are the
 placement densities of the two grades' release 1.4 base layouts (run 32),
 cell area in 5 um bins. The change moved no cell, so they are the
 densities of release 1.5 too.
+``images/pge_8banks_placed_density.png`` and
+``images/pge_8banks_density.png`` are the eight-bank derivative's densities
+after detailed placement (run 38) and in its final layout (run 39).
