@@ -962,7 +962,8 @@ below.
 ==================  ================================================================
 Run                 Checks
 ==================  ================================================================
-``+test=workload``  Sustained traffic on all 16 banks from all four ports without
+``+test=workload``  Sustained traffic on every bank (16, or 8 in the derivative of
+                    section 21) from all four ports without
                     conflict. Prints ``FIGURE hit_gbps``,
                     ``FIGURE hit_latency_cycles`` and
                     ``FIGURE stall_latency_cycles``, and gives the activity for
@@ -980,7 +981,9 @@ Run                 Checks
                     fetch outstanding, an access in the first cycle after reset,
                     and reset at and after a clearing CONFIG's ACK
 ``+test=random``    Random traffic, board latency and ``step_enable`` gaps, with
-                    seeds
+                    seeds. Prints the bank conflict rate
+                    (``FIGURE bank_conflict_pct``, and
+                    ``bank_conflict_uniform_pct`` over requests on random banks)
 ==================  ================================================================
 
 The link protocol is model-checked in Murphi, with the engine, the wires and
@@ -1430,8 +1433,8 @@ capacity of the 16-bank block. With random addresses two requests of one
 cycle fall in one bank twice as often as at 16 banks, and every such
 conflict queues a request and stalls the emulation (section 6). The
 sustained workload has no conflicts, so its hit throughput is that of the
-16-bank block, 4 x 64 bits x 1.06 GHz = 271 Gb/s. The conflict rate is
-reported by the random runs at each size (section 21.12).
+16-bank block, 4 x 64 bits x 1.06 GHz = 271 Gb/s. The conflict rate that
+the random runs report at each size is given in section 21.12.
 
 21.4 Build
 ----------
@@ -1709,6 +1712,30 @@ cannot close inside it is redesigned from the data flow.
 21.12 Results of the first full pass
 ------------------------------------
 
-The figures of the derivative's first full pass, from synthesis to
-sign-off, are given in the run record of run 39 and in the README, together
-with the bank conflict rate of the random runs at both sizes.
+The first full pass (run 39) built the derivative from its generated copy
+and passed its whole sign-off at the first run. Its main figures are
+listed below. Timing, power and IR drop rest on the abstract SRAM views
+and are estimates.
+
+==========================  =====================  ==================================
+Figure                      Limit                  Run 39
+==========================  =====================  ==================================
+Setup at SS                 943 ps                 +104.4 ps (est.)
+Hold at FF                  8 ps uncertainty       +9.9 ps
+Shift mode                  10 ns                  +4.28 ns
+Hit throughput              270 Gb/s               271.47 Gb/s
+Hit latency                 7 cycles, every bank   7 cycles on each of 8 banks, RTL
+                                                   and final netlist
+Stall latency               at most 4 cycles       3 cycles
+Static IR drop              3% per rail            1.57% (est.)
+SLVT share                  at most 35%            0.5%
+Placed cells                about 30,000 to        30,629 (5,741 um²)
+                            32,000
+Hold cells                  at most 5,000          1,668
+==========================  =====================  ==================================
+
+The random runs count a conflict when a request meets a lower port's
+request on its bank. On requests whose banks are drawn at random, the six
+seeds give 10.8% at 8 banks against 4.3% at 16, 2.5 times as many. Over all
+random traffic, which also draws requests on one word or one bank on
+purpose, the rates are 21.5% and 17.9%.
