@@ -323,6 +323,8 @@ base-checks: finish views xcheck scan-shift backend-checks spare-reach
 # the abstract in doc/. Neither target rebuilds the layout it reads.
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PIN_LEF        ?= views/$(TOP).lef
+PIN_TABLES     ?= doc/pin_order.inc
+PIN_SECTION    ?= 5
 
 .PHONY: pictures pin-tables
 
@@ -336,4 +338,4 @@ pictures:
 	    --mark $(FLOW_DIR)/final/spares.txt --mark-label 'spare cells'
 
 pin-tables:
-	python3 scripts/pin_tables.py $(PIN_LEF) doc/pin_order.inc
+	python3 scripts/pin_tables.py $(PIN_LEF) $(PIN_TABLES) --section $(PIN_SECTION)

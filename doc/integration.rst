@@ -558,3 +558,37 @@ Units below the census need             0 of 38              0 of 38
 Release 1.4 stays buildable from this tree: ``make finish``, ``make
 views`` and ``make signoff-base`` rebuild and judge the base layouts, which
 the change reads and never writes.
+
+14. The eight-bank derivative
+=============================
+
+14.1 Block
+----------
+
+The derivative ``pge_8banks`` (specification, section 21) has the ports,
+pin names, protocol and rules of sections 1 to 9, at 1.06 GHz only, with 8
+frame banks and 16 KB of pages. For the chip it differs from ``pge`` in
+these points:
+
+* Its outline is 294.84 x 84.24 um (24,837 um²), 3.5:1, with the same edges
+  for the same groups of pins. The pin order is that of section 5, at the
+  offsets of sections 14.2 to 14.7 below. The emulation pins stand at three
+  M5 tracks (0.144 um) over the derivative's narrower centre column, and
+  the link groups start 167 M4 tracks (8.016 um) from the middle of the west
+  edge.
+* Its views are named ``pge_8banks`` throughout: the abstract
+  ``views/pge_8banks.lef``, the timing models ``views/pge_8banks_ss.lib``,
+  ``pge_8banks_tt.lib`` and ``pge_8banks_ff.lib``, the spare list
+  ``views/pge_8banks_spares.txt``, and the GDS top cell, netlist module and
+  parasitics of ``make views BANKS=8`` in ``build/flow_8banks/views``.
+* The clock insertion delay to its 929 port registers is 280.2 ps at SS,
+  209.9 ps at TT and 170.4 ps at FF (mean, clock report of run 39), with
+  every port register within 19.7 ps of the mean.
+* Twice as many random requests of one cycle meet in one bank, so the
+  emulation stalls more often on random addresses. The sustained workload
+  without conflicts reaches the same 271 Gb/s.
+
+The tables below are generated from ``views/pge_8banks.lef`` by
+``scripts/pin_tables.py`` (``make pin-tables BANKS=8``).
+
+.. include:: pin_order_8banks.inc

@@ -17,6 +17,9 @@ BENCH_DIR    = build/bench_8banks
 XCHECK_BENCH     = $(SIZE_SOURCE)/scripts/xcheck_tb.sv
 SCAN_SHIFT_BENCH = $(SIZE_SOURCE)/scripts/scan_shift_tb.sv
 
+PIN_TABLES   = doc/pin_order_8banks.inc
+PIN_SECTION  = 14
+
 ifneq ($(GRADE),1g06)
 $(error the eight-bank derivative is built at the 1.06 GHz grade alone, not $(GRADE))
 endif
