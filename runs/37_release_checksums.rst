@@ -15,14 +15,14 @@ the eight-bank derivative, a clean clone of commit ce26785 with an empty
 each). The SHA-256 of four file pairs was written into ``eco/checksums/``
 and committed first (commit 01bbb03):
 
-=====================================  ===========================================  ===================
-Flow folder                            Files                                        Checksum file
-=====================================  ===========================================  ===================
-``build/flow`` (1.06 GHz base)         ``eco/pge.def``, ``final/pge.v``             ``flow.sha256``
-``build/flow_flags`` (1.06 GHz change) ``final/pge.def``, ``final/pge.v``           ``flow_flags.sha256``
-``build/flow_1g25`` (1.25 GHz base)    ``eco/pge.def``, ``final/pge.v``             ``flow_1g25.sha256``
-``build/flow_1g25_flags`` (change)     ``final/pge.def``, ``final/pge.v``           ``flow_1g25_flags.sha256``
-=====================================  ===========================================  ===================
+==========================================  ==================================  ==========================
+Flow folder                                 Files                               Checksum file
+==========================================  ==================================  ==========================
+``build/flow``, 1.06 GHz base               ``eco/pge.def``, ``final/pge.v``    ``flow.sha256``
+``build/flow_flags``, 1.06 GHz change       ``final/pge.def``, ``final/pge.v``  ``flow_flags.sha256``
+``build/flow_1g25``, 1.25 GHz base          ``eco/pge.def``, ``final/pge.v``    ``flow_1g25.sha256``
+``build/flow_1g25_flags``, 1.25 GHz change  ``final/pge.def``, ``final/pge.v``  ``flow_1g25_flags.sha256``
+==========================================  ==================================  ==========================
 
 The base netlist is the one that the final stage writes from the timing
 ECO stage's database, because the ECO stage writes no netlist. The same
