@@ -106,21 +106,60 @@ it. The reasoning is by hand and was not proved by a tool. The survivor is
 listed as a miss beside release 1.0's ``tag_state.sv`` line 48, which the
 16-bank draws keep.
 
-4. Checks around it
-===================
+4. Fresh clone
+==============
+
+A fresh clone of commit 498f5ab with an empty ``build/`` ran ``make
+signoff BANKS=8`` (4 threads, sign-off with 4). Its timing ECO DEF, final
+DEF and final netlist equal those of the working tree byte for byte (the
+GDS differs only in its time stamps), and its sign-off passed every check,
+the record check against the rows that this run wrote included
+(``reports/39_8banks_fresh_verdict.txt``):
+
+::
+
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS pge_8banks: 31 passed; not applicable: frozen, antenna, levels
+
+5. The 16-bank block after the change
+=====================================
 
 After this run, ``make finish change-finish`` of both 16-bank grades in
 the same tree rebuilt the saturation flags change's patched copy (the
 bench had changed), and every 16-bank checksum still matched
 (``CHECKSUMS PASS`` for ``build/flow``, ``build/flow_flags``,
-``build/flow_1g25`` and ``build/flow_1g25_flags``). The 16-bank bench
-gives the same figures as before on ``rtl/`` and on the patched copy.
+``build/flow_1g25`` and ``build/flow_1g25_flags``).
 
-5. Not done
+The bench now follows the bank count and its random runs print the
+conflict rate, so the release 1.5 configurations were run whole again on
+those layouts with the changed bench (``reports/39_pge_flags_verdict.txt``
+and ``39_pge_1g25_flags_verdict.txt``). Every check passed but the record,
+which failed only on the two new figures:
+
+::
+
+    FAIL  record       42 of 43 items passed, 0 s
+            fail listed: 2 figures are not in runs/signoff.csv (--record writes them):
+            bench_bank_conflict_pct, bench_bank_conflict_uniform_pct
+    SIGNOFF FAIL pge_flags (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+    SIGNOFF FAIL pge_1g25_flags (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+Every other figure of both runs, the bench's 16-bank figures included,
+lay within the record. ``signoff run ... --only bench --record`` then
+added the two figures to the rows of ``pge``, ``pge_1g25``, ``pge_flags``
+and ``pge_1g25_flags`` (18.85% and 3.32% at both grades, seed 1) and left
+every other figure of those rows as it was. The base configurations
+``pge`` and ``pge_1g25`` were not run whole again; their layouts are the
+checksummed ones and their bench passed in the record runs.
+
+6. Not done
 ===========
 
-The derivative is not closed. Its figures come from one pass of the
-working tree, not from a fresh clone. The spares take 6.6% of the final
+The derivative is not closed. No ``--release`` run was made, and no
+release notes entry is written for it. The spares take 6.6% of the final
 cells against the 2 to 4% that the spare plan expected. The registers of
-banks 6 and 7 stand outside their pin channel (run 38). No ``--release``
-run was made, and no release notes entry is written for it.
+banks 6 and 7 stand outside their pin channel (run 38). The random runs'
+pages keep the 16-bank set numbering, so at 8 banks the directed cases
+that use sets 16 and up share sets and evict more than at 16; a wrong set
+field at 8 banks escapes the conflict, config and random runs and is caught
+by the workload, miss, reset and review runs.

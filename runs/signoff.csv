@@ -1,4 +1,6 @@
 name,figure,value
+pge,bench_bank_conflict_pct,18.85
+pge,bench_bank_conflict_uniform_pct,3.32
 pge,bench_board_latency_cycles,12
 pge,bench_clean_miss_cycles,44
 pge,bench_clean_miss_stall_cycles,75
@@ -40,6 +42,8 @@ pge,setup_slack_ns,0.10326
 pge,synth_cells,27672
 pge,timed_endpoints,48455
 pge,wire_length_um,667464
+pge_1g25,bench_bank_conflict_pct,18.85
+pge_1g25,bench_bank_conflict_uniform_pct,3.32
 pge_1g25,bench_board_latency_cycles,12
 pge_1g25,bench_clean_miss_cycles,44
 pge_1g25,bench_clean_miss_stall_cycles,75
