@@ -85,6 +85,8 @@ pge_1g25,setup_slack_ns,0.074446
 pge_1g25,synth_cells,27568
 pge_1g25,timed_endpoints,48453
 pge_1g25,wire_length_um,677578
+pge_1g25_flags,bench_bank_conflict_pct,18.85
+pge_1g25_flags,bench_bank_conflict_uniform_pct,3.32
 pge_1g25_flags,bench_board_latency_cycles,12
 pge_1g25_flags,bench_clean_miss_cycles,44
 pge_1g25_flags,bench_clean_miss_stall_cycles,75
@@ -161,6 +163,8 @@ pge_8banks,setup_slack_ns,0.104409
 pge_8banks,synth_cells,22947
 pge_8banks,timed_endpoints,42435
 pge_8banks,wire_length_um,406504
+pge_flags,bench_bank_conflict_pct,18.85
+pge_flags,bench_bank_conflict_uniform_pct,3.32
 pge_flags,bench_board_latency_cycles,12
 pge_flags,bench_clean_miss_cycles,44
 pge_flags,bench_clean_miss_stall_cycles,75
