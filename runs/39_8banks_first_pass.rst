@@ -152,11 +152,21 @@ every other figure of those rows as it was. The base configurations
 ``pge`` and ``pge_1g25`` were not run whole again; their layouts are the
 checksummed ones and their bench passed in the record runs.
 
-6. Not done
+6. Continuous integration
+=========================
+
+``.ci/run`` on a fresh clone of commit 495d111 with an empty ``HOME``
+printed ``ci: 17 passed, 0 failed`` in 23.1 minutes. The three new checks
+are the floorplan check's cases, the checksum case and the derivative's
+lock, design, bench and mutants (about six minutes of it), which takes the
+run above the 21.5 minutes of release 1.5.
+
+7. Not done
 ===========
 
 The derivative is not closed. No ``--release`` run was made, and no
-release notes entry is written for it. The spares take 6.6% of the final
+release notes entry is written for it. CI takes 23 minutes, over the
+target of about 20. The spares take 6.6% of the final
 cells against the 2 to 4% that the spare plan expected. The registers of
 banks 6 and 7 stand outside their pin channel (run 38). The random runs'
 pages keep the 16-bank set numbering, so at 8 banks the directed cases
