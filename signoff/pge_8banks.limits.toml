@@ -75,3 +75,9 @@ max = 32
 figure = "dirty_miss_link_cycles"
 value = "bench_dirty_miss_cycles - bench_board_latency_cycles"
 max = 64
+
+# Outline, frozen at the derivative's RTL freeze: 294.84 x 84.24 um (3.5:1),
+# core 290.52 x 79.92 um, from its first synthesis at 47%
+[[goal]]
+figure = "die_area_um2"
+max = 24838

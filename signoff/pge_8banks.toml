@@ -134,13 +134,6 @@ name = "rst_n"
 modes = ["shift"]
 input_ns = [0.0, 4.0]              # the tester drives reset around the synchronizer
 
-# Outline, frozen at the derivative's RTL freeze: 294.84 x 84.24 um (3.5:1),
-# 45.1% at the start (specification, section 21.5). The locked limits do
-# not hold it yet, so this configuration does.
-[[goal]]
-figure = "die_area_um2"
-max = 24838
-
 # Cells of the layout: about 30,000 to 32,000 are planned (the
 # specification, section 21), under the project's goal of 40,000
 [[goal]]
