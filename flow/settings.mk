@@ -62,6 +62,9 @@ export TAG_EDGE              = 12.960
 export QUEUE_X               = 30.240
 export QUEUE_GAP             = 2.160
 
+# Placement guides (flow/floorplan.tcl): none at 16 banks
+export PLACEMENT_GUIDES      =
+
 # Registers fixed beside their west edge pins, as PATTERN:PORT
 export EDGE_REGISTERS        = u_stall_control.stall_q*:stall u_stall_control.step_q*:step_enable u_reset_sync.u_first:rst_n u_reset_sync.u_second:rst_n
 export EDGE_REGISTER_X       = 1.080

@@ -54,6 +54,17 @@ export EMU_PIN_TRACKS        = 3
 export LINK_PIN_START_TRACKS = 167
 
 # ===========================================================================
+# Placement
+# ===========================================================================
+# A bank register sits on a chain of two-pin nets between the forward
+# select or return select in the centre column and its macro pin, so wire
+# length gives it no place of its own between them. In the single row the
+# placer left the registers of banks 6 and 7 behind those of banks 4 and 5,
+# 20 to 40 um short of their pin channel. Each pair's registers are held in
+# its channel (flow/place.tcl).
+export PLACEMENT_GUIDES      = bank_registers
+
+# ===========================================================================
 # Spare cells
 # ===========================================================================
 # The 1.06 GHz census of the late change is the need.
