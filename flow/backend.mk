@@ -105,7 +105,14 @@ $(addprefix $(VIEW_DIR)/,$(VIEW_LINKS)): $(VIEW_DIR)/%: | $(FLOW_DIR)/final/$(TO
 	@mkdir -p $(@D)
 	ln -sfn ../final/$* $@
 
-views: $(VIEW_FILES)
+# Compressed GDS, netlist and parasitics, as the derivative commits them
+VIEW_ARCHIVES = $(addsuffix .gz,$(VIEW_LINKS))
+
+$(addprefix $(VIEW_DIR)/,$(VIEW_ARCHIVES)): $(VIEW_DIR)/%.gz: $(VIEW_DIR)/inputs.sha256
+	gzip -n -6 -c $(FLOW_DIR)/final/$* > $@.new
+	mv $@.new $@
+
+views: $(VIEW_FILES) $(addprefix $(VIEW_DIR)/,$(VIEW_ARCHIVES))
 
 # ===========================================================================
 # Check of the timing model

@@ -253,8 +253,10 @@ missing = sorted(name for name in used - drawn if not name.startswith(os.environ
 if missing:
     sys.exit("no layout for " + ", ".join(missing[:20]))
 
+# Without the library's write dates the GDS is the same on every build
 save = db.SaveLayoutOptions()
 save.select_cell(top.cell_index())
+save.gds2_write_timestamps = False
 layout.write(os.environ["STREAM_GDS"], save)
 print("FLOW: GDS", os.environ["STREAM_GDS"], len(used), "cells", len(used - drawn), "abstract")
 
