@@ -157,6 +157,34 @@ built     = "$flow/views/pge_8banks_tt.lib"
 committed = "views/pge_8banks_ff.lib"
 built     = "$flow/views/pge_8banks_ff.lib"
 
+[[rebuilt]]
+committed = "views/pge_8banks_func.sdc"
+built     = "$flow/views/pge_8banks_func.sdc"
+
+[[rebuilt]]
+committed = "views/pge_8banks_shift.sdc"
+built     = "$flow/views/pge_8banks_shift.sdc"
+
+[[rebuilt]]
+committed = "views/pge_8banks.gds.gz"
+built     = "$flow/views/pge_8banks.gds.gz"
+
+[[rebuilt]]
+committed = "views/pge_8banks.v.gz"
+built     = "$flow/views/pge_8banks.v.gz"
+
+[[rebuilt]]
+committed = "views/pge_8banks_ss.spef.gz"
+built     = "$flow/views/pge_8banks_ss.spef.gz"
+
+[[rebuilt]]
+committed = "views/pge_8banks_tt.spef.gz"
+built     = "$flow/views/pge_8banks_tt.spef.gz"
+
+[[rebuilt]]
+committed = "views/pge_8banks_ff.spef.gz"
+built     = "$flow/views/pge_8banks_ff.spef.gz"
+
 # Faults for the project's own checks
 [[fault]]
 name    = "stall_unknown_after_reset"
