@@ -1433,8 +1433,40 @@ capacity of the 16-bank block. With random addresses two requests of one
 cycle fall in one bank twice as often as at 16 banks, and every such
 conflict queues a request and stalls the emulation (section 6). The
 sustained workload has no conflicts, so its hit throughput is that of the
-16-bank block, 4 x 64 bits x 1.06 GHz = 271 Gb/s. The conflict rate that
-the random runs report at each size is given in section 21.12.
+16-bank block, 4 x 64 bits x 1.06 GHz = 271 Gb/s.
+
+Two requests of one cycle on independent, uniformly drawn banks meet in one
+bank with a probability of 1/8, twice the 1/16 of the 16-bank block. With
+four valid ports on such banks, a request meets a lower-numbered port's
+request on its bank with a probability of 17.2% at 8 banks and 9.0% at 16,
+averaged over the ports, a factor of 1.92.
+
+The bench measures the rate in its six random runs (``+test=random``,
+seeds 1 to 6). It counts a valid request as a conflict when a valid request
+of a lower-numbered port falls in its bank in the same cycle. The rates of
+run 39, pooled over the six seeds, are listed below with their binomial
+standard errors and the rates that the bench's own draw predicts for the
+valid, same-word and same-bank percentages that each run drew.
+
+=============================  ======================  ======================  =========
+Requests                       16 banks                8 banks                 Ratio
+=============================  ======================  ======================  =========
+All random requests            17.9% of 7,263 (0.45)   21.5% of 8,623 (0.44)   1.20
+  expected for the draw        17.8%                   21.1%                   1.18
+On randomly drawn banks        4.3% of 5,566 (0.27)    10.8% of 7,267 (0.36)   2.53
+  expected for the draw        4.1%                    11.0%                   2.71
+  expected at equal settings   5.4%                    10.5%                   1.95
+=============================  ======================  ======================  =========
+
+The rate over all random requests rises little because the runs also place
+requests on an earlier port's word or bank on purpose, and those conflict
+at either bank count. The rate on randomly drawn banks rises by 2.5 rather
+than 2 because the runs of the two sizes draw different percentages from
+one seed, the stimulus having parted before the settings are drawn, and the
+8-bank runs held more valid requests on random banks in each cycle (2.75
+against 2.18 valid ports). At equal settings the draw gives a ratio of
+1.95. Every measured rate lies within one standard error of the value
+expected for its settings. The record rows hold the rates of seed 1 alone.
 
 21.4 Build
 ----------
@@ -1551,6 +1583,18 @@ Pairs are 2.16 um apart on their pin-free edges. The pin channels are
 capped at 55% placement density. The forward buses reach a pin channel
 from the strip on either side, so soft blockages keep both mouths of every
 pin channel free.
+
+Each pair's input and read registers are held in its pin channel by a
+placement region. A bank register lies on two-pin nets between its macro
+pin and the forward or return select in the centre column, so wire length
+alone gives it no place between them, and in the single row the placer
+left the registers of banks 6 and 7 behind those of banks 4 and 5, 20 to
+40 um short of their channel. The replay queue's staging has no region.
+Each of its 405 request inputs fans out to the seven staging rows, against
+103 write-entry nets into the queue macros, so wire length keeps it beside
+the ports, in the centre column and the north strip over the west bank
+group. Held in that strip west of the centre column, it lengthened the
+placed wire by 40% and missed setup by 36 ps on its drain path (run 40).
 
 The four tag macros sit in the centre column, one per port on the side of
 its pins, as in the 16-bank block. They stand 12.96 um from the core's
@@ -1734,8 +1778,5 @@ Placed cells                about 30,000 to        30,629 (5,741 um²)
 Hold cells                  at most 5,000          1,668
 ==========================  =====================  ==================================
 
-The random runs count a conflict when a request meets a lower port's
-request on its bank. On requests whose banks are drawn at random, the six
-seeds give 10.8% at 8 banks against 4.3% at 16, 2.5 times as many. Over all
-random traffic, which also draws requests on one word or one bank on
-purpose, the rates are 21.5% and 17.9%.
+The bank conflict rates of the random runs and their derivation are given
+in section 21.3.
