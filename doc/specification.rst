@@ -1465,8 +1465,11 @@ At 8 banks the bench runs every test of the 16-bank bench. Its reference
 model follows the fields of section 21.1. The sustained workload preloads
 two pages for each of the 16 sets, built from the set field of the size,
 draws rows from all 8 rows of a frame and drives all 8 banks from all four
-ports without conflict. Requests are counted as meeting in one bank on the
-bank field of the size.
+ports without conflict. Every page that random traffic draws from is also
+built from the set field of the size, so pages that are meant to compete
+for a set share it at 8 banks too, and their tags fill the low bits of the
+8-bank tag. Requests are counted as meeting in one bank on the bank field
+of the size.
 
 21.5 Outline
 ------------

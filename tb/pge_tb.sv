@@ -176,8 +176,9 @@ module pge_tb;
   // ===========================================================================
   // Request helpers
   // ===========================================================================
-  // Tags and sets as at 16 banks. At 8 banks sets s and s + 16 fall in one
-  // set with distinct tags, so every pair still names two pages.
+  // Tags and sets as at 16 banks, for directed pages. At 8 banks sets s and
+  // s + 16 fall in one set with distinct tags, so every pair still names two
+  // pages. Pages that random traffic draws from come from size_page.
   function automatic bit [26:0] make_page(int tag, int set);
     bit [26:0] page;
     page = {22'(tag), 5'(set)};
@@ -1204,9 +1205,9 @@ module pge_tb;
     controller.skip_percent = 20;
     page_pool.delete();
     for (int index = 0; index < 4; index++) begin
-      page_pool.push_back(make_page(12 + index, 7));
-      page_pool.push_back(make_page(12 + index, 8));
-      page_pool.push_back(make_page(12 + index, 9));
+      page_pool.push_back(size_page(12 + index, 7));
+      page_pool.push_back(size_page(12 + index, 8));
+      page_pool.push_back(size_page(12 + index, 9));
     end
     valid_percent     = 30;
     write_percent     = 50;
@@ -1232,10 +1233,10 @@ module pge_tb;
     controller.skip_percent = 15;
     start_engine(31'h0001_0000, 27'd1024);
     for (int index = 0; index < 4; index++) begin
-      pages[index] = make_page(2, index + 1);
+      pages[index] = size_page(2, index + 1);
     end
-    other = make_page(5, 1);
-    third = make_page(6, 1);
+    other = size_page(5, 1);
+    third = size_page(6, 1);
 
     push_set(read_word(pages[0], 0), read_word(pages[1], 1), read_word(pages[2], 2), read_word(pages[3], 3));
     push_set(read_word(other, 4), idle_request(), idle_request(), idle_request());
@@ -1484,7 +1485,7 @@ module pge_tb;
     controller.free_while_disabled = 1'b1;
     page_pool.delete();
     for (int index = 0; index < 6; index++) begin
-      page_pool.push_back(make_page(index, index));
+      page_pool.push_back(size_page(index, index));
     end
     valid_percent = 70;
     generator     = GEN_RANDOM;
@@ -1824,9 +1825,9 @@ module pge_tb;
   task automatic traffic_pool();
     page_pool.delete();
     for (int index = 0; index < 3; index++) begin
-      page_pool.push_back(make_page(1 + index, 3));
-      page_pool.push_back(make_page(1 + index, 4));
-      page_pool.push_back(make_page(1 + index, 5 + index));
+      page_pool.push_back(size_page(1 + index, 3));
+      page_pool.push_back(size_page(1 + index, 4));
+      page_pool.push_back(size_page(1 + index, 5 + index));
     end
     valid_percent     = 70;
     write_percent     = 50;
@@ -2419,10 +2420,10 @@ module pge_tb;
     sets = 2 + int'(random.below(4));
     for (int set = 0; set < sets; set++) begin
       for (int tag = 0; tag < 3; tag++) begin
-        page_pool.push_back(make_page(1 + tag + int'(random.below(2)), 3 * set + 1));
+        page_pool.push_back(size_page(1 + tag + int'(random.below(2)), 3 * set + 1));
       end
     end
-    page_pool.push_back(make_page(2, 30));
+    page_pool.push_back(size_page(2, 30 % NUM_SETS));
     page_pool.push_back(27'd300000);
     valid_percent     = 40 + int'(random.below(60));
     write_percent     = 20 + int'(random.below(60));
