@@ -979,7 +979,10 @@ Run                 Checks
                     in or are dropped by the pending register
 ``+test=reset``     Reset alone in mid-traffic, in mid-FILL, in mid-WRITE and with a
                     fetch outstanding, an access in the first cycle after reset,
-                    and reset at and after a clearing CONFIG's ACK
+                    reset at and after a clearing CONFIG's ACK, and the shortest
+                    reset (three cycles) at every edge from before a dirty miss's
+                    WRITE header to its last beat, each followed by a checked
+                    WRITEBACK
 ``+test=random``    Random traffic, board latency and ``step_enable`` gaps, with
                     seeds. Prints the bank conflict rate
                     (``FIGURE bank_conflict_pct``, and

@@ -1905,6 +1905,84 @@ module pge_tb;
     end
   endtask
 
+  // Page A dirty and least recently used in its set, page B in the other
+  // way. The flush writes A back first, so that its WRITEBACK carries any
+  // beat that the last reset left in the link transmitter.
+  task automatic dirty_victim(bit [26:0] page_a, bit [26:0] page_b, string name);
+    int writebacks;
+    push_set(write_word(page_a, 3, random.next64()), idle_request(), idle_request(), idle_request());
+    push_set(idle_request(), read_word(page_b, 4), idle_request(), idle_request());
+    wait_quiet();
+    writebacks = board.writebacks_seen;
+    flush_engine();
+    if (board.writebacks_seen != writebacks + 1) begin
+      report_error($sformatf("%s: %0d WRITEBACKs in the flush, expected 1", name,
+                             board.writebacks_seen - writebacks));
+    end
+    push_set(write_word(page_a, 5, random.next64()), idle_request(), idle_request(), idle_request());
+    push_set(idle_request(), read_word(page_b, 6), idle_request(), idle_request());
+    wait_quiet();
+  endtask
+
+  // A read of page C, whose miss writes page A back. With lead 0 the WRITE
+  // runs to its end and lead returns the edges from the capture to its
+  // header. Otherwise rst_n falls offset edges after the predicted header
+  // edge and stays low for three cycles, the shortest reset allowed.
+  task automatic reset_at_victim(bit [26:0] page_a, bit [26:0] page_b, bit [26:0] page_c, inout int lead,
+                                 input int offset);
+    longint capture;
+    longint last;
+    longint header;
+    bit     write_seen;
+    int     waited;
+    string  name;
+    name = $sformatf("reset %0d edges from the WRITE header", offset);
+    dirty_victim(page_a, page_b, name);
+    push_set(read_word(page_c, 7), idle_request(), idle_request(), idle_request());
+    wait_stimulus_done(capture, last);
+    if (lead == 0) begin
+      waited = 0;
+      while (!(board.receiving && board.received.opcode == OP_WRITE)) begin
+        wait_cycles(1);
+        if (++waited > 2000) begin
+          report_error("time-out waiting for the WRITE of a dirty victim");
+          break;
+        end
+      end
+      lead = int'(board.received.header_cycle - capture);
+      wait_quiet();
+      $display("pge_tb: the WRITE header transfers %0d edges after the capture of the miss", lead);
+      return;
+    end
+
+    // Shortest reset, offset edges from the header
+    header = capture + longint'(lead);
+    if (header + longint'(offset) <= cycle) begin
+      report_error($sformatf("%s: rst_n would fall in the past", name));
+    end
+    wait_cycles(int'(header + longint'(offset) - cycle));
+    rst_n = 1'b0;
+    wait_cycles(3);
+
+    // The logic entered reset at the last edge, three edges after rst_n
+    // fell, so the header transferred for an offset of -2 or more
+    write_seen = board.received != null && board.received.opcode == OP_WRITE &&
+                 board.received.header_cycle > capture;
+    rst_n = 1'b1;
+    if (!logic_in_reset) begin
+      report_error($sformatf("%s: the logic is not in reset", name));
+    end
+    if (offset > -3 && !(write_seen && board.received.header_cycle == header)) begin
+      report_error($sformatf("%s: no WRITE header at the predicted edge %0d", name, header));
+    end
+    if (offset <= -3 && write_seen) begin
+      report_error($sformatf("%s: WRITE header at edge %0d, although the logic entered reset first", name,
+                             board.received.header_cycle));
+    end
+    wait_cycles(8);
+    bring_up(31'h0000_0400, 27'd512);
+  endtask
+
   task automatic test_reset();
     config_t   settings;
     int        distance;
@@ -1916,6 +1994,8 @@ module pge_tb;
     int        acks_before;
     int        gap;
     longint    victim_word;
+    bit [26:0] page_c;
+    int        lead;
     board.latency           = 10;
     board.gap_percent       = 10;
     controller.skip_percent = 10;
@@ -2190,6 +2270,24 @@ module pge_tb;
     controller.free_while_disabled = 1'b0;
     bring_up(31'h0000_0400, 27'd512);
     check_after_reset();
+
+    // The shortest reset at every edge from before a dirty miss's WRITE
+    // header to the transfer of its last beat. A victim read that the reset
+    // does not stop would put a beat ahead of the next WRITEBACK's data.
+    phase("Shortest reset at every edge around the WRITE of a dirty miss");
+    board.ready_low_percent = 0;
+    board.gap_percent       = 0;
+    controller.skip_percent = 0;
+    page_a = size_page(4, 9);
+    page_b = size_page(5, 9);
+    page_c = size_page(6, 9);
+    lead   = 0;
+    reset_at_victim(page_a, page_b, page_c, lead, 0);
+    for (int offset = -10; offset <= 32; offset++) begin
+      reset_at_victim(page_a, page_b, page_c, lead, offset);
+    end
+    dirty_victim(page_a, page_b, "after the last reset");
+    flush_engine();
   endtask
 
   // ===========================================================================
