@@ -979,7 +979,10 @@ Run                 Checks
                     in or are dropped by the pending register
 ``+test=reset``     Reset alone in mid-traffic, in mid-FILL, in mid-WRITE and with a
                     fetch outstanding, an access in the first cycle after reset,
-                    and reset at and after a clearing CONFIG's ACK
+                    reset at and after a clearing CONFIG's ACK, and the shortest
+                    reset (three cycles) at every edge from before a dirty miss's
+                    WRITE header to its last beat, each followed by a checked
+                    WRITEBACK
 ``+test=random``    Random traffic, board latency and ``step_enable`` gaps, with
                     seeds. Prints the bank conflict rate
                     (``FIGURE bank_conflict_pct``, and
@@ -1497,8 +1500,11 @@ At 8 banks the bench runs every test of the 16-bank bench. Its reference
 model follows the fields of section 21.1. The sustained workload preloads
 two pages for each of the 16 sets, built from the set field of the size,
 draws rows from all 8 rows of a frame and drives all 8 banks from all four
-ports without conflict. Requests are counted as meeting in one bank on the
-bank field of the size.
+ports without conflict. Every page that random traffic draws from is also
+built from the set field of the size, so pages that are meant to compete
+for a set share it at 8 banks too, and their tags fill the low bits of the
+8-bank tag. Requests are counted as meeting in one bank on the bank field
+of the size.
 
 21.5 Outline
 ------------
