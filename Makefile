@@ -244,8 +244,83 @@ CI_CHECKS = signoff-function xcheck ci-flow check-floorplan-cases equiv signoff-
             grade-function eco-cone-cases frozen-except-case spare-reach-case spare-left-case \
             change-script-cases change-function release-sums-case size-function
 
-ci: $(CI_CHECKS)
-	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
+# Lanes
+# make ci runs the three lanes side by side and the checks of a lane one
+# after another, each into its own log under build/ci. The first lane holds
+# the flow and the checks of its placed design, the second the functional
+# sign-off of the block and of its change, the third the short cases, the
+# eight-bank derivative and the 1.25 GHz grade. The lanes' cores add up to
+# the machine's 15. The flow keeps its NUM_THREADS of 4, so that the layout
+# repeats, and the early sign-off's six timing sessions fill the first lane.
+CI_PLACED_LANE    = ci-flow check-floorplan-cases equiv setup-path-cases spare-reach-case spare-left-case \
+                    change-script-cases signoff-early
+CI_BLOCK_LANE     = signoff-function change-function
+CI_CASE_LANE      = xcheck hold-buffer-cases eco-cone-cases frozen-except-case release-sums-case \
+                    size-function grade-function
+
+CI_CORES          = 15
+CI_PLACED_CORES   = 6
+CI_BLOCK_CORES    = 5
+CI_CASE_CORES     = 4
+
+CI_DIR            = build/ci
+CI_LANES          = CI_PLACED_LANE CI_BLOCK_LANE CI_CASE_LANE
+CI_LANE_CHECKS    = $(foreach lane,$(CI_LANES),$($(lane)))
+CI_LANE_CORES     = $(CI_PLACED_CORES) + $(CI_BLOCK_CORES) + $(CI_CASE_CORES)
+CI_RUNS           = $(addprefix ci-run-,$(CI_CHECKS))
+CI_AFTER_FLOW     = $(addprefix ci-run-,$(filter-out ci-flow,$(CI_PLACED_LANE)))
+
+.PHONY: $(CI_RUNS)
+
+# Settings of each run
+# They are private, because a run is also a prerequisite of the next one in
+# its lane and would hand them on. The checks after the flow take its placed
+# design as ci-flow left it, so that no later make restamps or rebuilds it.
+$(addprefix ci-run-,$(CI_PLACED_LANE)): private CI_RUN_CORES = $(CI_PLACED_CORES)
+$(addprefix ci-run-,$(CI_BLOCK_LANE)):  private CI_RUN_CORES = $(CI_BLOCK_CORES)
+$(addprefix ci-run-,$(CI_CASE_LANE)):   private CI_RUN_CORES = $(CI_CASE_CORES)
+$(CI_AFTER_FLOW):                       private CI_RUN_NEEDS = ci-flow
+$(CI_AFTER_FLOW):                       private CI_RUN_FLAGS = -o ci-flow -o $(FLOW_DIR)/place_detail/$(TOP).odb
+
+# Order within a lane
+ci_chain = $(if $(word 2,$(1)),$(eval ci-run-$(word 2,$(1)): ci-run-$(word 1,$(1))) \
+               $(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+$(foreach lane,$(CI_LANES),$(call ci_chain,$($(lane))))
+
+# A run records its verdict and always succeeds, so that the other lanes go
+# on. A check of the placed design is not run when the flow failed.
+$(CI_RUNS): ci-run-%:
+	@if [ -n "$(CI_RUN_NEEDS)" ] && [ ! -f $(CI_DIR)/$(CI_RUN_NEEDS).passed ]; then \
+	    echo "ci: $* not run, $(CI_RUN_NEEDS) failed"; exit 0; fi; \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(CI_RUN_FLAGS) SIGNOFF_CORES=$(CI_RUN_CORES) $* > $(CI_DIR)/$*.log 2>&1; then \
+	    touch $(CI_DIR)/$*.passed; \
+	    echo "ci: $* passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	    touch $(CI_DIR)/$*.failed; \
+	    echo "ci: $* FAILED in $$(( $$(date +%s) - start )) s, end of $(CI_DIR)/$*.log:"; \
+	    tail -n 40 $(CI_DIR)/$*.log | sed 's/^/    /'; \
+	fi
+
+# Lanes and verdict
+ci:
+	@test "$(sort $(CI_LANE_CHECKS))" = "$(sort $(CI_CHECKS))" \
+	    -a $(words $(CI_LANE_CHECKS)) -eq $(words $(CI_CHECKS)) \
+	    || { echo "ci: the lanes must hold every check of CI_CHECKS once"; exit 1; }
+	@test $$(( $(CI_LANE_CORES) )) -le $(CI_CORES) -a $(NUM_THREADS) -le $(CI_PLACED_CORES) \
+	    || { echo "ci: the lanes take more than $(CI_CORES) cores, or the flow more than its lane"; exit 1; }
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(CI_RUNS)
+	@passed=0; failed=""; left=""; \
+	for check in $(CI_CHECKS); do \
+	    if [ -f $(CI_DIR)/$$check.passed ]; then passed=$$((passed + 1)); \
+	    elif [ -f $(CI_DIR)/$$check.failed ]; then failed="$$failed $$check"; \
+	    else left="$$left $$check"; fi; \
+	done; \
+	[ -z "$$failed" ] || echo "ci: failed:$$failed"; \
+	[ -z "$$left" ] || echo "ci: not run:$$left"; \
+	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed$${left:+, $$(echo $$left | wc -w) not run}"; \
+	[ -z "$$failed$$left" ]
 
 # The eight-bank derivative's lock, design and bench checks, with its
 # mutants, on its generated copy. Its coverage runs in its whole sign-off.
