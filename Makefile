@@ -270,7 +270,7 @@ CI_LANE_CORES     = $(CI_PLACED_CORES) + $(CI_BLOCK_CORES) + $(CI_CASE_CORES)
 CI_RUNS           = $(addprefix ci-run-,$(CI_CHECKS))
 CI_AFTER_FLOW     = $(addprefix ci-run-,$(filter-out ci-flow,$(CI_PLACED_LANE)))
 
-.PHONY: $(CI_RUNS)
+.PHONY: ci-lanes $(CI_RUNS)
 
 # Settings of each run
 # They are private, because a run is also a prerequisite of the next one in
@@ -302,6 +302,8 @@ $(CI_RUNS): ci-run-%:
 	    tail -n 40 $(CI_DIR)/$*.log | sed 's/^/    /'; \
 	fi
 
+ci-lanes: $(CI_RUNS)
+
 # Lanes and verdict
 ci:
 	@test "$(sort $(CI_LANE_CHECKS))" = "$(sort $(CI_CHECKS))" \
@@ -310,7 +312,7 @@ ci:
 	@test $$(( $(CI_LANE_CORES) )) -le $(CI_CORES) -a $(NUM_THREADS) -le $(CI_PLACED_CORES) \
 	    || { echo "ci: the lanes take more than $(CI_CORES) cores, or the flow more than its lane"; exit 1; }
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(CI_RUNS)
+	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) ci-lanes
 	@passed=0; failed=""; left=""; \
 	for check in $(CI_CHECKS); do \
 	    if [ -f $(CI_DIR)/$$check.passed ]; then passed=$$((passed + 1)); \
