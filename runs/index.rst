@@ -149,6 +149,8 @@ figures in this table are the flow's, on its own extraction.
   the centre column and the strips.
 * ``39_8banks_first_pass.rst``: the derivative's first full pass, its
   recorded sign-off, its figures and its surviving mutant.
+* ``40_ci_lanes.rst``: the time of each landing check, the three lanes of
+  ``make ci`` and a fresh clone's run in them.
 
 The figures of the last recorded sign-off run of each configuration are
 kept in ``signoff.csv`` (rows ``pge`` and ``pge_1g25`` from run 32, rows
