@@ -149,7 +149,7 @@ figures in this table are the flow's, on its own extraction.
   the centre column and the strips.
 * ``39_8banks_first_pass.rst``: the derivative's first full pass, its
   recorded sign-off, its figures and its surviving mutant.
-* ``40_ci_lanes.rst``: the time of each landing check, the three lanes of
+* ``41_ci_lanes.rst``: the time of each landing check, the three lanes of
   ``make ci`` and a fresh clone's run in them.
 
 The figures of the last recorded sign-off run of each configuration are

@@ -148,21 +148,21 @@ pge_8banks,bench_hit_latency_cycles,7
 pge_8banks,bench_stall_latency_cycles,3
 pge_8banks,bench_workload_end_ns,3854.98
 pge_8banks,bench_workload_start_ns,1969.93
-pge_8banks,cell_area_um2,5741.05
+pge_8banks,cell_area_um2,5781.96
 pge_8banks,clean_miss_link_cycles,32
 pge_8banks,core_area_um2,23218.4
 pge_8banks,die_area_um2,24837.3
 pge_8banks,dirty_miss_link_cycles,64
 pge_8banks,excepted_endpoints,5
 pge_8banks,exceptions,7
-pge_8banks,hold_slack_ns,0.009882
+pge_8banks,hold_slack_ns,0.009245
 pge_8banks,max_delays_ns,0.4
 pge_8banks,period_ns,0.943
-pge_8banks,power_mw,94.0442
-pge_8banks,setup_slack_ns,0.104409
+pge_8banks,power_mw,94.4256
+pge_8banks,setup_slack_ns,0.14006
 pge_8banks,synth_cells,22947
-pge_8banks,timed_endpoints,42435
-pge_8banks,wire_length_um,406504
+pge_8banks,timed_endpoints,42451
+pge_8banks,wire_length_um,423044
 pge_flags,bench_bank_conflict_pct,18.85
 pge_flags,bench_bank_conflict_uniform_pct,3.32
 pge_flags,bench_board_latency_cycles,12

@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. 40_ci_lanes.rst : continuous integration in three lanes
+.. 41_ci_lanes.rst : continuous integration in three lanes
 .. ---------------------------------------------------------------------------
 
 ==================================================================
-Run 40: continuous integration in three lanes
+Run 41: continuous integration in three lanes
 ==================================================================
 
 1. Durations
