@@ -58,6 +58,8 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 36   1.25 GHz change, PASS      +75.0 ps    0           +10.0 ps    0         0      6,947 um²
 38   8 banks, placement trial   +49.1 ps    0           -14.6 ps    0         n/a    5,657 um²
 39   8 banks, whole, PASS       +104.4 ps   0           +9.9 ps     0         0      5,741 um²
+40   8 banks, staging trial     -36.0 ps    -36.0 ps    n/a         n/a       n/a    n/a
+40   8 banks, whole, PASS       +140.1 ps   0           +9.2 ps     0         0      5,782 um²
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -149,13 +151,16 @@ figures in this table are the flow's, on its own extraction.
   the centre column and the strips.
 * ``39_8banks_first_pass.rst``: the derivative's first full pass, its
   recorded sign-off, its figures and its surviving mutant.
+* ``40_8banks_placement.rst``: the derivative's bank registers held in
+  their pin channels, the attempt on the replay queue's staging, the
+  recorded sign-off after it, and the bench's random pages and reset test.
 * ``41_ci_lanes.rst``: the time of each landing check, the three lanes of
   ``make ci`` and a fresh clone's run in them.
 
 The figures of the last recorded sign-off run of each configuration are
 kept in ``signoff.csv`` (rows ``pge`` and ``pge_1g25`` from run 32, rows
 ``pge_flags`` and ``pge_1g25_flags`` from run 35, which run 36 wrote again
-unchanged, and ``pge_8banks`` from run 39), which the sign-off command
+unchanged, and ``pge_8banks`` from run 40), which the sign-off command
 writes and compares.
 ``images/pge_density.png`` and ``images/pge_1g25_density.png`` are the
 placement densities of the two grades' release 1.4 base layouts (run 32),
@@ -163,4 +168,4 @@ cell area in 5 um bins. The change moved no cell, so they are the
 densities of release 1.5 too.
 ``images/pge_8banks_placed_density.png`` and
 ``images/pge_8banks_density.png`` are the eight-bank derivative's densities
-after detailed placement (run 38) and in its final layout (run 39).
+after detailed placement (run 38) and in its final layout (run 40).
