@@ -566,8 +566,8 @@ the plan was changed as stated.
        strips north and south of it, and the derivative has its own pin
        table with the pitch derived on each edge.
      - Floorplan check (``make check-floorplan BANKS=8``) at 3.5:1 on the
-       derivative's placed design; trial placement, run 38, with the centre
-       column's density
+       derivative's placed design in runs 38, 39, 40 and 42; trial
+       placement, run 38, with the centre column's density
    * - D2
      - Serious
      - The length was taken as A / 103.68 with A a core area. The core is
@@ -577,7 +577,9 @@ the plan was changed as stated.
        and the core lies 2.16 um inside the die, as the specification's
        section 16.1 states.
      - Outline derivation in the specification's section 21.5 from the
-       first 8-bank synthesis; floorplan check's utilization band
+       first 8-bank synthesis (run 38); floorplan check's utilization band
+       and its failing case of the first outline (runs 38 to 42, CI); the
+       locked goal on ``die_area_um2`` (runs 40 and 42)
    * - D3
      - Serious
      - The sustained workload preloads 64 pages over sets 0 to 31, built by
@@ -591,8 +593,9 @@ the plan was changed as stated.
        of a frame, the distinct-bank function uses the bank field of the
        size, and the conflict-free pattern is chosen for 8 banks.
      - Sustained workload at 8 banks, with ``hit_gbps`` of at least 270, no
-       stall in the hit window and the latency of all 8 banks (bench, run
-       39)
+       stall in the hit window and the latency of all 8 banks (bench, runs
+       39, 40 and 42); random runs with pages of the size's set field,
+       which catch a wrong set field in 11 of 12 runs (run 40)
    * - D4
      - Serious
      - No SHA-256 of release 1.4's base layouts or release 1.5's change
@@ -607,7 +610,7 @@ the plan was changed as stated.
        and the sums are never renewed to make a build pass.
      - Checksums ``eco/checksums/*.sha256`` from a clean build of commit
        ce26785 (run 37), checked by ``make finish`` of each 16-bank flow
-       folder; case ``make release-sums-case``
+       folder in runs 37, 39, 40 and 42; case ``make release-sums-case``
    * - D5
      - Minor
      - At the first outline the centre column is 49.8 um wide, at about 76%
@@ -617,14 +620,16 @@ the plan was changed as stated.
      - The west end is sized to its contents and the centre column takes
        the rest. The derivative has its own pin table with the pitch
        derived on each edge.
-     - Trial placement's density map and pin table, run 38
+     - Trial placement's density map and pin table (run 38); region
+       densities of the final layouts (runs 39 and 40)
    * - D6
      - Minor
      - ``random_requests`` marks banks on ``word[3:0]``. At 8 banks word 11
        looks free after bank 3 is taken, so the flush case of R1 gets
        queued writes and no longer tests what it should.
      - Banks are marked on the bank field of the size.
-     - Random and config runs at 8 banks (bench)
+     - Random and config runs at 8 banks, with the check that
+       distinct-bank traffic never meets (bench, runs 39, 40 and 42)
    * - D7
      - Minor
      - With ``BANKS=8`` at 1.06 GHz make still uses ``build/flow``,
@@ -634,7 +639,7 @@ the plan was changed as stated.
      - The flow folder, the patched copy, the top name and the sign-off
        configuration follow from the bank count, and the count is stamped.
      - Both sizes built in one tree with the 16-bank checksums matching
-       afterwards (run 37 and run 39)
+       afterwards (runs 37, 39 and 40), and in fresh clones (run 42)
    * - D8
      - Minor
      - The level has no spare census, and the reach check lists
@@ -642,7 +647,7 @@ the plan was changed as stated.
      - The 1.06 GHz census is the need and 24.5 um the reach. The reach
        check takes its list of units from the design.
      - Spare reach check on the derivative's final DEF, unit list from the
-       design
+       design (runs 39, 40 and 42)
    * - D9
      - Minor
      - Both blocks would carry the cell name ``pge`` in the LEF, Liberty,
@@ -651,4 +656,4 @@ the plan was changed as stated.
        checked for that name.
      - Views of the derivative named ``pge_8banks``, checked by the
        sign-off's views and by the LEF, Liberty, GDS and netlist names
-       (run 39)
+       (run 39); the committed views held by ``rebuilt`` (runs 40 and 42)

@@ -576,17 +576,29 @@ these points:
   M5 tracks (0.144 um) over the derivative's narrower centre column, and
   the link groups start 167 M4 tracks (8.016 um) from the middle of the west
   edge.
-* Its views are named ``pge_8banks`` throughout: the abstract
-  ``views/pge_8banks.lef``, the timing models ``views/pge_8banks_ss.lib``,
-  ``pge_8banks_tt.lib`` and ``pge_8banks_ff.lib``, the spare list
-  ``views/pge_8banks_spares.txt``, and the GDS top cell, netlist module and
-  parasitics of ``make views BANKS=8`` in ``build/flow_8banks/views``.
-* The clock insertion delay to its 929 port registers is 280.2 ps at SS,
-  209.9 ps at TT and 170.4 ps at FF (mean, clock report of run 39), with
-  every port register within 19.7 ps of the mean.
-* Twice as many random requests of one cycle meet in one bank, so the
-  emulation stalls more often on random addresses. The sustained workload
-  without conflicts reaches the same 271 Gb/s.
+* Its views are named ``pge_8banks`` throughout and are all kept in the
+  repository's ``views/`` folder, as ``make views BANKS=8`` builds them:
+  the abstract ``pge_8banks.lef``, the timing models
+  ``pge_8banks_ss.lib``, ``pge_8banks_tt.lib`` and ``pge_8banks_ff.lib``,
+  the hand-off constraints ``pge_8banks_func.sdc`` and
+  ``pge_8banks_shift.sdc``, the spare list ``pge_8banks_spares.txt``, and
+  gzip copies of the GDS (``pge_8banks.gds.gz``), the final netlist
+  (``pge_8banks.v.gz``) and the parasitics of each corner
+  (``pge_8banks_ss.spef.gz``, ``_tt`` and ``_ff``). The sign-off compares
+  each of them but the spare list with the views of a rebuild.
+* The clock insertion delay to its 929 port registers is 295.6 ps at SS,
+  220.8 ps at TT and 178.9 ps at FF (mean, clock report of run 40), with
+  every port register within 15.4 ps of the mean. A chip's clock tree
+  balances to these, not to the 16-bank block's.
+* It holds 32 frames of 512 bytes, 16 KB of pages against 32 KB, so a
+  working set of more than 16 KB misses more often. The link protocol, the
+  board's packets and the configuration registers are unchanged.
+* Requests of one cycle meet in one bank more often. With four valid ports
+  on uniformly drawn banks a request meets a lower port's request in its
+  bank with a probability of 17.2% at 8 banks against 9.0% at 16
+  (specification, section 21.3), and
+  each such conflict queues a request and stalls the emulation. The
+  sustained workload without conflicts reaches the same 271 Gb/s.
 
 The tables below are generated from ``views/pge_8banks.lef`` by
 ``scripts/pin_tables.py`` (``make pin-tables BANKS=8``).

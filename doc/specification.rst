@@ -1708,17 +1708,20 @@ derived at 800 ps, so it is conservative at 943 ps. Every control unit
 needs the whole census in reach and every other unit a quarter of it, as
 section 19.4 states, with the clusters of section 19.2.
 
-The trial placement holds the clusters listed below (run 38).
+The placements hold the clusters listed below. With each pair's registers
+in its pin channel (run 40), the bank units need clusters of their own
+within reach.
 
-===============================  ==========================================
-Clusters                         Count
-===============================  ==========================================
-In two lines along the strips    22
-For units short of the need      45
-Total                            67
-Spares                           2,010
-Share of cells                   7.3% of the 27,395 cells at that stage
-===============================  ==========================================
+===============================  ====================  ====================
+Clusters                         Run 38                Run 40
+===============================  ====================  ====================
+In two lines along the strips    22                    22
+For units short of the need      45                    53
+Total                            67                    75
+Spares                           2,010                 2,250
+Share of cells at that stage     7.3% of 27,395        8.1% of 27,826
+Share of the final cells         6.6% of 30,629 (r. 39)  7.3% of 30,820
+===============================  ====================  ====================
 
 The spare reach check runs on the derivative's final DEF and takes its list
 of units from the design, so that it judges banks 0 to 7 and no bank that
@@ -1759,30 +1762,33 @@ The derivative's RTL is frozen with the outline of section 21.5, a die of
 derivative's limits as a goal on ``die_area_um2``, and a floorplan that
 cannot close inside it is redesigned from the data flow.
 
-21.12 Results of the first full pass
-------------------------------------
+21.12 Results
+-------------
 
 The first full pass (run 39) built the derivative from its generated copy
-and passed its whole sign-off at the first run. Its main figures are
-listed below. Timing, power and IR drop rest on the abstract SRAM views
+and passed its whole sign-off at the first run. Release 1.6 (run 42) holds
+each bank pair's registers in its pin channel (section 21.6), and its
+sign-off from a fresh clone gives the figures of run 40. The main figures
+are listed below. Timing, power and IR drop rest on the abstract SRAM views
 and are estimates.
 
-==========================  =====================  ==================================
-Figure                      Limit                  Run 39
-==========================  =====================  ==================================
-Setup at SS                 943 ps                 +104.4 ps (est.)
-Hold at FF                  8 ps uncertainty       +9.9 ps
-Shift mode                  10 ns                  +4.28 ns
-Hit throughput              270 Gb/s               271.47 Gb/s
-Hit latency                 7 cycles, every bank   7 cycles on each of 8 banks, RTL
-                                                   and final netlist
-Stall latency               at most 4 cycles       3 cycles
-Static IR drop              3% per rail            1.57% (est.)
-SLVT share                  at most 35%            0.5%
-Placed cells                about 30,000 to        30,629 (5,741 um²)
+==========================  =====================  =================  =================
+Figure                      Limit                  Run 39             Release 1.6
+==========================  =====================  =================  =================
+Setup at SS                 943 ps                 +104.4 ps (est.)   +140.1 ps (est.)
+Hold at FF                  8 ps uncertainty       +9.9 ps            +9.2 ps
+Shift mode                  10 ns                  +4.28 ns           +4.27 ns
+Hit throughput              270 Gb/s               271.47 Gb/s        271.47 Gb/s
+Hit latency                 7 cycles, every bank   7 on each bank     7 on each bank
+Stall latency               at most 4 cycles       3 cycles           3 cycles
+Static IR drop              3% per rail            1.57% (est.)       1.57% (est.)
+Power at TT                 none                   94.0 mW (est.)     94.4 mW (est.)
+SLVT share                  at most 35%            0.5%               1.0%
+Placed cells                about 30,000 to        30,629             30,820
                             32,000
-Hold cells                  at most 5,000          1,668
-==========================  =====================  ==================================
+Hold cells                  at most 5,000          1,668              1,395
+Mutants caught              85%, 70% in control    30/30, 19/20       30/30, 20/20
+==========================  =====================  =================  =================
 
 The bank conflict rates of the random runs and their derivation are given
 in section 21.3.
