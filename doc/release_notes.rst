@@ -6,7 +6,118 @@
 Paging engine release notes
 ==============================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 adds the eight-bank derivative ``pge_8banks`` beside the
+16-bank releases (*Paging engine specification*, section 21). It has 8
+frame banks, 32 frames and 16 KB of pages, the function of release 1.5 with
+the saturation flags, and the ports, pin names, protocol and latencies of
+``pge``, at 1.06 GHz in a frozen outline of 294.84 x 84.24 um. ``rtl/`` is
+unchanged; make builds the derivative from a generated copy with
+``NUM_BANKS`` = 8 (``make BANKS=8``). The 16-bank releases are unchanged:
+every layout of both grades and both changes matches release 1.5's
+checksums. Run 42 gave SIGNOFF PASS for ``pge_8banks`` from a fresh clone
+against the record rows, and ``--release`` gave SIGNOFF PASS with nothing
+open; the four 16-bank configurations passed whole in fresh clones of the
+same commit.
+
+1.1 What changed and why
+------------------------
+
+* The derivative's build, floorplan, pin table, spares and sign-off
+  configuration (runs 37 to 39). The bank count, top name and folders
+  follow from ``flow/size_8banks.mk``. The outline derivation and the
+  floorplan are in the specification's sections 21.5 and 21.6.
+* Bank registers in their pin channels (run 40). A bank register lies on
+  two-pin nets between its macro pin and a select in the centre column, so
+  the placer left the registers of banks 6 and 7 short of their channel.
+  Each pair's registers now have a placement region over its channel.
+  Setup at SS rose from +104.4 to +140.1 ps and routed wire grew 4%.
+  Holding the replay queue's staging west of the centre column cost 40%
+  of wire and 36 ps of setup at placement and was dropped.
+* The locked limits hold the outline as a goal on ``die_area_um2`` (at
+  most 24,838 um²).
+* Bench: the random runs build their pages from the size's own set field,
+  and the reset run gains the shortest reset at every edge around a dirty
+  miss's WRITE, which catches the derivative's mutant 97 (run 40).
+* Views: the GDS is written without library dates, and ``make views``
+  writes gzip copies of the GDS, netlist and parasitics. The 16-bank GDS
+  files lost their dates too; their DEFs and netlists are unchanged.
+* ``make ci`` runs its 17 checks in three lanes side by side (run 41).
+
+1.2 Figures
+-----------
+
+The main figures of the derivative against the 1.06 GHz grade's limits are
+listed below, from run 42's sign-off of the release commit in a fresh
+clone. Figures that rest on the kit's abstract SRAM views are estimates
+(est.).
+
+==============================  ======================  ======================
+Figure                          Limit                   Release 1.6, run 42
+==============================  ======================  ======================
+Setup slack, func, SS           943 ps                  +140.1 ps (est.)
+Hold slack, func and shift, FF  8 ps uncertainty        +9.2 ps
+Shift mode, setup at SS         10 ns                   +4.27 ns
+Hit throughput                  270 Gb/s                271.47 Gb/s
+Hit latency                     7 cycles, every bank    7 on each of 8 banks
+Stall latency                   at most 4 cycles        3 cycles
+Port register skew (sign-off)   5% or 30 ps             21.0 ps
+Outline                         at most 24,838 um²      24,837 um²
+Placed cells                    about 30,000-32,000     30,820
+Cell area                       none                    5,782 um²
+Wire length                     none                    423,044 um
+Power at TT                     none                    94.4 mW (est.)
+Static drop                     3% per rail             1.57% (est.)
+SLVT share                      at most 35%             1.0%
+Hold cells                      at most 5,000           1,395
+Spares                          1.06 GHz census         2,250 in 75 clusters
+Mutants caught                  85%, 70% in control     30/30, 20/20
+==============================  ======================  ======================
+
+1.3 Views
+---------
+
+Every view of the derivative is kept in ``views/`` and held by the
+sign-off's ``rebuilt`` check: ``pge_8banks.lef``, timing models at SS, TT
+and FF, hand-off constraints of both modes, and gzip copies of the GDS,
+the final netlist and each corner's parasitics, with the spare list. The
+integration notes (section 14) list what a chip does differently for the
+derivative.
+
+1.4 What was not rerun
+----------------------
+
+The Murphi models were not rerun, since the link protocol is unchanged.
+The spare census was not redone; the 1.06 GHz census of release 1.5 is the
+need. The saturation flags test in ``eco/saturation_flags.patch`` still
+builds its pages the old way.
+
+1.5 Known weaknesses of release 1.6
+-----------------------------------
+
+* The replay queue's staging stays beside the ports, in the centre column
+  and the north strip over the west bank group, 3.6% of it in the west
+  end. Its 405 request inputs fan out to seven rows each, and holding it
+  near the queue macros cost 40% of wire and 36 ps of setup.
+* Spares are 7.3% of the derivative's cells (2 to 4% first expected), more
+  than run 39's 6.6%, because the bank units in their channels need
+  clusters of their own within reach.
+* The sustained workload pairs tags 3 and 7, both odd, so a wrong set
+  field at 8 banks escapes it; the other 11 runs catch it.
+* Mutant 97 shows only for a reset of exactly three cycles, and the reset
+  run now takes 100,731 of its 120,000-cycle watchdog at 16 banks.
+* The bench's build takes about ten minutes on one core, which lengthens
+  every sign-off's bench, coverage and mutant runs.
+* The record rows hold the conflict rates of seed 1 alone; the
+  specification's section 21.3 gives the six seeds pooled.
+* As in release 1.5, with the surviving 16-bank mutant of release 1.0
+  (``rtl/tag_state.sv``, line 48).
+* No limit misstates the requirements, so ``signoff/pending`` does not
+  exist.
+
+2. Release 1.5
 ==============
 
 Release 1.5 is the first metal-only change of the paging engine: the
@@ -21,7 +132,7 @@ gave SIGNOFF PASS for the change configurations of both grades with
 nothing open. The base configurations ``pge`` and ``pge_1g25`` still pass
 on the base layouts (run 35).
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 * The flags (runs 34 and 35). A flag is set at the edge at which its
@@ -57,7 +168,7 @@ on the base layouts (run 35).
   and the spare lists with the bound spares marked. The abstract is
   unchanged.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main figures of the change against release 1.4's base layouts (run
@@ -96,7 +207,7 @@ threads, against about 4 minutes for the base flow from floorplan to the
 timing ECO; finding, mapping, timing and binding the cones took about a
 minute more.
 
-1.3 Views
+2.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``. The
@@ -105,7 +216,7 @@ passed on both grades. The GDS, netlist and parasitics are the change's.
 The hand-off constraints are unchanged. The integration notes (section 13)
 list what the chip takes and the spares left.
 
-1.4 What was not rerun
+2.4 What was not rerun
 ----------------------
 
 The Murphi models were not rerun: the flags add no message and no state to
@@ -115,7 +226,7 @@ change. Release 1.4's base sign-off was rerun on the working build's base
 layouts (run 35), not on the fresh clone of run 36, whose base layouts are
 the same byte for byte.
 
-1.5 Known weaknesses of release 1.5
+2.5 Known weaknesses of release 1.5
 -----------------------------------
 
 * The timing of the cones before binding assumes each new net carries at
@@ -163,7 +274,7 @@ the same byte for byte.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is a new base layout of both speed grades, laid out from
@@ -176,7 +287,7 @@ Run 32, from a fresh clone, gave SIGNOFF PASS for both grades with
 ``--record``, and run 33, ``--release`` on the same builds, gave SIGNOFF
 PASS with nothing open.
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 * Spare cells (runs 30 to 32). Identical clusters of 29 LVT spares and a
@@ -213,7 +324,7 @@ PASS with nothing open.
   ``views/pge_1g25_spares.txt``, written by ``make views``), and timing
   models rebuilt from the base layouts.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of run 32 against release 1.3 (run 28). Figures that rest
@@ -242,7 +353,7 @@ follows the new placement, as the 1.06 GHz grade's 0.5% less wire under
 the same rule shows. Setup and hold moved by at most 8.6 ps, within 2% of
 the period.
 
-2.3 Views
+3.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``, so a
@@ -252,7 +363,7 @@ passed on both grades. The GDS, netlist and parasitics are the base
 layouts'. The hand-off constraints are unchanged. The integration notes
 (section 12) list what the chip takes.
 
-2.4 What was not rerun
+3.4 What was not rerun
 ----------------------
 
 The bench and ``tb/`` are those of release 1.3 and are locked; the Murphi
@@ -262,7 +373,7 @@ specification's section 19.6 is untried. Release 1.3 was rebuilt from its
 commit for the census and the reach (run 31), and its sign-off was not run
 again.
 
-2.5 Known weaknesses of release 1.4
+3.5 Known weaknesses of release 1.4
 -----------------------------------
 
 * The spare count, 6.2% and 6.1% of the standard cells, lies above the 2
@@ -295,7 +406,7 @@ again.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 adds CONFIG bit 5, clear counters, which reads and restarts the
@@ -311,7 +422,7 @@ grades with ``--record``, and run 29, ``--release`` on the same builds,
 gave SIGNOFF PASS with nothing open. The start, cone and ECO targets named
 below stand at commit b86c788, from which release 1.3 is built.
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 * The interface (section 6.3, the ACK rows and section 7) and the
@@ -363,7 +474,7 @@ below stand at commit b86c788, from which release 1.3 is built.
   eco-equiv`` proves the ECO's final netlist against ``rtl/`` and fails on
   release 1.2's.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of run 28 against release 1.2 (run 24). Figures that rest
@@ -394,7 +505,7 @@ the record's 2% of the period. The ECO stage, with the synthesis of
 ``rtl/`` and the cone finder, took 2 min 49 s and 1 min 7 s against 6 min
 51 s and 5 min 18 s for the start's whole flow.
 
-3.3 Views
+4.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``. The six
@@ -404,7 +515,7 @@ timing models were rebuilt from the ECO layouts (``views/pge_ss.lib``,
 netlist and parasitics are the ECO layouts'. The hand-off constraints are
 unchanged. The integration notes (section 11) say what the chip takes.
 
-3.4 Changes of the bench
+4.4 Changes of the bench
 ------------------------
 
 The function changed, so the bench is no longer held unchanged; every
@@ -569,7 +680,7 @@ first survived in the changed code (``rtl/configuration.sv``, line 146,
 bit 14 of the out-of-window count stuck at 0) is caught by the
 out-of-window case.
 
-3.5 What was not rerun
+4.5 What was not rerun
 ----------------------
 
 The Murphi models were not rerun; the clear adds no packet and no state
@@ -581,7 +692,7 @@ models are not checksummed, only their routed and final DEF and final
 netlist. The bad inputs of the project's older scripts were not repeated
 by hand; the committed faults ran in both sign-offs.
 
-3.6 Known weaknesses of release 1.3
+4.6 Known weaknesses of release 1.3
 -----------------------------------
 
 * The cone finder decides by random simulation which registers changed
@@ -616,7 +727,7 @@ by hand; the committed faults ran in both sign-offs.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 adds the 1.25 GHz speed grade: the same design synthesized and
@@ -633,7 +744,7 @@ to byte-identical layouts (run 25); the rest are records, documents and a
 CI check. The RTL, the outline, the macros, the
 pins and the 1.06 GHz constraints are unchanged.
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 * The specification's limits for the grade are locked in
@@ -677,7 +788,7 @@ pins and the 1.06 GHz constraints are unchanged.
 * The specification (section 11.1), the interface and the integration
   notes (section 10) state the grade's clock, budgets and views.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main figures of run 24 against release 1.1 (run 20). Figures that rest
@@ -710,7 +821,7 @@ latencies (seven-cycle hits on every bank, the stall at three cycles) and
 miss costs are the same in both grades, on the RTL and on each final
 netlist.
 
-4.3 Views
+5.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``
@@ -720,7 +831,7 @@ with its new ECO; the 1.25 GHz grade's are ``views/pge_1g25_ss.lib``,
 ``[[rebuilt]]`` entries. The integration notes give each grade's insertion
 delays, model residuals and stall timing, and which views a chip takes.
 
-4.4 What was not rerun
+5.4 What was not rerun
 ----------------------
 
 The RTL did not change. The bench, coverage and mutants ran in both
@@ -737,7 +848,7 @@ read. The
 TT and FF setup of the grade and the shift mode were judged by sign-off
 only. CI does not build the grade's layout.
 
-4.5 Known weaknesses of release 1.2
+5.5 Known weaknesses of release 1.2
 -----------------------------------
 
 * The 1.25 GHz grade's hold at FF is +7.0 ps, less than the 1.06 GHz
@@ -748,7 +859,7 @@ only. CI does not build the grade's layout.
   clock-to-output with a 10% derate.
 * The input port registers still take the largest share of hold cells
   (800 of 1,675 at 1.25 GHz, 835 of 1,974 at 1.06 GHz), for the reason
-  given in section 5.5.
+  given in section 6.5.
 * The link inputs keep the least setup margin of the ports at 1.25 GHz,
   66.5 ps flat at SS.
 * The grade's margins, SRAM clock advance and placement density are the
@@ -760,7 +871,7 @@ only. CI does not build the grade's layout.
   macro power in the drop analysis, a cut-down Murphi model, functional-mode
   timing models only, and picture shading by inference.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with its hold repair done at the cause. The RTL,
@@ -775,7 +886,7 @@ work (commit 23cadd5, without the hold delay cells) was signed off in runs
 failed the sign-off's slew limit on two pins (run 19), which the ECO
 stage now repairs.
 
-5.1 What changed and why
+6.1 What changed and why
 ------------------------
 
 Release 1.0 carried 13,660 hold buffers, 29% of its 47,554 placed cells,
@@ -812,7 +923,7 @@ sign-off's on the same wires. The changes:
 * The README and these notes no longer claim a tag: each release is named
   by its commit.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The main figures of run 20 against run 12 (release 1.0) are listed below.
@@ -847,14 +958,14 @@ registers now take the largest share: their inputs change at the mean
 clock arrival with no minimum delay, and they are clocked 10 to 15 ps
 after the mean.
 
-5.3 Views
+6.3 Views
 ---------
 
 The LEF abstract is byte-identical to release 1.0's, pins included. The
 three timing models were rebuilt and committed. The integration notes give
 the new insertion delays, model residuals and stall timing (run 20).
 
-5.4 What was not rerun
+6.4 What was not rerun
 ----------------------
 
 The RTL did not change, so the bench, coverage and mutants were rerun
@@ -868,7 +979,7 @@ committed faults ran in runs 16, 19 and 20. The new scripts ``hold_buffers.py``
 ``hold_slack.tcl`` is a measurement, run by hand for run 14, with no bad
 input shown.
 
-5.5 Known weaknesses of release 1.1
+6.5 Known weaknesses of release 1.1
 -----------------------------------
 
 * The mutant of release 1.0 still survives (bit 6 of the offset in
@@ -899,7 +1010,7 @@ input shown.
   the pictures shade unnamed cells by inference, as in release 1.0
   (section 10).
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 delivers the paging engine ``pge`` as a hard block for the
@@ -911,7 +1022,7 @@ that commit, gave SIGNOFF PASS, and run 13, ``signoff run
 signoff/pge.toml --release`` on the same build, gave SIGNOFF PASS with
 nothing open.
 
-7. Delivered views
+8. Delivered views
 ==================
 
 The views are listed below. The LEF abstract and the timing models are
@@ -938,7 +1049,7 @@ orientations, the clock insertion delay at each corner and the comparison
 of the timing models with the flat layout are given in *Paging engine
 integration notes*.
 
-8. Figures of release 1.0
+9. Figures of release 1.0
 =========================
 
 The main figures of run 12 are listed below. Figures that rest on the
@@ -968,11 +1079,11 @@ Router violations               0
 Mutants caught                  29 of 30, and 20 of 20 in control
 ==============================  =======================================
 
-9. Checks of release 1.0
-========================
+10. Checks of release 1.0
+=========================
 
-9.1 Run and passed
-------------------
+10.1 Run and passed
+-------------------
 
 The sign-off passed 30 checks in run 12: lock, rebuilt, size,
 structure, design, bench, placement, coverage, crossings, equiv, electrical,
@@ -995,8 +1106,8 @@ Layout pictures                    ``make pictures``                            
 Pin tables                         ``make pin-tables``                          a pin off the edge, by hand, run 09
 =================================  ===========================================  =======================================
 
-9.2 Not applicable or not run
------------------------------
+10.2 Not applicable or not run
+------------------------------
 
 The checks below had nothing to judge, or were left out, for the reasons
 given.
@@ -1023,7 +1134,7 @@ given.
   three requests in flight, one word a page, edges 0 to 4). *Model
   checking* lists what it leaves out.
 
-10. Known weaknesses of release 1.0
+11. Known weaknesses of release 1.0
 ===================================
 
 * One mutant survives of the 50 drawn, within the bars: bit 6 of the offset
