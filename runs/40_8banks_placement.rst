@@ -85,6 +85,8 @@ Figure                          Run 39           Run 40
 ==============================  ===============  ===============
 Setup at SS (sign-off)          +104.4 ps        +140.1 ps (est.)
 Hold at FF (sign-off)           +9.9 ps          +9.2 ps
+Setup at FF (sign-off)          +276.5 ps        +280.9 ps
+Hold at SS (sign-off)           +27.8 ps         +30.8 ps
 Placed cells                    30,629           30,820
 Hold cells                      1,668            1,395
 Spare clusters (spares)         67 (2,010)       75 (2,250)
