@@ -60,6 +60,9 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 39   8 banks, whole, PASS       +104.4 ps   0           +9.9 ps     0         0      5,741 um²
 40   8 banks, staging trial     -36.0 ps    -36.0 ps    n/a         n/a       n/a    n/a
 40   8 banks, whole, PASS       +140.1 ps   0           +9.2 ps     0         0      5,782 um²
+42   8 banks, release, PASS     +140.1 ps   0           +9.2 ps     0         0      5,782 um²
+42   1.06 GHz base, PASS        +103.3 ps   0           +8.8 ps     0         0      6,901 um²
+42   1.25 GHz base, PASS        +74.4 ps    0           +10.0 ps    0         0      6,947 um²
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -156,6 +159,9 @@ figures in this table are the flow's, on its own extraction.
   recorded sign-off after it, and the bench's random pages and reset test.
 * ``41_ci_lanes.rst``: the time of each landing check, the three lanes of
   ``make ci`` and a fresh clone's run in them.
+* ``42_8banks_release.rst``: release 1.6 from fresh clones: the
+  derivative's sign-off against its rows and with ``--release``, and the
+  four 16-bank configurations whole, with their checksums.
 
 The figures of the last recorded sign-off run of each configuration are
 kept in ``signoff.csv`` (rows ``pge`` and ``pge_1g25`` from run 32, rows
