@@ -138,3 +138,21 @@ minutes. The four functional sign-off runs share two lanes in the nine
 cores that the placed lane leaves. At three cores a run took 397 to 421 s
 (section 4), and smaller shares slow them further. Under load, ``size-function`` at four cores took 447 s against
 249 s alone at six.
+
+6. Release 1.6
+==============
+
+``.ci/run`` in a fresh clone of commit 9599d1c (release 1.6 with its run
+42 records), with an empty home folder, on an otherwise idle machine,
+printed the lines below and took 513 s (8.6 minutes). The placed lane
+(ci-flow 241 s, then signoff-early 226 s) and the case lane (size-function
+292 s) set the time.
+
+::
+
+    ci: signoff-function passed in 224 s
+    ci: ci-flow passed in 241 s
+    ci: size-function passed in 292 s
+    ci: change-function passed in 257 s
+    ci: signoff-early passed in 226 s
+    ci: 17 passed, 0 failed
