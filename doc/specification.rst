@@ -1712,16 +1712,16 @@ The placements hold the clusters listed below. With each pair's registers
 in its pin channel (run 40), the bank units need clusters of their own
 within reach.
 
-===============================  ======================  ====================
-Clusters                         Run 38                  Run 40
-===============================  ======================  ====================
-In two lines along the strips    22                      22
-For units short of the need      45                      53
-Total                            67                      75
-Spares                           2,010                   2,250
-Share of cells at that stage     7.3% of 27,395          8.1% of 27,826
-Share of the final cells         6.6% of 30,629 (r. 39)  7.3% of 30,820
-===============================  ======================  ====================
+===============================  ========================  ====================
+Clusters                         Run 38                    Run 40
+===============================  ========================  ====================
+In two lines along the strips    22                        22
+For units short of the need      45                        53
+Total                            67                        75
+Spares                           2,010                     2,250
+Share of cells at that stage     7.3% of 27,395            8.1% of 27,826
+Share of the final cells         6.6% of 30,629 (run 39)   7.3% of 30,820
+===============================  ========================  ====================
 
 The spare reach check runs on the derivative's final DEF and takes its list
 of units from the design, so that it judges banks 0 to 7 and no bank that
