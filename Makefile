@@ -237,24 +237,23 @@ signoff-early: ci-flow
 # cone finder and the except list of a late change on their cases; the
 # spare reach on the placed design and on a copy short of spares; the
 # report of spares left on a copy with some of them used; the scripts of
-# the metal-only change on their cases; the patched bench on the patched
-# RTL with its mutants; the checksum check of the 16-bank releases on its
-# case; the eight-bank derivative's bench with its mutants.
+# the metal-only change on their cases; the checksum check on its case; the
+# eight-bank derivative's bench with its mutants.
 CI_CHECKS = signoff-function xcheck ci-flow check-floorplan-cases equiv signoff-early hold-buffer-cases setup-path-cases \
             grade-function eco-cone-cases frozen-except-case spare-reach-case spare-left-case \
-            change-script-cases change-function release-sums-case size-function
+            change-script-cases release-sums-case size-function
 
 # Lanes
 # make ci runs the three lanes side by side and the checks of a lane one
 # after another, each into its own log under build/ci. The first lane holds
 # the flow and the checks of its placed design, the second the functional
-# sign-off of the block and of its change, the third the short cases, the
+# sign-off of the block, the third the short cases, the
 # eight-bank derivative and the 1.25 GHz grade. The lanes' cores add up to
 # the machine's 15. The flow keeps its NUM_THREADS of 4, so that the layout
 # repeats, and the early sign-off's six timing sessions fill the first lane.
 CI_PLACED_LANE    = ci-flow check-floorplan-cases equiv setup-path-cases spare-reach-case spare-left-case \
                     change-script-cases signoff-early
-CI_BLOCK_LANE     = signoff-function change-function
+CI_BLOCK_LANE     = signoff-function
 CI_CASE_LANE      = xcheck hold-buffer-cases eco-cone-cases frozen-except-case release-sums-case \
                     size-function grade-function
 

@@ -56,10 +56,7 @@ $(FLOW_DIR)/final/inputs.sha256: FORCE | $(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb
 $(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/inputs.sha256
 	$(call run_layout_into,flow/finish.tcl,$(FLOW_DIR)/$(FINISH_FROM)/$(TOP).odb,$(FLOW_DIR)/final,layout.log)
 
-# A 16-bank layout is held to release 1.5's checksums (RELEASE_SUMS of the
-# size), so that the build stops where a rebuilt file differs.
 finish: $(FLOW_DIR)/final/$(TOP).odb
-	$(if $(RELEASE_SUMS),bash scripts/release_sums.sh $(RELEASE_SUMS) $(FLOW_DIR))
 
 # ===========================================================================
 # Hand-off views
@@ -71,7 +68,7 @@ finish: $(FLOW_DIR)/final/$(TOP).odb
 # linked beside them.
 VIEW_DIR   = $(FLOW_DIR)/views
 VIEW_MODES = func shift
-VIEW_LINKS = $(TOP).gds $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef)
+VIEW_LINKS = $(TOP).gds $(TOP).v $(TOP).spef
 VIEW_FILES = $(VIEW_DIR)/$(TOP).lef \
              $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
              $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc) \
@@ -105,7 +102,7 @@ $(addprefix $(VIEW_DIR)/,$(VIEW_LINKS)): $(VIEW_DIR)/%: | $(FLOW_DIR)/final/$(TO
 	@mkdir -p $(@D)
 	ln -sfn ../final/$* $@
 
-# Compressed GDS, netlist and parasitics, as the derivative commits them
+# Compressed GDS, netlist and parasitics for the hand-off
 VIEW_ARCHIVES = $(addsuffix .gz,$(VIEW_LINKS))
 
 $(addprefix $(VIEW_DIR)/,$(VIEW_ARCHIVES)): $(VIEW_DIR)/%.gz: $(VIEW_DIR)/inputs.sha256

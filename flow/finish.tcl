@@ -119,7 +119,7 @@ if {[info exists ::env(FLOW_VIEW)]} {
         read_corner_libraries $view
         read_db $stage_input
         read_view_constraints
-        read_spef $final_dir/${top}_$view.spef
+        read_spef $final_dir/$top.spef
         write_timing_model -library_name ${top}_$view -cell_name $top $stage_dir/${top}_$view.lib
         mark_generated $stage_dir/${top}_$view.lib "/* $note */"
 
@@ -197,13 +197,11 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $stage_dir/$top.v
 # ===========================================================================
 # Parasitics
 # ===========================================================================
-# The kit has one set of extraction rules, so the files of the three
-# corners hold the same values, under the names that the views look for.
+# The kit has one set of extraction rules, at typical RC, so one file
+# serves the three corners.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {ss tt ff} {
-    write_spef $stage_dir/${top}_$corner.spef
-}
-read_spef $stage_dir/${top}_ss.spef
+write_spef $stage_dir/$top.spef
+read_spef $stage_dir/$top.spef
 
 foreach corner {ss ff} {
     puts [format "FLOW: %s setup %7.1f ps (tns %9.1f), hold %7.1f ps (tns %9.1f)" $corner \

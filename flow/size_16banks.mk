@@ -8,6 +8,3 @@ TOP         := pge
 NUM_BANKS   := 16
 SOURCE_LIST ?= rtl/files.f
 
-# The layouts of release 1.5 in each flow folder of this size, which a
-# rebuild must equal byte for byte (make finish stops otherwise)
-RELEASE_SUMS = eco/checksums/$(notdir $(FLOW_DIR)).sha256

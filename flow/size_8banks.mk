@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------------------
 # size_8banks.mk : the eight-bank derivative pge_8banks
 # ---------------------------------------------------------------------------
-# The derivative is built from a copy of rtl/ and tb/ with the saturation
-# flags patch, NUM_BANKS set to 8 and the top renamed (flow/size.mk), at
-# the 1.06 GHz grade alone. Every folder it writes is its own.
+# The derivative is built from a copy of rtl/ and tb/ with NUM_BANKS set
+# to 8 and the top renamed (flow/size.mk), at the 1.06 GHz grade alone.
+# Every folder it writes is its own.
 
 TOP         := pge_8banks
 NUM_BANKS   := 8

@@ -1,16 +1,22 @@
 # ---------------------------------------------------------------------------
-# spare_change.mk : metal-only change of the saturation flags
+# spare_change.mk : metal-only change from the spare cells
 # ---------------------------------------------------------------------------
-# Included at the end of the Makefile. The change is a patch of rtl/ and
-# tb/ applied to a copy under build/, so that rtl/, tb/ and the base flow
-# stay as release 1.4 has them.
+# Included at the end of the Makefile. A change is a patch of rtl/ and tb/
+# in eco/ applied to a copy under build/, so that rtl/, tb/ and the base
+# flow stay as the frozen release has them. CHANGE_NAME names it, and its
+# configuration is signoff/TOP_NAME.toml. No change is open: release 1.5's
+# saturation flags are part of rtl/ since release 1.7, and are built as a
+# change only from the release 1.6 commit.
+CHANGE_NAME  ?=
+
+ifneq ($(CHANGE_NAME),)
 
 .PHONY: change-source
 
 # ===========================================================================
 # Patched copy of the RTL and bench
 # ===========================================================================
-CHANGE_PATCH  = eco/saturation_flags.patch
+CHANGE_PATCH  = eco/$(CHANGE_NAME).patch
 CHANGE_SOURCE = build/change/src
 CHANGE_LIST   = $(CHANGE_SOURCE)/rtl/files.f
 
@@ -32,7 +38,7 @@ change-source: $(CHANGE_LIST)
 # ===========================================================================
 # The grade's synthesis script and constraints on the patched copy, into
 # the change's own folder beside the grade's flow folder.
-CHANGE_FLOW = $(FLOW_DIR)_flags
+CHANGE_FLOW = $(FLOW_DIR)_$(CHANGE_NAME)
 CONES_DIR   = $(CHANGE_FLOW)/cones
 
 .PHONY: change-synth change-cones change-bind change change-finish
@@ -144,10 +150,10 @@ change-views: change-finish
 	$(CHANGE_MAKE) views
 
 change-xcheck: $(CHANGE_LIST)
-	$(call run_xcheck,build/xcheck_flags,$(CHANGE_LIST))
+	$(call run_xcheck,build/xcheck_$(CHANGE_NAME),$(CHANGE_LIST))
 
 change-scan-shift:
-	$(CHANGE_MAKE) scan-shift SCAN_DIR=$(SCAN_DIR)_flags
+	$(CHANGE_MAKE) scan-shift SCAN_DIR=$(SCAN_DIR)_$(CHANGE_NAME)
 
 change-model-check:
 	$(CHANGE_MAKE) model-check
@@ -196,7 +202,7 @@ change-files: change-finish $(CHANGE_FLOW)/synth/$(TOP)_bound.v
 # grade's period run in the change's whole sign-off.
 .PHONY: change-function
 change-function: $(CHANGE_LIST)
-	signoff run signoff/$(TOP)_flags.toml --only lock,design,bench,mutants \
+	signoff run signoff/$(TOP)_$(CHANGE_NAME).toml --only lock,design,bench,mutants \
 	    -j $(SIGNOFF_CORES) --out build/signoff-change-function
 
 # ===========================================================================
@@ -206,14 +212,28 @@ change-function: $(CHANGE_LIST)
 # spare reach check, then the change with its checks, and runs the change's
 # configuration. make signoff-base runs the base's configuration. The
 # eight-bank derivative has no change (flow/size.mk).
-CHANGE_CONFIG = $(basename $(SIGNOFF_CONFIG))_flags.toml
+CHANGE_CONFIG = $(basename $(SIGNOFF_CONFIG))_$(CHANGE_NAME).toml
 
-.PHONY: signoff signoff-base
+.PHONY: signoff
 ifndef SIZE_SOURCE
 signoff: base-checks change-files change-views change-xcheck change-scan-shift change-checks change-spares-left
 	$(MAKE) --no-print-directory change-model-check change-pictures
 	signoff run $(CHANGE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 endif
 
+else
+
+# Without a change, make signoff builds the base of the grade with its own
+# checks and the spare reach check, and runs the base's configuration.
+.PHONY: signoff
+ifndef SIZE_SOURCE
+signoff: base-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+endif
+
+endif
+
+# The base's own configuration, with or without a change
+.PHONY: signoff-base
 signoff-base: base-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)

@@ -35,7 +35,7 @@ spare-reach:
 # On the change's layout the check only reports what is left in reach and
 # which units fall below the need. It has no verdict and exits 0 unless an
 # input cannot be read.
-SPARE_LEFT_DEF ?= $(FLOW_DIR)_flags/final/$(TOP).def
+SPARE_LEFT_DEF ?= $(FLOW_DIR)_$(CHANGE_NAME)/final/$(TOP).def
 
 spare-left:
 	$(spare_reach_set)

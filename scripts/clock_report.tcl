@@ -48,7 +48,7 @@ read_sdc $sdc
 # A corner without parasitics gets no section.
 set timed {}
 foreach corner $corners {
-    set spef [file rootname $def]_$corner.spef
+    set spef [file rootname $def].spef
     if {[file exists $spef]} {
         read_spef -corner $corner $spef
         lappend timed $corner

@@ -100,7 +100,7 @@ if {$corner eq "ss"} {
 set title "Timing model against the flat layout, $check at [string toupper $corner]"
 set flat_slacks $out_dir/flat_$corner.slacks
 if {$design eq "flat"} {
-    set spef  [file dirname $input]/${top}_$corner.spef
+    set spef  [file dirname $input]/$top.spef
     set files [list $input $spef $::env(FLOW_SDC)]
 } elseif {$design eq "model"} {
     set sdc   $::env(MODEL_CHECK_SDC)

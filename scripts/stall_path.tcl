@@ -3,11 +3,12 @@
 # ---------------------------------------------------------------------------
 # openroad -exit scripts/stall_path.tcl, with PLATFORM_DIR set. CHECK_DEF
 # names the routed DEF (build/flow/final/pge.def); its folder holds the
-# parasitics of the same name (pge_ss.spef). CHECK_SDC names the functional constraints of the grade
+# parasitics of the same name (pge.spef). CHECK_SDC names the functional
+# constraints of the grade
 # (constraints/func.sdc). The report goes to CHECK_REPORT, or to the output.
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : ""}]
 set def      [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/final/pge.def"}]
-set spef     [file rootname $def]_ss.spef
+set spef     [file rootname $def].spef
 set sdc      [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/func.sdc"}]
 set macros   {fakeram_256x64 fakeram_32x46 fakeregfile_64x64}
 

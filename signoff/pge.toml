@@ -12,6 +12,12 @@ synth = "$flow/synth/pge.v"
 def   = "$flow/final/pge.def"
 gds   = "$flow/final/pge.gds"
 
+# Power of the sustained workload's hit window, between the two figures
+# that its run prints, without the preload of misses and the closing flush
+[power]
+from_ns = "bench_workload_start_ns"
+to_ns   = "bench_workload_end_ns"
+
 # Macros
 [[macro]]
 name  = "fakeram_256x64"
@@ -182,7 +188,7 @@ name    = "dropped_model_arc"
 build   = "tclsh tests/cases/drop_model_arc.tcl build/flow/views build/flow/views"
 command = "make model-check"
 says    = "FAIL link inputs"
-needs   = ["build/flow/final/pge.v", "build/flow/final/pge_ss.spef", "build/flow/final/pge_ff.spef", "build/flow/views/pge_ss.lib", "build/flow/views/pge_ff.lib", "build/flow/views/pge_func.sdc"]
+needs   = ["build/flow/final/pge.v", "build/flow/final/pge.spef", "build/flow/views/pge_ss.lib", "build/flow/views/pge_ff.lib", "build/flow/views/pge_func.sdc"]
 
 [[fault]]
 name    = "spare_reach_short"

@@ -15,6 +15,12 @@ synth = "$flow/synth/pge.v"
 def   = "$flow/final/pge.def"
 gds   = "$flow/final/pge.gds"
 
+# Power of the sustained workload's hit window, between the two figures
+# that its run prints, without the preload of misses and the closing flush
+[power]
+from_ns = "bench_workload_start_ns"
+to_ns   = "bench_workload_end_ns"
+
 # Macros
 [[macro]]
 name  = "fakeram_256x64"
@@ -187,7 +193,7 @@ name    = "dropped_model_arc"
 build   = "tclsh tests/cases/drop_model_arc.tcl build/flow_1g25/views build/flow_1g25/views"
 command = "make model-check GRADE=1g25"
 says    = "FAIL link inputs"
-needs   = ["build/flow_1g25/final/pge.v", "build/flow_1g25/final/pge_ss.spef", "build/flow_1g25/final/pge_ff.spef", "build/flow_1g25/views/pge_ss.lib", "build/flow_1g25/views/pge_ff.lib", "build/flow_1g25/views/pge_func.sdc"]
+needs   = ["build/flow_1g25/final/pge.v", "build/flow_1g25/final/pge.spef", "build/flow_1g25/views/pge_ss.lib", "build/flow_1g25/views/pge_ff.lib", "build/flow_1g25/views/pge_func.sdc"]
 
 [[fault]]
 name    = "spare_reach_short"

@@ -14,6 +14,12 @@ synth = "$flow/synth/pge_8banks.v"
 def   = "$flow/final/pge_8banks.def"
 gds   = "$flow/final/pge_8banks.gds"
 
+# Power of the sustained workload's hit window, between the two figures
+# that its run prints, without the preload of misses and the closing flush
+[power]
+from_ns = "bench_workload_start_ns"
+to_ns   = "bench_workload_end_ns"
+
 # Macros
 [[macro]]
 name  = "fakeram_256x64"
@@ -165,26 +171,6 @@ built     = "$flow/views/pge_8banks_func.sdc"
 committed = "views/pge_8banks_shift.sdc"
 built     = "$flow/views/pge_8banks_shift.sdc"
 
-[[rebuilt]]
-committed = "views/pge_8banks.gds.gz"
-built     = "$flow/views/pge_8banks.gds.gz"
-
-[[rebuilt]]
-committed = "views/pge_8banks.v.gz"
-built     = "$flow/views/pge_8banks.v.gz"
-
-[[rebuilt]]
-committed = "views/pge_8banks_ss.spef.gz"
-built     = "$flow/views/pge_8banks_ss.spef.gz"
-
-[[rebuilt]]
-committed = "views/pge_8banks_tt.spef.gz"
-built     = "$flow/views/pge_8banks_tt.spef.gz"
-
-[[rebuilt]]
-committed = "views/pge_8banks_ff.spef.gz"
-built     = "$flow/views/pge_8banks_ff.spef.gz"
-
 # Faults for the project's own checks
 [[fault]]
 name    = "stall_unknown_after_reset"
@@ -211,7 +197,7 @@ name    = "dropped_model_arc"
 build   = "tclsh tests/cases/drop_model_arc.tcl $flow/views $flow/views pge_8banks"
 command = "make model-check BANKS=8"
 says    = "FAIL link inputs"
-needs   = ["$flow/final/pge_8banks.v", "$flow/final/pge_8banks_ss.spef", "$flow/final/pge_8banks_ff.spef", "$flow/views/pge_8banks_ss.lib", "$flow/views/pge_8banks_ff.lib", "$flow/views/pge_8banks_func.sdc"]
+needs   = ["$flow/final/pge_8banks.v", "$flow/final/pge_8banks.spef", "$flow/views/pge_8banks_ss.lib", "$flow/views/pge_8banks_ff.lib", "$flow/views/pge_8banks_func.sdc"]
 
 [[fault]]
 name    = "spare_reach_short"

@@ -125,6 +125,11 @@ package pge_reference_pkg;
     return (value > 65535) ? 16'hFFFF : value[15:0];
   endfunction
 
+  // Saturation flag of a count kept in full
+  function automatic bit saturated(int unsigned value);
+    return value > 65535;
+  endfunction
+
   // ===========================================================================
   // Pseudo-random source
   // ===========================================================================
@@ -592,14 +597,22 @@ package pge_reference_pkg;
       end
     endfunction
 
-    // Checks an ACK's status register against the counts
+    // Checks an ACK's status register against the counts. The counts are
+    // kept in full since the last clear or reset, so a flag is expected
+    // once its count has passed 65,535.
     function void check_status(bit [63:0] status, int unsigned drops, int unsigned window_accesses,
                                int unsigned disabled_accesses);
+      bit [3:1] flags;
+      flags = {saturated(disabled_accesses), saturated(window_accesses), saturated(drops)};
       if (status[0] !== enabled) begin
         report_error($sformatf("ACK status enabled bit is %0b, expected %0b", status[0], enabled));
       end
-      if (status[15:1] !== '0) begin
-        report_error($sformatf("ACK status bits 15:1 are %h, expected 0", status[15:1]));
+      if (status[3:1] !== flags) begin
+        report_error($sformatf("ACK saturation flags 3:1 are %3b, expected %3b (exact counts %0d, %0d, %0d)",
+                               status[3:1], flags, drops, window_accesses, disabled_accesses));
+      end
+      if (status[15:4] !== '0) begin
+        report_error($sformatf("ACK status bits 15:4 are %h, expected 0", status[15:4]));
       end
       if (status[31:16] !== saturate16(drops)) begin
         report_error($sformatf("ACK dropped-packet count is %0d, expected %0d",
