@@ -4,7 +4,7 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "pge_tb", "files": ["tb/pge_bench_size.sv", "tb/pge_reference.sv", "tb/pge_board.sv", "tb/pge_clock_control.sv", "tb/pge_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=miss", "+test=conflict", "+test=config", "+test=reset", "+test=review", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4", "+test=random +seed=5", "+test=random +seed=6"]},
+  "bench": {"top": "pge_tb", "files": ["tb/pge_bench_size.sv", "tb/pge_reference.sv", "tb/pge_board.sv", "tb/pge_clock_control.sv", "tb/pge_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=miss", "+test=conflict", "+test=config", "+test=reset", "+test=review,flags", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4", "+test=random +seed=5", "+test=random +seed=6"]},
   "spec": "doc/specification.rst",
   "model": "tb/pge_reference.sv",
   "macros": ["fakeram_256x64", "fakeram_32x46", "fakeregfile_64x64"],
