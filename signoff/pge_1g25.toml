@@ -16,10 +16,12 @@ def   = "$flow/final/pge.def"
 gds   = "$flow/final/pge.gds"
 
 # Power of the sustained workload's hit window, between the two figures
-# that its run prints, without the preload of misses and the closing flush
+# that its run prints, without the preload of misses and the closing flush.
+# The run prints them as workload_start_ns and workload_end_ns; the bench
+# check records them as bench_workload_start_ns and bench_workload_end_ns.
 [power]
-from_ns = "bench_workload_start_ns"
-to_ns   = "bench_workload_end_ns"
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
 
 # Macros
 [[macro]]
