@@ -1,5 +1,6 @@
 rtl/pge_pkg.sv
 rtl/clock_gate.sv
+rtl/macro_clock_gate.sv
 rtl/reset_sync.sv
 rtl/frame_bank_ram.sv
 rtl/tag_ram.sv

@@ -19,6 +19,8 @@ module frame_bank
   logic [ROW_BITS-1:0]  row_q;
   logic [DATA_BITS-1:0] wdata_q;
   logic                 input_clk;
+  logic                 read_q;
+  logic                 read_clk;
   logic [DATA_BITS-1:0] ram_rdata;
 
   // Bank input register
@@ -26,9 +28,11 @@ module frame_bank
     if (reset) begin
       enable_q <= 1'b0;
       write_q  <= 1'b0;
+      read_q   <= 1'b0;
     end else begin
       enable_q <= enable;
       write_q  <= enable && write;
+      read_q   <= enable_q;
     end
   end
 
@@ -47,6 +51,7 @@ module frame_bank
   // Macro
   frame_bank_ram u_ram (
     .clk     (clk),
+    .scan_en (scan_en),
     .enable  (enable_q),
     .write   (write_q),
     .address (row_q),
@@ -54,9 +59,17 @@ module frame_bank
     .rdata   (ram_rdata)
   );
 
-  // Bank read register. It loads every cycle, and the return select ignores
-  // it after an idle cycle of the macro.
-  always_ff @(posedge clk) begin
+  // Bank read register. It loads only in the cycle after the macro was
+  // enabled (read_q); the return select and the writeback select ignore it
+  // after an idle cycle of the macro, so its value there is free.
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_q),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rdata <= ram_rdata;
   end
 

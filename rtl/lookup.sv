@@ -8,6 +8,7 @@ module lookup
 ) (
   input  logic                                clk,
   input  logic                                reset,
+  input  logic                                scan_en,
   input  logic                                enabled,
 
   // Port input register
@@ -65,6 +66,7 @@ module lookup
 
   tag_ram u_tag_ram (
     .clk     (clk),
+    .scan_en (scan_en),
     .enable  (tag_enable),
     .write   (tag_write),
     .address (TAG_ADDRESS_BITS'(macro_set)),

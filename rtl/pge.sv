@@ -235,6 +235,7 @@ module pge
     ) u_lookup (
       .clk             (clk),
       .reset           (reset),
+      .scan_en         (scan_en),
       .enabled         (enabled),
       .request_valid   (request_valid[n]),
       .request_replay  (request_replay[n]),

@@ -3,6 +3,7 @@
 // ---------------------------------------------------------------------------
 module queue_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
   input  logic [63:0] wdata,
@@ -10,6 +11,25 @@ module queue_ram (
   input  logic [5:0]  read_address,
   output logic [63:0] rdata
 );
+
+  logic write_clk;
+  logic read_clk;
+
+  // Each port of the macro is clocked only in the cycles in which it is
+  // enabled, and in scan shift. The macro's own enables stay connected.
+  macro_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  macro_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
 
   fakeregfile_64x64 u_macro (
     .rdata_out (rdata),
@@ -19,8 +39,8 @@ module queue_ram (
     .wmask_in  ({64{1'b1}}),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clk),
+    .rclk      (read_clk)
   );
 
 endmodule

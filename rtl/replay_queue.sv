@@ -171,6 +171,7 @@ module replay_queue
 
   queue_ram u_ram_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_valid),
     .write_address (write_pointer),
     .wdata         (write_entry[DATA_BITS-1:0]),
@@ -181,6 +182,7 @@ module replay_queue
 
   queue_ram u_ram_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_valid),
     .write_address (write_pointer),
     .wdata         (high_wdata),

@@ -34,3 +34,23 @@ module DFFHQNx1_ASAP7_75t_L (
   end
 
 endmodule
+
+// Integrated clock gate of a macro clock pin
+module ICGx8DC_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
