@@ -62,20 +62,69 @@ if {$port_loads > 32 || $enable_loads < $enable_pins} {
 }
 
 # ===========================================================================
-# Macro clock pins
+# Macro clock gates
 # ===========================================================================
-# The tree builder would give the SRAMs a tree of their own, clocked well
-# before their registers. Their clock pins leave the net now and join the
-# register tree next to the registers that talk to them once it is built.
+# Every macro clock pin is driven by a clock gate of its own (rtl/
+# macro_clock_gate.sv), found here by query from the pin back through any
+# buffer to the gate. The tree builder would give the gates a tree of
+# their own, clocked well before their registers, so their clock inputs
+# leave the net now and join the register tree next to the registers that
+# talk to the macro once it is built. A macro pin without a gate is an
+# error: the clock gating of the specification would be missing.
 set clock_net [$block findNet clk]
-set macro_clocks {}
-foreach term [$clock_net getITerms] {
-    if {[[[$term getInst] getMaster] isBlock]} {
-        lappend macro_clocks [list [$term getInst] [[$term getMTerm] getName]]
-        $term disconnect
+proc pin_gate {term} {
+    set net [$term getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [[$term getMTerm] getIoType] ne "INPUT"} {
+            continue
+        }
+        if {$net eq $clock_net} {
+            error "macro clock pin [$inst getName]/[[$term getMTerm] getName] is on clk without its gate"
+        }
+        set gate [pin_gate $term]
+        if {$gate eq ""} {
+            continue
+        }
+        set gate_clock [$gate findITerm CLK]
+        if {[$gate_clock getNet] ne $clock_net} {
+            error "macro gate [$gate getName] of [$inst getName] is not clocked by clk"
+        }
+        $gate_clock disconnect
+        lappend macro_gates [list $inst [[$term getMTerm] getName] $gate]
     }
 }
-puts "FLOW: [llength $macro_clocks] macro clock pins taken off the tree"
+if {[llength $macro_gates] != $::env(MACRO_CLOCK_PINS)} {
+    error "[llength $macro_gates] gated macro clock pins found, $::env(MACRO_CLOCK_PINS) expected"
+}
+puts "FLOW: [llength $macro_gates] macro clock gates taken off the tree"
 
 # ===========================================================================
 # Trunk
@@ -198,18 +247,21 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # ===========================================================================
-# Macro clock pins on the register tree
+# Macro clock gates on the register tree
 # ===========================================================================
-# Each macro takes the nearest leaf net that clocks an ungated register
-# within two cells of its pins. Registers behind a clock gate do not count,
-# because the macro must see every edge. Where those registers stand far
-# off, as the queue's write staging does, the nearest ungated leaf serves.
+# Each macro gate takes the nearest leaf net that clocks an ungated
+# register within two cells of its macro's pins. Registers behind a clock
+# gate do not count, because the gate must see every edge. Where those
+# registers stand far off, as the queue's write staging does, the nearest
+# ungated leaf serves.
 #
-# The macro inputs need 50 ps of hold. A macro is therefore clocked at
-# least MACRO_CLOCK_ADVANCE before its leaf at the fast corner, from a net
-# higher up whose driver stands within three times the reach (in the
-# shallow east subtrees, the previous tap of the trunk). That saves hold
-# buffers on every input, and the macro's own setup has room for it.
+# The macro inputs need 50 ps of hold. A macro pin is therefore clocked at
+# least MACRO_CLOCK_ADVANCE before its leaf at the fast corner, after the
+# delay of its gate, from a net higher up whose driver stands within three
+# times the reach (in the shallow east subtrees, the previous tap of the
+# trunk). That saves hold buffers on every input, and the macro's own setup
+# has room for it. The gate's enable is then timed against that earlier
+# edge by the clock gating check.
 proc is_register {inst} {
     set master [$inst getMaster]
     expr {[$master isSequential] && ![$master isBlock] && [$inst findITerm CLK] ne "NULL"
@@ -319,16 +371,11 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
-set reach  [expr {$::env(MACRO_CLOCK_REACH) * $dbu}]
-set driver_master [$db findMaster BUFx6f_ASAP7_75t_L]
-set hung   {}
-set macros {}
-foreach entry $macro_clocks {
-    dict lappend macros [lindex $entry 0] [lindex $entry 1]
-}
-
-dict for {macro pins} $macros {
-    set box [[$macro findITerm [lindex $pins 0]] getBBox]
+set reach [expr {$::env(MACRO_CLOCK_REACH) * $dbu}]
+set hung  {}
+foreach entry $macro_gates {
+    lassign $entry macro pin gate
+    set box [[$macro findITerm $pin] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
@@ -358,40 +405,32 @@ dict for {macro pins} $macros {
     }
     set leaf [lindex $nearest 1]
 
-    # A macro clock pin loads a net as much as 25 flops, so each macro gets
-    # a driver of its own beside its pins.
-    set name clock_macro_[llength [dict keys $hung]]
-    set driver [odb::dbInst_create $block $driver_master $name]
-    $driver setLocation $pin_x $pin_y
-    $driver setPlacementStatus PLACED
-    set macro_net [odb::dbNet_create $block ${name}_out]
-    $macro_net setSigType CLOCK
-    [$driver findITerm Y] connect $macro_net
-    foreach pin $pins {
-        [$macro findITerm $pin] connect $macro_net
-    }
+    # The gate's only sink is the macro pin, of about 27 fF with its wire:
+    # it stands beside the pin, so that this net stays short.
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
 
     set net $leaf
-    [$driver findITerm A] connect $net
+    [$gate findITerm CLK] connect $net
     estimate_parasitics -placement
     set target [expr {[fast_arrival [driver_of $leaf]] - $::env(MACRO_CLOCK_ADVANCE)}]
-    while {[macro_arrival $macro [lindex $pins 0]] > $target} {
+    while {[macro_arrival $macro $pin] > $target} {
         set parent [[[driver_of $net] findITerm A] getNet]
         if {[driver_distance $parent $pin_x $pin_y] > 3 * $reach} {
             break
         }
         set net $parent
-        [$driver findITerm A] disconnect
-        [$driver findITerm A] connect $net
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $net
         estimate_parasitics -placement
     }
-    dict set hung $name [list $macro $net [lindex $nearest 0] \
-        [expr {[fast_arrival [driver_of $leaf]] - [macro_arrival $macro [lindex $pins 0]]}]]
+    dict set hung [$gate getName] [list $macro $pin $net [lindex $nearest 0] \
+        [expr {[fast_arrival [driver_of $leaf]] - [macro_arrival $macro $pin]}]]
 }
 dict for {name entry} $hung {
-    lassign $entry macro net distance advance
-    puts [format "FLOW: %-40s on %-36s %3.0f um from its registers, %5.1f ps before them" \
-        [$macro getName] [$net getName] [microns $distance] $advance]
+    lassign $entry macro pin net distance advance
+    puts [format "FLOW: %-44s on %-36s %3.0f um from its registers, %5.1f ps before them" \
+        "[$macro getName]/$pin" [$net getName] [microns $distance] $advance]
 }
 detailed_placement
 

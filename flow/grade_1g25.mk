@@ -54,9 +54,10 @@ export ECO_HOLD_BUFFERS    = 12
 # of the specification, section 16.7
 HOLD_BUFFER_LIMIT          = 2500
 
-# SRAM clock pins: each SRAM hangs on its own buffer on a leaf within the
-# reach (um) of its registers, clocked at least the advance (ps, at the fast
-# corner) before them, because its inputs need 50 ps of hold at every
+# SRAM clock pins: the clock gate of each SRAM clock pin hangs on a leaf
+# within the reach (um) of its registers, or higher, so that the pin is
+# clocked at least the advance (ps, at the fast corner) before them after
+# the gate's delay, because the SRAM inputs need 50 ps of hold at every
 # corner (run 03).
 # The grade keeps both: the hold of the SRAM inputs does not depend on the
 # period, and no SRAM read path failed setup after the tree (run 22).

@@ -7,6 +7,10 @@
 
 TOP         := pge_8banks
 NUM_BANKS   := 8
+
+# Macro clock pins, each behind its own clock gate: one a bank (8 banks), one
+# a tag macro (4), and the write and read clocks of both queue macros (4)
+export MACRO_CLOCK_PINS = 16
 SIZE_SOURCE  = build/change_8banks/src
 SOURCE_LIST ?= $(SIZE_SOURCE)/rtl/files.f
 FLOW_DIR    ?= build/flow_8banks

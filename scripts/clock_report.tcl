@@ -153,6 +153,94 @@ foreach corner $corners {
     incr sections
 }
 
+# ===========================================================================
+# Macro clock pins
+# ===========================================================================
+# Every macro clock pin is driven by its own clock gate, and is clocked
+# ahead of the registers that launch into the macro's inputs, which the
+# SRAM inputs' hold rests on. One row a pin at the fast corner: its gate,
+# its arrival, the earliest clock arrival at a register that launches into
+# the inputs it captures, the advance (that arrival less the pin's), and
+# the worst hold slack on those inputs, all at the late end of each
+# arrival as the clock tree stage takes them. A pin without a gate fails.
+set capture_pins {
+    fakeram_256x64    {clk {addr_in* we_in wd_in* ce_in}}
+    fakeram_32x46     {clk {addr_in* we_in wd_in* ce_in}}
+    fakeregfile_64x64 {wclk {waddr_in* wdata_in* wmask_in* wen_in} rclk {raddr_in* ren_in}}
+}
+proc ff_arrival {pin} {
+    sta::with_output_to_variable text [list report_arrival -scene ff -digits 2 [get_full_name $pin]]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [list $early $late]
+    }
+    return {}
+}
+set ungated {}
+set macro_pins 0
+line ""
+line "Macro clock pins at ff (ps): gate, pin arrival, earliest launching register, advance, worst input hold slack"
+if {"ff" ni $timed} {
+    line "    no parasitics"
+} else {
+    foreach macro [get_cells -filter "is_memory || is_macro"] {
+        set kind [get_property $macro ref_name]
+        if {![dict exists $capture_pins $kind]} {
+            continue
+        }
+        dict for {clock inputs} [dict get $capture_pins $kind] {
+            incr macro_pins
+            set name [get_full_name $macro]/$clock
+            set pin [get_pins $name]
+            set gate ""
+            foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                set master [get_property [$driver instance] ref_name]
+                if {[string match ICG* $master]} {
+                    set gate "[get_full_name [$driver instance]] ($master)"
+                }
+            }
+            if {$gate eq ""} {
+                lappend ungated $name
+                line [format "    %-46s no clock gate" $name]
+                continue
+            }
+            set arrival [ff_arrival $pin]
+            set ends {}
+            foreach pattern $inputs {
+                lappend ends {*}[get_pins [get_full_name $macro]/$pattern]
+            }
+            # The paths are read first: an arrival query frees them.
+            set worst {}
+            set starts {}
+            foreach path [find_timing_paths -path_delay min -corner ff -to $ends \
+                              -group_path_count 10000 -endpoint_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq {} || $slack < $worst} {
+                    set worst $slack
+                }
+                foreach path_pin [[$path path] pins] {
+                    if {[get_property $path_pin is_register_clock]} {
+                        dict set starts [get_full_name $path_pin] 1
+                    }
+                }
+            }
+            set earliest {}
+            foreach start [dict keys $starts] {
+                set launch [ff_arrival [get_pins $start]]
+                if {[llength $launch] && ($earliest eq {} || [lindex $launch 1] < $earliest)} {
+                    set earliest [lindex $launch 1]
+                }
+            }
+            if {![llength $arrival] || $earliest eq {}} {
+                line [format "    %-46s %s: no arrival or no launching register" $name $gate]
+                lappend ungated $name
+                continue
+            }
+            line [format "    %-46s %-52s %7.1f %7.1f %7.1f %7.1f" $name $gate [lindex $arrival 1] \
+                $earliest [expr {$earliest - [lindex $arrival 1]}] $worst]
+        }
+    }
+}
+
 set text [join $lines \n]
 if {[info exists ::env(CHECK_REPORT)]} {
     set handle [open $::env(CHECK_REPORT) w]
@@ -164,6 +252,10 @@ puts $text
 # Every corner must give its section.
 if {[dict size $clock_pins] == 0 || $sections != [llength $corners]} {
     puts "FAIL clock report: [expr {[llength $corners] - $sections}] of [llength $corners] corner sections missing"
+    exit 1
+}
+if {$macro_pins == 0 || [llength $ungated]} {
+    puts "FAIL clock report: [llength $ungated] of $macro_pins macro clock pins without a clock gate or a timed launch"
     exit 1
 }
 if {[llength $skew_failures]} {
