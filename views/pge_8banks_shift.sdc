@@ -7,9 +7,9 @@
 # Clock arrival at the register nearest the mean arrival, early and late,
 # by model library
 set clock_arrival {
-    pge_8banks_ss {264.56 308.25}
-    pge_8banks_tt {200.56 230.70}
-    pge_8banks_ff {163.41 188.24}
+    pge_8banks_ss {270.11 320.43}
+    pge_8banks_tt {205.47 239.97}
+    pge_8banks_ff {168.17 195.83}
 }
 
 # ===========================================================================
