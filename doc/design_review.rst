@@ -657,3 +657,89 @@ the plan was changed as stated.
      - Views of the derivative named ``pge_8banks``, checked by the
        sign-off's views and by the LEF, Liberty, GDS and netlist names
        (run 39); the committed views held by ``rebuilt`` (runs 40 and 42)
+
+7. Review of the power recovery
+===============================
+
+The plan of release 1.7, the power recovery of ``pge``, ``pge_1g25`` and
+``pge_8banks`` (*Paging engine specification*, section 22), was reviewed
+once against the requirements and the project at release 1.6. The review
+found the gate enables open in the right cycle (a bank's ``enable_q`` set
+at the edge before the access, a tag macro's ``request_valid`` at the edge
+before the lookup, the queue's ``write_valid`` and ``read_head``), the idle
+values of the bank read register free, and the release 1.6 commit ef7fae8
+holding the same ``rtl/``, ``tb/`` and ``flow/`` as the tree before the
+fold. The two serious and two minor findings below were accepted, and the
+plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 34 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - Serious
+     - The clock tree stage takes each macro clock pin off ``clk``, gives
+       it a ``BUFx6f`` of its own and clocks it at least 30 ps
+       (``MACRO_CLOCK_ADVANCE``) before the registers that drive it, which
+       the hold budget of about 1,550 SRAM inputs rests on. With a gate
+       inside the wrapper the stage finds no macro pin on ``clk`` and does
+       nothing; a balanced pin loses 30 ps of hold at FF on every SRAM
+       input, and 42 ps more if the gate's delay is not absorbed. One more
+       hold cell per SRAM input takes 1,550 of the 2,062 cells left under
+       the goal of 40,000 placed cells.
+     - The stage finds each macro's gate by query through to its pin, fails
+       on a macro pin without one, and hangs the gate high enough in the
+       tree that the pin, after the gate's delay, is still early; the
+       gate's enable is timed against that edge by the clock gating check.
+     - The clock report's row of each gated macro pin at FF (advance over
+       its earliest launching register, worst input hold slack), which
+       fails on a pin without a gate (seen failing on run 43's ungated
+       layout); hold cells against the goal; the sign-off's hold at FF
+       (runs 45 and 46)
+   * - P2
+     - Serious
+     - ``clock_gate`` is ``ICGx2``. A macro clock pin is 25 fF, about 27 fF
+       with its wire, and the kit's tables give about 103 ps of rise
+       transition into it at TT against the sign-off's 60 ps clock slew
+       limit. A net with one sink gives the tree builder nothing to buffer,
+       and repair does not resize clock cells, so all 24 gated pins would
+       fail.
+     - Either the gate drives the pin through the macro's own driver, or
+       the macro gate is a wrapper of its own over a stronger gate,
+       whichever a trial at placement and clock tree favours; the advance
+       of P1 covers the gate's delay. The trial chose a wrapper of its own,
+       ``macro_clock_gate``, over ``ICGx8DC``.
+     - Trial of both at the clock tree stage (run 44); the sign-off's slew
+       check on the 24 gated macro clock pins of each layout (runs 45 and
+       46)
+   * - P3
+     - Minor
+     - The savings were worked from the hit window, while the sign-off
+       averaged power over the whole workload run, which also holds a
+       preload of 64 misses and a flush of nearly every dirty frame. At
+       1.25 GHz the fixed macro figure is 73.2 mW, not 62 mW.
+     - Each configuration sets the sign-off's power window to the hit
+       window by the two figures that the workload run prints; the
+       baseline is a fold-only layout judged in the same window, and the
+       targets are 20% (15% at eight banks) below it.
+     - Fold-only baseline runs of the three implementations (run 43); the
+       derivation in the specification's section 22.2; the goals' numbers
+       with run 43 in each sign-off configuration
+   * - P4
+     - Minor
+     - A tag gate opened by the lookup or the fill alone is shut at the
+       miss handler's victim tag read (``tag_read``, port 0's macro): after
+       a dirty miss from port 2, or in a flush, the WRITE would go to the
+       page of the last lookup's set, and a wrong other-way tag would be
+       written into all four copies.
+     - Each macro gate's enable is the macro's present enable: for a tag
+       macro ``request_valid || tag_read || tag_write``.
+     - The locked bench's miss, dirty-miss and flush runs (``+test=miss``,
+       ``+test=review,flags``, ``+test=config``) on the RTL and on the
+       routed netlist at 16 and 8 banks, in the sign-off's bench and
+       gate-level checks (runs 45 and 46)
