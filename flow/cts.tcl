@@ -372,6 +372,7 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 set reach [expr {$::env(MACRO_CLOCK_REACH) * $dbu}]
+set driver_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set hung  {}
 foreach entry $macro_gates {
     lassign $entry macro pin gate
@@ -410,8 +411,23 @@ foreach entry $macro_gates {
     $gate setLocation $pin_x $pin_y
     $gate setPlacementStatus PLACED
 
+    # The gate's clock input is 6.2 fF, five times a BUFx6f's. Hung on the
+    # tree directly, the four queue gates slowed the leaf net they shared by
+    # about 40 ps and put a link register 31 ps from the mean at SS (first
+    # eight-bank layout). Each gate is therefore clocked through a BUFx6f
+    # of its own beside it, so that the tree sees the load that the macros'
+    # drivers put on it before the gates.
+    set name clock_macro_[dict size $hung]
+    set driver [odb::dbInst_create $block $driver_master $name]
+    $driver setLocation $pin_x $pin_y
+    $driver setPlacementStatus PLACED
+    set gate_net [odb::dbNet_create $block ${name}_out]
+    $gate_net setSigType CLOCK
+    [$driver findITerm Y] connect $gate_net
+    [$gate findITerm CLK] connect $gate_net
+
     set net $leaf
-    [$gate findITerm CLK] connect $net
+    [$driver findITerm A] connect $net
     estimate_parasitics -placement
     set target [expr {[fast_arrival [driver_of $leaf]] - $::env(MACRO_CLOCK_ADVANCE)}]
     while {[macro_arrival $macro $pin] > $target} {
@@ -420,8 +436,8 @@ foreach entry $macro_gates {
             break
         }
         set net $parent
-        [$gate findITerm CLK] disconnect
-        [$gate findITerm CLK] connect $net
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $net
         estimate_parasitics -placement
     }
     dict set hung [$gate getName] [list $macro $pin $net [lindex $nearest 0] \

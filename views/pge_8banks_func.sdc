@@ -7,9 +7,9 @@
 # Clock arrival at the register nearest the mean arrival, early and late,
 # by model library
 set clock_arrival {
-    pge_8banks_ss {270.11 320.43}
-    pge_8banks_tt {205.47 239.97}
-    pge_8banks_ff {168.17 195.83}
+    pge_8banks_ss {267.59 310.91}
+    pge_8banks_tt {201.96 234.56}
+    pge_8banks_ff {165.35 191.40}
 }
 
 # ===========================================================================
