@@ -152,25 +152,17 @@ max = 40000
 
 # Power of the hit window (specification, power recovery), the project's
 # own goals of release 1.7, not locked. The fold-only baseline of run 43
-# gave 183.764 mW at TT; the bound is 20% below it. Standard-cell power
-# (power_mw - macro_power_mw) must not rise above the baseline's; a goal
-# takes one figure, so it is bound in its three parts, clock, sequential
-# and combinational, each at run 43's figure, which bounds their sum too.
+# gave 183.764 mW at TT, of which 26.164 mW in the standard cells
+# (power_mw - macro_power_mw). The power is bound 20% below the baseline,
+# and the standard-cell power at the baseline's.
 [[goal]]
 figure = "power_mw"
 max = 147.01                      # 0.80 x 183.764 mW, run 43
 
 [[goal]]
-figure = "clock_power_mw"
-max = 4.323                       # run 43
-
-[[goal]]
-figure = "sequential_power_mw"
-max = 10.687                       # run 43
-
-[[goal]]
-figure = "combinational_power_mw"
-max = 11.154                       # run 43
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 26.164                      # run 43
 
 # Hand-off views, committed from make views GRADE=1g25. The abstract is
 # that of the 1.06 GHz grade, byte for byte, so that a chip's floorplan

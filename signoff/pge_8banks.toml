@@ -150,25 +150,17 @@ max = 40000
 
 # Power of the hit window (specification, power recovery), the project's
 # own goals of release 1.7, not locked. The fold-only baseline of run 43
-# gave 100.235 mW at TT; the bound is 15% below it. Standard-cell power
-# (power_mw - macro_power_mw) must not rise above the baseline's; a goal
-# takes one figure, so it is bound in its three parts, clock, sequential
-# and combinational, each at run 43's figure, which bounds their sum too.
+# gave 100.235 mW at TT, of which 18.551 mW in the standard cells
+# (power_mw - macro_power_mw). The power is bound 15% below the baseline,
+# and the standard-cell power at the baseline's.
 [[goal]]
 figure = "power_mw"
 max = 85.19                      # 0.85 x 100.235 mW, run 43
 
 [[goal]]
-figure = "clock_power_mw"
-max = 2.964                       # run 43
-
-[[goal]]
-figure = "sequential_power_mw"
-max = 8.265                       # run 43
-
-[[goal]]
-figure = "combinational_power_mw"
-max = 7.321                       # run 43
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 18.551                      # run 43
 
 # Hand-off views, committed from make views BANKS=8
 [[rebuilt]]
