@@ -1792,3 +1792,273 @@ Mutants caught              85%, 70% in control    30/30, 19/20       30/30, 20/
 
 The bank conflict rates of the random runs and their derivation are given
 in section 21.3.
+
+22. Power recovery (release 1.7)
+================================
+
+Release 1.7 lowers the power of the sustained workload in the three
+implementations, ``pge`` at 1.06 and 1.25 GHz and ``pge_8banks``, with the
+function, ports, pins, outline, LEF abstract, latencies and every locked
+limit unchanged. It is a new base layout of each from ``rtl/``, which since
+this release holds the function of release 1.5, the saturation flags
+included (section 20). Every power figure in this section rests on the
+kit's abstract SRAM views and is an estimate.
+
+22.1 Power window
+-----------------
+
+The sign-off's power is the sustained workload's, at TT, from the run's
+switching activity. Until release 1.6 it was averaged over the whole run:
+a preload of 64 misses, the hit window and a closing flush of nearly every
+dirty frame. From this release each configuration sets the window to the
+hit window, between the two figures that the workload run prints at its
+start and end (recorded by the bench check as ``bench_workload_start_ns``
+and ``bench_workload_end_ns``): 3,867 to 5,752 ns at 1.06 GHz, 3,281 to
+4,880 ns at 1.25 GHz and 1,970 to 3,855 ns at eight banks. In that window
+all four ports are valid every cycle, on four distinct banks, so each
+bank is accessed in 4 of 16 cycles (4 of 8 at eight banks), every tag
+macro in every cycle, and the replay queue not at all.
+
+22.2 Where the power goes
+-------------------------
+
+The baseline of each implementation is a layout of the folded ``rtl/``
+with no power change (run 43): ``pge`` and ``pge_1g25`` with the spares of
+release 1.4, ``pge_8banks`` in its frozen outline with its placement
+guides. Each passed every check of its sign-off but power and IR, which
+could not find the window's figures by the names first given, the
+16-bank timing views and the record rows that the fold moves; power and
+IR then passed alone in the window on the same builds (run 43). Its power
+split below comes from the sign-off's per-instance power
+(``power/instances.tsv``) by ``scripts/power_split.py``. The locked
+limits' fixed macro figure (3.5 mW a bank and 1 mW a tag or queue macro,
+scaled by 1.18 at 1.25 GHz) is added by the sign-off to the macros'
+Liberty power, and no design change moves it.
+
+===============================  ==============  ==============  ==============
+mW in the hit window (run 43)    ``pge``         ``pge_1g25``    ``pge_8banks``
+===============================  ==============  ==============  ==============
+Macros, fixed figure             62.000          73.160          34.000
+Macros, Liberty                  72.259          84.440          47.685
+Clock tree buffers               3.473           4.174           2.820
+Clock gates                      0.123           0.149           0.145
+Registers                        8.931           10.555          8.165
+Combinational cells              8.512           10.865          7.130
+Hold cells                       0.238           0.287           0.189
+Spare cells                      0.113           0.134           0.102
+Total (``power_mw``)             155.649         183.764         100.235
+Standard cells                   21.390          26.164          18.551
+Leakage, standard cells          0.069           0.090           0.059
+Leakage, macros                  2.836           2.836           1.805
+===============================  ==============  ==============  ==============
+
+By macro kind and clock pin. The abstract views charge 1.345 pJ on each
+edge of each clock pin, whatever ``ce_in``, ``wen_in`` or ``ren_in`` is, so
+a clock pin costs 2 x 1.345 pJ x 1.06 GHz = 2.85 mW (3.36 mW at 1.25 GHz)
+every cycle, used or not. Per instance, with each macro's own leakage:
+
+==================  ====  ===========  ============  ============  ============
+Macro               Pins  Instances    ``pge``       ``pge_1g25``  ``pge_8banks``
+==================  ====  ===========  ============  ============  ============
+256x64 frame bank   1     16 (8)       3.042 each    3.548 each    3.011 each
+32x46 tag macro     1     4            2.982 each    3.491 each    2.982 each
+64x64 queue macro   2     2            5.834 each    6.854 each    5.834 each
+==================  ====  ===========  ============  ============  ============
+
+By unit. A cell that synthesis named without its unit counts for the
+units of the first named cells its outputs reach:
+
+==========================  ==============  ==============  ==============
+mW (run 43)                 ``pge``         ``pge_1g25``    ``pge_8banks``
+==========================  ==============  ==============  ==============
+Frame banks (with macros)   54.302          63.561          28.552
+Lookup (with tag macros)    14.377          16.745          13.984
+Replay queue (with macros)  14.209          17.109          13.549
+Port outputs                2.779           3.570           3.373
+Port inputs                 1.437           1.649           1.347
+Return crossbar             1.339           1.781           1.181
+Tag state                   0.632           0.693           0.359
+Other units and ports       1.004           1.227           0.983
+Clock tree buffers          3.473           4.174           2.820
+Spare cells                 0.113           0.134           0.102
+Fixed macro figure          62.000          73.160          34.000
+==========================  ==============  ==============  ==============
+
+The register groups with the most power are the bank read registers
+(2.029 mW at 1.06 GHz over 1,024 flops, 1.454 mW over 512 at eight
+banks), loaded every cycle although their macro is read in a quarter of
+the cycles (half at eight banks), then the per-port pipeline registers of
+the lookup and the port input (0.8 to 1.0 mW each group of 404 flops),
+whose data change every cycle of the hit window.
+
+Leakage of the standard cells is under 0.1 mW, under 0.1% of the power,
+so a change of threshold voltage could not matter, and none is made; the
+Vt rules of section 14 stand.
+
+22.3 Levers and expected saving
+-------------------------------
+
+The levers and their expected saving in the hit window:
+
+1. Macro clock gating (section 22.4). A bank's clock pin then runs in 4 of
+   16 cycles (4 of 8), the queue's four clock pins not at all, and the tag
+   macros every cycle as before. Expected: 16 x 2.85 x 12/16 = 34.2 mW on
+   the banks and 4 x 2.85 = 11.4 mW on the queue at 1.06 GHz (45.6 mW,
+   29.3%); 40.4 and 13.5 mW at 1.25 GHz (53.8 mW, 29.3%); 8 x 2.85 x 4/8 =
+   11.4 and 11.4 mW at eight banks (22.8 mW, 22.8%). The tags save nothing
+   in this window.
+2. Register clock gating (section 22.5). The bank read register loads in
+   a quarter of the cycles (a half), which saves about three quarters (a
+   half) of its power: 1.5 mW at 1.06 GHz, 1.8 mW at 1.25 GHz and 0.7 mW
+   at eight banks, less the gates and the added registers.
+3. Nothing else is assumed. No other register group is clocked every
+   cycle while its data seldom change in this window, and operand
+   isolation or bus encoding would act on the combinational 8.5 mW, whose
+   largest part switches with the four ports' data every cycle.
+
+The expected totals are about 108 mW at 1.06 GHz, 128 mW at 1.25 GHz
+(each about 30% below its baseline) and 77 mW at eight banks (about 23%
+below), against the goals of section 22.7.
+
+The macro saving rests on the abstract views' clock-pin model, which
+charges every edge whatever the enables are. On a compiled SRAM whose
+model charges a deselected cycle less, a gated clock saves only the
+difference between a deselected and a stopped cycle, and the saving is
+smaller, down to the gates' own cost on a memory that draws nothing when
+deselected.
+
+22.4 Macro clock gating
+-----------------------
+
+Each of the 24 macro clock pins (16 at eight banks) has a clock gate of its
+own, the module ``macro_clock_gate`` inside the macro's wrapper, with the
+macro's present enable as the gate's enable:
+
+=====================  ============================================  ===============
+Macro pin              Gate enable                                   Gate
+=====================  ============================================  ===============
+Frame bank ``clk``     ``enable_q``                                  ``u_ram.u_clock_gate``
+Tag macro ``clk``      ``request_valid || tag_read || tag_write``    ``u_tag_ram.u_clock_gate``
+Queue macro ``wclk``   ``write_valid``                               ``u_write_gate``
+Queue macro ``rclk``   ``read_head``                                 ``u_read_gate``
+=====================  ============================================  ===============
+
+The macro is clocked in exactly the cycles in which it is enabled today,
+and its own enables stay connected, so an open gate changes nothing that
+the macro sees. The tag gate includes ``tag_read``, so the miss handler's
+victim tag read from port 0's macro is clocked (design review, P4). Each
+enable is a register output or logic of one early stage, never a port pin.
+Every gate is open in scan shift through ``scan_en``.
+
+A macro clock pin is 25 fF, about 27 fF with its wire, and the gate's net
+has that pin as its only sink. The kit's ``ICGx2`` of ``clock_gate`` gives
+about 103 ps of transition into it, against the 60 ps clock slew limit, so
+``macro_clock_gate`` is a wrapper over ``ICGx8DC``, which gives about 43 ps
+at SS. A trial at the clock tree stage (run 44) against ``ICGx2`` driving
+the pin through a ``BUFx6f`` chose it: 33 to 36 ps of slew against 42 to
+45 ps, and a shorter insertion delay, so that the gate can be hung lower
+in the tree.
+
+The clock tree stage (``flow/cts.tcl``) finds each macro clock pin's gate
+by query, from the pin back through any buffer, and fails on a pin without
+one or on a count other than ``MACRO_CLOCK_PINS``. It takes the gates off
+``clk`` before the tree is built. After the tree, each gate stands beside
+its pin and is clocked through a ``BUFx6f`` of its own, hung on the leaf
+of the macro's registers and moved up the tree until the pin, after the
+buffer's and the gate's delays, is ``MACRO_CLOCK_ADVANCE`` (30 ps) ahead
+of the leaf at FF, within three times the reach. The buffer keeps the
+tree's load as it was: the gate's clock input is 6.2 fF against a
+``BUFx6f``'s 1.2 fF, and the four queue gates hung directly on one leaf
+net put a link register 31 ps from the mean clock arrival at SS in the
+first eight-bank layout. The gate's enable is timed against the early
+edge by the clock gating check, at SS and FF in both modes. The clock
+report (``scripts/clock_report.tcl``) gives each gated pin's advance at FF
+over its earliest launching register and the worst hold slack of its
+inputs.
+
+22.5 Bank read register
+-----------------------
+
+The bank read register (64 flops a bank) is loaded only in the cycle
+after its macro was enabled: ``read_q``, ``enable_q`` a cycle later,
+enables a ``clock_gate`` of the register. The return select and the
+writeback select ignore the register after an idle cycle of the macro, so
+its value there is free. Hit latency stays 7 cycles on every bank.
+
+No other register group is gated. The groups above 0.1 mW in the
+baseline are the per-port pipeline registers of the lookup, the port input
+and the port output, the bank input registers (already behind
+``clock_gate`` on the bank's enable), the replay queue's staging rows
+(already gated per row), and the return crossbar's delay lines, all of
+which load new data in every cycle of the hit window.
+
+22.6 Clock tree and hold
+------------------------
+
+The outline, pins and pin order, the LEF abstract (byte for byte), the
+grid, the layers, the Vt rules, the 16 scan chains and the spare scheme of
+section 19 with its reach check are those of release 1.6. Hold is repaired
+at its cause as in section 16.7: each macro pin is early by the advance,
+so the SRAM inputs need no hold cells for the gate's delay.
+
+22.7 Targets
+------------
+
+Every locked limit holds at each grade. The project's own goals, in each
+configuration's sign-off file (not locked, since this is a late change):
+
+==================  ==================================  =====================================
+Implementation      ``power_mw`` in the hit window      Standard-cell power
+==================  ==================================  =====================================
+``pge``             at most 124.51 mW (20% below        not above 21.390 mW, bound as clock
+                    155.649, run 43)                    3.596, sequential 9.041 and
+                                                        combinational 8.752 mW
+``pge_1g25``        at most 147.01 mW (20% below        not above 26.164 mW, bound as 4.323,
+                    183.764, run 43)                    10.687 and 11.154 mW
+``pge_8banks``      at most 85.19 mW (15% below         not above 18.551 mW, bound as 2.964,
+                    100.235, run 43)                    8.265 and 7.321 mW
+==================  ==================================  =====================================
+
+A goal takes one figure, so the standard-cell bound is held in its
+sign-off parts (clock, sequential and combinational power), which bounds
+their sum. The cells stay within the goals of at most 40,000 placed cells
+and at most 5,000 hold cells (2,500 at 1.25 GHz).
+
+22.8 Results
+------------
+
+The three layouts of release 1.7 were signed off from fresh clones with
+``--record`` in run 45. The power in the hit window at TT and its split
+against the baseline, from ``scripts/power_split.py`` on both runs'
+per-instance power:
+
+===============================  ===================  ===================  ===================
+mW, run 43 to run 45             ``pge``              ``pge_1g25``         ``pge_8banks``
+===============================  ===================  ===================  ===================
+Frame bank macros, Liberty       48.67 to 14.08       56.77 to 16.18       24.09 to 12.62
+Tag macros, Liberty              11.93 to 11.93       13.97 to 13.96       11.93 to 11.93
+Queue macros, Liberty            11.67 to 0.26        13.71 to 0.26        11.67 to 0.26
+Fixed macro figure               62.00                73.16                34.00
+Clock tree buffers               3.47 to 3.10         4.17 to 3.73         2.82 to 2.75
+Clock gates                      0.12 to 0.38         0.15 to 0.45         0.15 to 0.33
+Registers                        8.93 to 7.75         10.56 to 9.00        8.17 to 7.48
+Combinational cells              8.51 to 7.70         10.87 to 9.44        7.13 to 6.18
+Hold cells                       0.24 to 0.30         0.29 to 0.29         0.19 to 0.27
+Standard cells                   21.39 to 19.32       26.16 to 23.03       18.55 to 17.12
+Total (``power_mw``)             155.65 to 107.58     183.76 to 126.59     100.24 to 75.93
+Change                           -30.9%               -31.1%               -24.3%
+===============================  ===================  ===================  ===================
+
+The macro saving is the expected one of section 22.3 within 0.5 mW at
+each implementation (46.0 mW against 45.6 at 1.06 GHz, 54.0 against 53.8
+at 1.25 GHz, 22.9 against 22.8 at eight banks): a gated bank draws 0.880
+mW (1.011 mW at 1.25 GHz, 1.578 mW at eight banks) against 3.042, and a
+queue macro 0.129 mW, its leakage, against 5.834. The registers and the
+combinational cells gave 2.0, 3.0 and 1.6 mW, more than the read
+register's expected 1.5, 1.8 and 0.7 mW, because the read data and the
+logic behind it no longer toggle in idle cycles. The gates and their
+buffers cost about 0.3 mW. Every goal of section 22.7 is met, and the
+standard cells fell below the baseline's in each implementation.
+
+The bank and unit splits of each run are in ``runs/reports/``.
+
