@@ -27,7 +27,7 @@ View                       Contents
 LEF abstract               Outline, pins, obstructions, ``SYMMETRY X Y``
 Timing models              Liberty at SS, TT and FF, one session a corner
 Hand-off constraints       One SDC for each mode (func and shift)
-Parasitics                 SPEF at SS, TT and FF
+Parasitics                 SPEF of the one extraction, for SS, TT and FF
 Netlist                    Final Verilog netlist, fill and taps left out
 GDS                        Final layout, cells and macros merged
 =========================  ================================================
@@ -576,20 +576,23 @@ these points:
   M5 tracks (0.144 um) over the derivative's narrower centre column, and
   the link groups start 167 M4 tracks (8.016 um) from the middle of the west
   edge.
-* Its views are named ``pge_8banks`` throughout and are all kept in the
-  repository's ``views/`` folder, as ``make views BANKS=8`` builds them:
-  the abstract ``pge_8banks.lef``, the timing models
-  ``pge_8banks_ss.lib``, ``pge_8banks_tt.lib`` and ``pge_8banks_ff.lib``,
-  the hand-off constraints ``pge_8banks_func.sdc`` and
-  ``pge_8banks_shift.sdc``, the spare list ``pge_8banks_spares.txt``, and
-  gzip copies of the GDS (``pge_8banks.gds.gz``), the final netlist
-  (``pge_8banks.v.gz``) and the parasitics of each corner
-  (``pge_8banks_ss.spef.gz``, ``_tt`` and ``_ff``). The sign-off compares
-  each of them but the spare list with the views of a rebuild.
-* The clock insertion delay to its 929 port registers is 295.6 ps at SS,
-  220.8 ps at TT and 178.9 ps at FF (mean, clock report of run 40), with
-  every port register within 15.4 ps of the mean. A chip's clock tree
-  balances to these, not to the 16-bank block's.
+* Its views are named ``pge_8banks`` throughout, and ``make views BANKS=8``
+  builds them in ``build/flow_8banks/views/``: the abstract
+  ``pge_8banks.lef``, the timing models ``pge_8banks_ss.lib``,
+  ``pge_8banks_tt.lib`` and ``pge_8banks_ff.lib``, the hand-off
+  constraints ``pge_8banks_func.sdc`` and ``pge_8banks_shift.sdc``, the
+  spare list ``pge_8banks_spares.txt``, and gzip copies of the GDS
+  (``pge_8banks.gds.gz``), the final netlist (``pge_8banks.v.gz``) and the
+  parasitics (``pge_8banks.spef.gz``, section 15.3). The repository's
+  ``views/`` folder keeps the abstract, the timing models, the hand-off
+  constraints and the spare list, and the sign-off compares the first
+  three with those of a rebuild. The GDS, netlist and parasitics are not
+  committed; they are built.
+* The clock insertion delay to its 929 port registers was 295.6 ps at SS,
+  220.8 ps at TT and 178.9 ps at FF in release 1.6 (mean, clock report of
+  run 40), with every port register within 15.4 ps of the mean; section
+  15.2 gives release 1.7's. A chip's clock tree balances to these, not to
+  the 16-bank block's.
 * It holds 32 frames of 512 bytes, 16 KB of pages against 32 KB, so a
   working set of more than 16 KB misses more often. The link protocol, the
   board's packets and the configuration registers are unchanged.
@@ -604,3 +607,124 @@ The tables below are generated from ``views/pge_8banks.lef`` by
 ``scripts/pin_tables.py`` (``make pin-tables BANKS=8``).
 
 .. include:: pin_order_8banks.inc
+
+
+15. Release 1.7
+===============
+
+Release 1.7 is a new base layout of each implementation, ``pge`` at 1.06
+and 1.25 GHz and ``pge_8banks``, from ``rtl/``, which now holds release
+1.5's function with the saturation flags. It lowers the power of the
+sustained workload by clock gating of the macros (specification, section
+22). The function, ports, pins, pin order, supply pins, outline and every
+latency are unchanged. For the chip this means:
+
+* The LEF abstracts are unchanged, byte for byte (``views/pge.lef``,
+  ``views/pge_8banks.lef``), so a floorplan made for release 1.4, 1.5 or
+  1.6 takes release 1.7 as it stands.
+* The timing models of each implementation were rebuilt from the new
+  layouts and replace the earlier ones (``views/pge_ss.lib``,
+  ``pge_tt.lib``, ``pge_ff.lib``, the ``pge_1g25_`` and the
+  ``pge_8banks_`` models). The model check passed on each. The 16-bank
+  hand-off constraints are unchanged; the eight-bank ones carry the new
+  clock arrival at their ports.
+* The clock insertion delay to the 929 port registers is new (section
+  15.2). The port budgets of section 8 still count from the mean.
+* The spare lists are new (``views/pge_spares.txt``,
+  ``views/pge_1g25_spares.txt``, ``views/pge_8banks_spares.txt``).
+* The power for the chip's analysis is lower (section 15.1).
+
+15.1 Clock gating of the macros, and the power
+----------------------------------------------
+
+Every macro clock pin (24 in ``pge``, 16 in ``pge_8banks``) is driven by a
+clock gate of its own inside the block, enabled in exactly the cycles in
+which the macro is enabled, and open in scan shift. Nothing of it reaches
+a port: the chip's clock tree still reaches the one ``clk`` pin, and the
+block clocks each macro pin ahead of the registers that feed it, as
+before. The bank read registers are loaded only in the cycle after their
+bank was read.
+
+The sign-off's power is now the sustained workload's hit window: four
+valid ports every cycle on four distinct banks, no miss and no queue
+traffic, at TT. The preload of misses and the closing flush of the
+workload run are left out, so that the figure is the engine's steady
+power while it serves hits. In that window (runs 43 and 45, estimates on
+the abstract SRAM views):
+
+==================  ==================  ================  ==================
+Implementation      Fold-only           Release 1.7       Standard cells,
+                    baseline (run 43)   (run 45)          1.7 (baseline)
+==================  ==================  ================  ==================
+``pge``             155.6 mW            107.6 mW          19.3 mW (21.4)
+``pge_1g25``        183.8 mW            126.6 mW          23.0 mW (26.2)
+``pge_8banks``      100.2 mW            75.9 mW           17.1 mW (18.6)
+==================  ==================  ================  ==================
+
+Each figure holds the locked limits' fixed macro figure, which is the
+macros' share for the chip's IR analysis (section 6: 62 mW, 73 mW at 1.25
+GHz, 34 mW at eight banks). The saving rests on the abstract views'
+clock-pin model, which charges each edge of a macro clock pin whatever the
+macro's enables are. A chip that uses compiled SRAMs whose models charge
+a deselected cycle less will see a smaller saving. A workload with more
+misses or queue traffic clocks the queue macros and draws more.
+
+15.2 Clock insertion delay
+--------------------------
+
+The insertion delay to the 929 port registers of release 1.7 is given
+below (run 45, clock report with extracted parasitics). It replaces the
+tables of sections 7, 10, 12 and 14.1.
+
+==============  ======  ==========  ========  ========  ==============
+Implementation  Corner  Mean (ps)   Earliest  Latest    From mean (ps)
+==============  ======  ==========  ========  ========  ==============
+``pge``         SS      314.2       299.0     332.3     18.1
+``pge``         TT      234.8       221.5     248.8     14.0
+``pge``         FF      190.0       177.7     201.7     12.4
+``pge_1g25``    SS      304.4       291.9     316.6     12.5
+``pge_1g25``    TT      228.0       218.5     234.9     9.5
+``pge_1g25``    FF      185.5       175.4     192.8     10.1
+``pge_8banks``  SS      298.5       283.1     309.9     15.4
+``pge_8banks``  TT      224.6       212.6     235.6     12.0
+``pge_8banks``  FF      183.3       170.1     195.3     13.2
+==============  ======  ==========  ========  ========  ==============
+
+15.3 Views and how to build them
+--------------------------------
+
+``make views`` builds every view of ``pge`` at 1.06 GHz in
+``build/flow/views/``, ``make views GRADE=1g25`` those of the 1.25 GHz
+grade in ``build/flow_1g25/views/``, and ``make views BANKS=8`` those of
+``pge_8banks`` in ``build/flow_8banks/views/``; each first builds the
+layout it needs. The repository's ``views/`` folder keeps the abstracts,
+the timing models, the spare lists and the eight-bank hand-off
+constraints, and the sign-off's ``rebuilt`` check compares all of them
+but the spare lists with a rebuild. The GDS, final netlist and parasitics are
+built, not committed:
+
+==================  ====================================  ================
+View                File in the build's ``views/``        Kept in
+                                                          ``views/``
+==================  ====================================  ================
+LEF abstract        ``TOP.lef``                           yes
+Timing models       ``TOP_ss.lib``, ``TOP_tt.lib``,       yes
+                    ``TOP_ff.lib``
+Constraints         ``TOP_func.sdc``, ``TOP_shift.sdc``   ``pge_8banks``
+GDS                 ``TOP.gds.gz``                        no
+Netlist             ``TOP.v.gz``                          no
+Parasitics          ``TOP.spef.gz``                       no
+Spare list          ``TOP_spares.txt``                    yes
+==================  ====================================  ================
+
+``TOP`` is ``pge`` or ``pge_8banks``; the 1.25 GHz grade's committed
+timing models and spare list are named ``pge_1g25_``. The parasitics are
+one file per layout: the kit has one set of extraction rules, so the layout is extracted once, and
+the SS, TT and FF timing (the sign-off's, the timing models' and the
+chip's) all read that file; the corners differ in their cell libraries,
+not in their wires. Earlier releases copied that one extraction under
+three corner names, which looked like three extractions.
+
+Releases 1.4, 1.5 and 1.6 stay buildable from the release 1.6 commit
+ef7fae8 (README, section 3).
+
