@@ -15,13 +15,13 @@ layout), each with an empty ``build/`` folder, built and judged one
 implementation each, side by side with 4 threads for the layout and 4 for
 the sign-off:
 
-=================  ==========================================  ==============
-Clone              Command                                     Configuration
-=================  ==========================================  ==============
-1.06 GHz           ``make signoff SIGNOFF_CORES=4``            ``pge``
-1.25 GHz           ``make signoff GRADE=1g25 SIGNOFF_CORES=4`` ``pge_1g25``
-Eight banks        ``make signoff BANKS=8 SIGNOFF_CORES=4``    ``pge_8banks``
-=================  ==========================================  ==============
+=================  ============================================  ==============
+Clone              Command                                       Configuration
+=================  ============================================  ==============
+1.06 GHz           ``make signoff SIGNOFF_CORES=4``              ``pge``
+1.25 GHz           ``make signoff GRADE=1g25 SIGNOFF_CORES=4``   ``pge_1g25``
+Eight banks        ``make signoff BANKS=8 SIGNOFF_CORES=4``      ``pge_8banks``
+=================  ============================================  ==============
 
 No power change is in these layouts: ``rtl/`` is the fold of release 1.5's
 function, and the flow is release 1.6's.

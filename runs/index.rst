@@ -63,6 +63,15 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 42   8 banks, release, PASS     +140.1 ps   0           +9.2 ps     0         0      5,782 um²
 42   1.06 GHz base, PASS        +103.3 ps   0           +8.8 ps     0         0      6,901 um²
 42   1.25 GHz base, PASS        +74.4 ps    0           +10.0 ps    0         0      6,947 um²
+43   1.06 GHz fold baseline     +131.9 ps   0           +10.9 ps    0         0      6,932 um²
+43   1.25 GHz fold baseline     +78.3 ps    0           +9.0 ps     0         0      6,947 um²
+43   8 banks fold baseline      +140.1 ps   0           +9.2 ps     0         0      5,782 um²
+44   Gate trial, clock tree     +10.2 ps    0           -5.4 ps     n/a       n/a    n/a
+44   1.06 GHz gated, PASS       +91.8 ps    0           +11.3 ps    0         0      n/a
+44   1.25 GHz gated, FAIL       +91.4 ps    0           +7.8 ps     0         0      n/a
+45   1.06 GHz 1.7, PASS         +47.1 ps    0           +8.6 ps     0         0      7,030 um²
+45   1.25 GHz 1.7, PASS         +62.8 ps    0           +7.5 ps     0         0      6,971 um²
+45   8 banks 1.7, PASS          +124.1 ps   0           +10.2 ps    0         0      5,835 um²
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
@@ -163,15 +172,29 @@ figures in this table are the flow's, on its own extraction.
   derivative's sign-off against its rows and with ``--release``, and the
   four 16-bank configurations whole, with their checksums.
 
+* ``43_power_baseline.rst``: the fold-only baselines of the three
+  implementations judged with the sign-off, and their power split in the
+  hit window.
+* ``44_macro_gate_trial.rst``: the macro clock gate chosen at the clock
+  tree stage, the first gated layouts with their whole sign-off, and the
+  cause of their two clock misses.
+* ``45_signoff.rst``: release 1.7, the whole sign-off of the three
+  implementations from fresh clones with ``--record``, with the power
+  split against run 43.
+* ``46_release.rst``: release 1.7 from fresh clones of the release commit
+  with ``--release``, and CI.
+
 The figures of the last recorded sign-off run of each configuration are
-kept in ``signoff.csv`` (rows ``pge`` and ``pge_1g25`` from run 32, rows
-``pge_flags`` and ``pge_1g25_flags`` from run 35, which run 36 wrote again
-unchanged, and ``pge_8banks`` from run 40), which the sign-off command
-writes and compares.
-``images/pge_density.png`` and ``images/pge_1g25_density.png`` are the
-placement densities of the two grades' release 1.4 base layouts (run 32),
-cell area in 5 um bins. The change moved no cell, so they are the
-densities of release 1.5 too.
-``images/pge_8banks_placed_density.png`` and
+kept in ``signoff.csv`` (rows ``pge``, ``pge_1g25`` and ``pge_8banks`` from
+run 45), which the sign-off command writes and compares. The rows of the
+retired configurations ``pge_flags`` and ``pge_1g25_flags`` were taken
+out with them.
+``images/45_pge_density.png``, ``images/45_pge_1g25_density.png`` and
+``images/45_pge_8banks_density.png`` are the placement densities of the
+three implementations' final layouts of release 1.7 (run 45), cell area in
+5 um bins. ``images/pge_density.png`` and ``images/pge_1g25_density.png``
+are those of the two grades' release 1.4 base layouts (run 32), which the
+change of release 1.5 kept. ``images/pge_8banks_placed_density.png`` and
 ``images/pge_8banks_density.png`` are the eight-bank derivative's densities
-after detailed placement (run 38) and in its final layout (run 40).
+after detailed placement (run 38) and in its final layout of release 1.6
+(run 40).
