@@ -6,7 +6,148 @@
 Paging engine release notes
 ==============================
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 is a new base layout of the three implementations, ``pge`` at
+1.06 and 1.25 GHz and ``pge_8banks``, with the power of the sustained
+workload recovered (*Paging engine specification*, section 22). ``rtl/``
+and ``tb/`` now hold release 1.5's function with the saturation flags: the
+locked bench is release 1.5's, and the RTL part of
+``eco/saturation_flags.patch`` was applied to ``rtl/`` (both equal, byte
+for byte, the patched copies of a build of ef7fae8). The configurations of
+release 1.5's change, ``pge_flags`` and ``pge_1g25_flags``, are retired.
+In the hit window of the sustained workload the power fell from 155.6 to
+107.6 mW at 1.06 GHz (-30.9%), from 183.8 to 126.6 mW at 1.25 GHz
+(-31.1%) and from 100.2 to 75.9 mW at eight banks (-24.3%), estimates on
+the abstract SRAM views, with the function, ports, pins, outline, LEF
+abstract, latencies and every locked limit unchanged. Run 45 gave SIGNOFF PASS for each of the
+three from fresh clones with ``--record``.
+
+1.1 What changed and why
+------------------------
+
+* The fold (commit f401756): ``rtl/`` and ``tb/`` hold the saturation
+  flags, the eight-bank copy is generated from them without the patch,
+  and the 16-bank bench lists run the flags test (commit 96874cd).
+* The power window (commit 53ee1c5): each configuration's sign-off power
+  is the sustained workload's hit window, between the two figures that
+  the workload run prints. The fold-only layouts of run 43 are the
+  baseline, judged in that window: 155.649, 183.764 and 100.235 mW.
+* Macro clock gating (commit dd77dc5): all 24 macro clock pins (16 at eight
+  banks) have a clock gate of their own, ``macro_clock_gate`` over
+  ``ICGx8DC``, enabled by the macro's present enable (a bank's
+  ``enable_q``; a tag macro's ``request_valid || tag_read || tag_write``;
+  a queue macro's ``write_valid`` for ``wclk`` and ``read_head`` for
+  ``rclk``) and open in scan shift. It saved 46.0, 54.0 and 22.9 mW of the
+  macros' Liberty power.
+* The bank read register is loaded only in the cycle after its macro was
+  enabled (commit dd77dc5). The registers' power fell by 1.2, 1.6 and 0.7
+  mW, and the combinational cells', which the read data no longer toggles
+  in idle cycles, by 0.8, 1.4 and 0.9 mW.
+* The clock tree stage finds each macro's gate by query, fails on a pin
+  without one, and clocks each gate through a ``BUFx6f`` of its own hung
+  ahead of the macro's registers (commits 2f71723 and 2e965c6). The trial
+  of run 44 chose ``ICGx8DC`` over ``ICGx2`` with a driver, and the first
+  gated layouts showed why the gate needs a buffer in front of its 6.2 fF
+  clock input (run 44).
+* The clock report has a row for each gated macro pin at FF: its gate, the
+  advance over its earliest launching register and the worst hold slack of
+  its inputs. A pin without a gate fails the report.
+* ``scripts/power_split.py`` splits the sign-off's per-instance power by
+  kind of cell, macro kind and unit, and compares two layouts.
+* Each configuration carries the power goals of release 1.7 (section 1.2).
+* Views: the eight-bank GDS, netlist and parasitics left ``views/``; every
+  layout has one parasitics file, since the kit has one set of extraction
+  rules (integration notes, section 15.3).
+* No other register group was gated, and no Vt was changed: the
+  specification's section 22 gives the reasons.
+
+1.2 Figures
+-----------
+
+The main figures against the limits and goals are listed below, from run
+45's sign-off of each implementation from a fresh clone with ``--record``;
+the baseline is run 43. Power, setup and static drop rest on the kit's
+abstract SRAM views and are estimates (est.).
+
+===============================  ==================  ==================  ==================
+Figure                           ``pge``             ``pge_1g25``        ``pge_8banks``
+===============================  ==================  ==================  ==================
+Power, hit window, run 43        155.65 mW           183.76 mW           100.24 mW
+Power goal                       at most 124.51 mW   at most 147.01 mW   at most 85.19 mW
+Power, release 1.7               107.58 mW (-30.9%)  126.59 mW (-31.1%)  75.93 mW (-24.3%)
+Standard cells, run 43           21.39 mW            26.16 mW            18.55 mW
+Standard cells, release 1.7      19.32 mW            23.03 mW            17.12 mW
+Macros' Liberty power, 1.7       26.26 mW            30.40 mW            24.81 mW
+Setup slack, func, SS (est.)     +47.1 ps            +62.8 ps            +124.1 ps
+Hold slack, FF                   +8.6 ps             +7.5 ps             +10.2 ps
+Shift mode, setup at SS          +4.22 ns            +4.27 ns            +4.26 ns
+Port register skew (sign-off)    25.9 ps             29.7 ps             22.7 ps
+Placed cells (goal 40,000)       39,819              38,648              31,016
+Hold cells                       2,301 (5,000)       1,998 (2,500)       1,735 (5,000)
+Static drop (est.)               1.29%               1.51%               1.24%
+Hit latency, stall latency       7, 3 cycles         7, 3 cycles         7, 3 cycles
+Mutants caught                   29/30, 20/20        29/30, 20/20        30/30, 20/20
+===============================  ==================  ==================  ==================
+
+1.3 Views
+---------
+
+The LEF abstracts are release 1.6's, byte for byte. The timing models of
+each implementation and the eight-bank hand-off constraints were rebuilt
+and are held by the sign-off's ``rebuilt`` check; the spare lists are new.
+The integration notes (section 15) give the new clock insertion delay,
+the power for the chip, and how to build every view.
+
+1.4 What was not rerun
+----------------------
+
+The Murphi models were not rerun, since the link protocol is unchanged.
+The spare census was not redone; the census of section 19 is the need and
+the reach check passed on each layout. The timing of the spare cones of
+release 1.5's change (``make change-cone-timing``) was not rerun: no
+change is open. CI ran on the release commit (run 46).
+
+1.5 Known weaknesses of release 1.7
+-----------------------------------
+
+* The power saving rests on the abstract SRAM views' clock-pin model,
+  which charges every edge whatever the enables are. On a compiled SRAM
+  whose model charges a deselected cycle less, the saving is smaller.
+* A mutant of the gating logic that only holds a gate open is invisible
+  to any functional bench: the macros' own enables stay connected, so an
+  open gate clocks a macro that is not enabled and changes nothing it
+  holds or returns, and an open read gate loads the bank read register
+  in cycles in which the selects ignore it. Such mutants are a gate
+  enable stuck at 1 (a bank's ``enable_q`` at its gate, a tag macro's
+  ``tag_enable``, ``write_valid`` or ``read_head`` at a queue gate,
+  ``read_q``), the gate's ``SE`` or ``scan_en`` stuck at 1, and
+  ``read_q <= enable_q`` turned into a constant 1. Of the mutants that the sign-off drew in run
+  45, one is of this kind: ``scan_en`` stuck at 1 at the ``SE`` pin of bank
+  12's read gate (mutant 11 at both grades), which the mutants check set
+  aside by its rule for scan mode. They cost
+  power only, which the sign-off's power check and goals would show if
+  they held every gate open; the design was not changed for them.
+* Setup at SS at 1.06 GHz is +47.1 ps, against run 43's +131.9 ps: the
+  worst path runs from the ``link_out_ready`` input into the link
+  transmitter through a hold cell on a segment shared with the input port
+  register's hold path.
+* The placed cells at 1.06 GHz are 181 below the goal of 40,000: the 24
+  macro gates with their buffers, 16 read gates, 16 ``read_q`` flops and
+  439 more hold cells than run 43.
+* The gates of some banks stop at the highest net within three times the
+  reach, so their pins are less than ``MACRO_CLOCK_ADVANCE`` ahead of
+  their earliest launching register at FF: as little as 9.5 ps (bank 10)
+  at 1.06 GHz, 9.9 ps (bank 15) at 1.25 GHz and 7.6 ps (bank 7) at eight
+  banks (clock report, run 45). The hold slack of every macro input at FF
+  is 16.0 ps or more.
+* As in release 1.6, with the surviving mutant of release 1.0
+  (``rtl/tag_state.sv``, line 48).
+* No limit misstates the requirements, so ``signoff/pending`` does not
+  exist.
+
+2. Release 1.6
 ==============
 
 Release 1.6 adds the eight-bank derivative ``pge_8banks`` beside the
@@ -22,7 +163,7 @@ against the record rows, and ``--release`` gave SIGNOFF PASS with nothing
 open; the four 16-bank configurations passed whole in fresh clones of the
 same commit.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 * The derivative's build, floorplan, pin table, spares and sign-off
@@ -47,7 +188,7 @@ same commit.
 * ``make ci`` runs its 17 checks in three lanes side by side, in 8.6
   minutes on a fresh clone against 23.1 before (run 41).
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main figures of the derivative against the 1.06 GHz grade's limits are
@@ -77,7 +218,7 @@ Spares                          1.06 GHz census         2,250 in 75 clusters
 Mutants caught                  85%, 70% in control     30/30, 20/20
 ==============================  ======================  ======================
 
-1.3 Views
+2.3 Views
 ---------
 
 Every view of the derivative is kept in ``views/`` and held by the
@@ -87,7 +228,7 @@ the final netlist and each corner's parasitics, with the spare list. The
 integration notes (section 14) list what a chip does differently for the
 derivative.
 
-1.4 What was not rerun
+2.4 What was not rerun
 ----------------------
 
 The Murphi models were not rerun, since the link protocol is unchanged.
@@ -95,7 +236,7 @@ The spare census was not redone; the 1.06 GHz census of release 1.5 is the
 need. The saturation flags test in ``eco/saturation_flags.patch`` still
 builds its pages the old way.
 
-1.5 Known weaknesses of release 1.6
+2.5 Known weaknesses of release 1.6
 -----------------------------------
 
 * The replay queue's staging stays beside the ports, in the centre column
@@ -118,7 +259,7 @@ builds its pages the old way.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 is the first metal-only change of the paging engine: the
@@ -133,7 +274,7 @@ gave SIGNOFF PASS for the change configurations of both grades with
 nothing open. The base configurations ``pge`` and ``pge_1g25`` still pass
 on the base layouts (run 35).
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 * The flags (runs 34 and 35). A flag is set at the edge at which its
@@ -169,7 +310,7 @@ on the base layouts (run 35).
   and the spare lists with the bound spares marked. The abstract is
   unchanged.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of the change against release 1.4's base layouts (run
@@ -208,7 +349,7 @@ threads, against about 4 minutes for the base flow from floorplan to the
 timing ECO; finding, mapping, timing and binding the cones took about a
 minute more.
 
-2.3 Views
+3.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``. The
@@ -217,7 +358,7 @@ passed on both grades. The GDS, netlist and parasitics are the change's.
 The hand-off constraints are unchanged. The integration notes (section 13)
 list what the chip takes and the spares left.
 
-2.4 What was not rerun
+3.4 What was not rerun
 ----------------------
 
 The Murphi models were not rerun: the flags add no message and no state to
@@ -227,7 +368,7 @@ change. Release 1.4's base sign-off was rerun on the working build's base
 layouts (run 35), not on the fresh clone of run 36, whose base layouts are
 the same byte for byte.
 
-2.5 Known weaknesses of release 1.5
+3.5 Known weaknesses of release 1.5
 -----------------------------------
 
 * The timing of the cones before binding assumes each new net carries at
@@ -275,7 +416,7 @@ the same byte for byte.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 is a new base layout of both speed grades, laid out from
@@ -288,7 +429,7 @@ Run 32, from a fresh clone, gave SIGNOFF PASS for both grades with
 ``--record``, and run 33, ``--release`` on the same builds, gave SIGNOFF
 PASS with nothing open.
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 * Spare cells (runs 30 to 32). Identical clusters of 29 LVT spares and a
@@ -325,7 +466,7 @@ PASS with nothing open.
   ``views/pge_1g25_spares.txt``, written by ``make views``), and timing
   models rebuilt from the base layouts.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of run 32 against release 1.3 (run 28). Figures that rest
@@ -354,7 +495,7 @@ follows the new placement, as the 1.06 GHz grade's 0.5% less wire under
 the same rule shows. Setup and hold moved by at most 8.6 ps, within 2% of
 the period.
 
-3.3 Views
+4.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``, so a
@@ -364,7 +505,7 @@ passed on both grades. The GDS, netlist and parasitics are the base
 layouts'. The hand-off constraints are unchanged. The integration notes
 (section 12) list what the chip takes.
 
-3.4 What was not rerun
+4.4 What was not rerun
 ----------------------
 
 The bench and ``tb/`` are those of release 1.3 and are locked; the Murphi
@@ -374,7 +515,7 @@ specification's section 19.6 is untried. Release 1.3 was rebuilt from its
 commit for the census and the reach (run 31), and its sign-off was not run
 again.
 
-3.5 Known weaknesses of release 1.4
+4.5 Known weaknesses of release 1.4
 -----------------------------------
 
 * The spare count, 6.2% and 6.1% of the standard cells, lies above the 2
@@ -407,7 +548,7 @@ again.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 adds CONFIG bit 5, clear counters, which reads and restarts the
@@ -423,7 +564,7 @@ grades with ``--record``, and run 29, ``--release`` on the same builds,
 gave SIGNOFF PASS with nothing open. The start, cone and ECO targets named
 below stand at commit b86c788, from which release 1.3 is built.
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 * The interface (section 6.3, the ACK rows and section 7) and the
@@ -475,7 +616,7 @@ below stand at commit b86c788, from which release 1.3 is built.
   eco-equiv`` proves the ECO's final netlist against ``rtl/`` and fails on
   release 1.2's.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main figures of run 28 against release 1.2 (run 24). Figures that rest
@@ -506,7 +647,7 @@ the record's 2% of the period. The ECO stage, with the synthesis of
 ``rtl/`` and the cone finder, took 2 min 49 s and 1 min 7 s against 6 min
 51 s and 5 min 18 s for the start's whole flow.
 
-4.3 Views
+5.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``. The six
@@ -516,7 +657,7 @@ timing models were rebuilt from the ECO layouts (``views/pge_ss.lib``,
 netlist and parasitics are the ECO layouts'. The hand-off constraints are
 unchanged. The integration notes (section 11) say what the chip takes.
 
-4.4 Changes of the bench
+5.4 Changes of the bench
 ------------------------
 
 The function changed, so the bench is no longer held unchanged; every
@@ -681,7 +822,7 @@ first survived in the changed code (``rtl/configuration.sv``, line 146,
 bit 14 of the out-of-window count stuck at 0) is caught by the
 out-of-window case.
 
-4.5 What was not rerun
+5.5 What was not rerun
 ----------------------
 
 The Murphi models were not rerun; the clear adds no packet and no state
@@ -693,7 +834,7 @@ models are not checksummed, only their routed and final DEF and final
 netlist. The bad inputs of the project's older scripts were not repeated
 by hand; the committed faults ran in both sign-offs.
 
-4.6 Known weaknesses of release 1.3
+5.6 Known weaknesses of release 1.3
 -----------------------------------
 
 * The cone finder decides by random simulation which registers changed
@@ -728,7 +869,7 @@ by hand; the committed faults ran in both sign-offs.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 adds the 1.25 GHz speed grade: the same design synthesized and
@@ -745,7 +886,7 @@ to byte-identical layouts (run 25); the rest are records, documents and a
 CI check. The RTL, the outline, the macros, the
 pins and the 1.06 GHz constraints are unchanged.
 
-5.1 What changed and why
+6.1 What changed and why
 ------------------------
 
 * The specification's limits for the grade are locked in
@@ -789,7 +930,7 @@ pins and the 1.06 GHz constraints are unchanged.
 * The specification (section 11.1), the interface and the integration
   notes (section 10) state the grade's clock, budgets and views.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The main figures of run 24 against release 1.1 (run 20). Figures that rest
@@ -822,7 +963,7 @@ latencies (seven-cycle hits on every bank, the stall at three cycles) and
 miss costs are the same in both grades, on the RTL and on each final
 netlist.
 
-5.3 Views
+6.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``
@@ -832,7 +973,7 @@ with its new ECO; the 1.25 GHz grade's are ``views/pge_1g25_ss.lib``,
 ``[[rebuilt]]`` entries. The integration notes give each grade's insertion
 delays, model residuals and stall timing, and which views a chip takes.
 
-5.4 What was not rerun
+6.4 What was not rerun
 ----------------------
 
 The RTL did not change. The bench, coverage and mutants ran in both
@@ -849,7 +990,7 @@ read. The
 TT and FF setup of the grade and the shift mode were judged by sign-off
 only. CI does not build the grade's layout.
 
-5.5 Known weaknesses of release 1.2
+6.5 Known weaknesses of release 1.2
 -----------------------------------
 
 * The 1.25 GHz grade's hold at FF is +7.0 ps, less than the 1.06 GHz
@@ -860,19 +1001,19 @@ only. CI does not build the grade's layout.
   clock-to-output with a 10% derate.
 * The input port registers still take the largest share of hold cells
   (800 of 1,675 at 1.25 GHz, 835 of 1,974 at 1.06 GHz), for the reason
-  given in section 6.5.
+  given in section 7.5.
 * The link inputs keep the least setup margin of the ports at 1.25 GHz,
   66.5 ps flat at SS.
 * The grade's margins, SRAM clock advance and placement density are the
   1.06 GHz grade's; they were not tuned for 800 ps because the grade closed
   with them.
 * The surviving mutant of release 1.0 still survives in both grades
-  (``rtl/tag_state.sv``, line 48; section 10).
+  (``rtl/tag_state.sv``, line 48; section 12).
 * As in earlier releases: abstract typical-only SRAM views, pessimistic
   macro power in the drop analysis, a cut-down Murphi model, functional-mode
   timing models only, and picture shading by inference.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with its hold repair done at the cause. The RTL,
@@ -887,7 +1028,7 @@ work (commit 23cadd5, without the hold delay cells) was signed off in runs
 failed the sign-off's slew limit on two pins (run 19), which the ECO
 stage now repairs.
 
-6.1 What changed and why
+7.1 What changed and why
 ------------------------
 
 Release 1.0 carried 13,660 hold buffers, 29% of its 47,554 placed cells,
@@ -924,7 +1065,7 @@ sign-off's on the same wires. The changes:
 * The README and these notes no longer claim a tag: each release is named
   by its commit.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The main figures of run 20 against run 12 (release 1.0) are listed below.
@@ -959,33 +1100,33 @@ registers now take the largest share: their inputs change at the mean
 clock arrival with no minimum delay, and they are clocked 10 to 15 ps
 after the mean.
 
-6.3 Views
+7.3 Views
 ---------
 
 The LEF abstract is byte-identical to release 1.0's, pins included. The
 three timing models were rebuilt and committed. The integration notes give
 the new insertion delays, model residuals and stall timing (run 20).
 
-6.4 What was not rerun
+7.4 What was not rerun
 ----------------------
 
 The RTL did not change, so the bench, coverage and mutants were rerun
 only as parts of the whole sign-off runs and of the landing checks, with
 the same results as release 1.0, and the Murphi models were not rerun. The checks of section
-9.2 that did not apply to release 1.0 do not apply to release 1.1 either.
-The bad-input demonstrations of section 9.1 were not repeated by hand; the
+11.2 that did not apply to release 1.0 do not apply to release 1.1 either.
+The bad-input demonstrations of section 11.1 were not repeated by hand; the
 committed faults ran in runs 16, 19 and 20. The new scripts ``hold_buffers.py``
 (CI case ``hold-buffer-cases``, a DEF without NETS) and ``power_split.py``
 (a file without its columns, by hand) were seen to fail on a bad input.
 ``hold_slack.tcl`` is a measurement, run by hand for run 14, with no bad
 input shown.
 
-6.5 Known weaknesses of release 1.1
+7.5 Known weaknesses of release 1.1
 -----------------------------------
 
 * The mutant of release 1.0 still survives (bit 6 of the offset in
   ``valid[{lookup_set[port], 1'b0} +: 2]``, ``rtl/tag_state.sv``, line 48;
-  section 10). The RTL did not change and no test was changed for it.
+  section 12). The RTL did not change and no test was changed for it.
 * Hold at FF has +10.9 ps of slack, less than release 1.0's 14.1 ps. The
   ECO stage's 6 ps cover the largest difference between the flow's
   extraction and sign-off's that run 14 found on release 1.0's layout; a
@@ -1011,7 +1152,7 @@ input shown.
   the pictures shade unnamed cells by inference, as in release 1.0
   (section 10).
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 delivers the paging engine ``pge`` as a hard block for the
@@ -1023,7 +1164,7 @@ that commit, gave SIGNOFF PASS, and run 13, ``signoff run
 signoff/pge.toml --release`` on the same build, gave SIGNOFF PASS with
 nothing open.
 
-8. Delivered views
+9. Delivered views
 ==================
 
 The views are listed below. The LEF abstract and the timing models are
@@ -1050,8 +1191,8 @@ orientations, the clock insertion delay at each corner and the comparison
 of the timing models with the flat layout are given in *Paging engine
 integration notes*.
 
-9. Figures of release 1.0
-=========================
+10. Figures of release 1.0
+==========================
 
 The main figures of run 12 are listed below. Figures that rest on the
 kit's abstract SRAM views are estimates (est.).
@@ -1080,10 +1221,10 @@ Router violations               0
 Mutants caught                  29 of 30, and 20 of 20 in control
 ==============================  =======================================
 
-10. Checks of release 1.0
+11. Checks of release 1.0
 =========================
 
-10.1 Run and passed
+11.1 Run and passed
 -------------------
 
 The sign-off passed 30 checks in run 12: lock, rebuilt, size,
@@ -1107,7 +1248,7 @@ Layout pictures                    ``make pictures``                            
 Pin tables                         ``make pin-tables``                          a pin off the edge, by hand, run 09
 =================================  ===========================================  =======================================
 
-10.2 Not applicable or not run
+11.2 Not applicable or not run
 ------------------------------
 
 The checks below had nothing to judge, or were left out, for the reasons
@@ -1135,7 +1276,7 @@ given.
   three requests in flight, one word a page, edges 0 to 4). *Model
   checking* lists what it leaves out.
 
-11. Known weaknesses of release 1.0
+12. Known weaknesses of release 1.0
 ===================================
 
 * One mutant survives of the 50 drawn, within the bars: bit 6 of the offset
