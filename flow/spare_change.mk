@@ -9,6 +9,11 @@
 # change only from the release 1.6 commit.
 CHANGE_NAME  ?=
 
+# Scan flop kinds that a layout netlist may hold, each taken back to its
+# plain flop on the base side of a change. The scripts' cases of
+# flow/change.mk use them with or without a change.
+CHANGE_SCAN_FLOPS = $(foreach drive,1 2 3 4,$(foreach vt,L SL,SDFHx$(drive)_ASAP7_75t_$(vt)))
+
 ifneq ($(CHANGE_NAME),)
 
 .PHONY: change-source
@@ -60,7 +65,6 @@ change-synth: $(CHANGE_LIST)
 # grade an inverter of the synthesis (_30787_) drives the inverse of its
 # synthesized net in the layout, and a cut taken from the synthesis failed
 # equivalence at three registers (run 34).
-CHANGE_SCAN_FLOPS = $(foreach drive,1 2 3 4,$(foreach vt,L SL,SDFHx$(drive)_ASAP7_75t_$(vt)))
 
 $(CONES_DIR)/inputs.sha256: FORCE | change-synth $(FLOW_DIR)/final/$(TOP).odb
 	$(call write_stamp,$(FLOW_DIR)/final/$(TOP).v $(CHANGE_FLOW)/synth/$(TOP).v $(FLOW_DIR)/eco/$(TOP).def \
