@@ -22,7 +22,9 @@ In the hit window of the sustained workload the power fell from 155.6 to
 (-31.1%) and from 100.2 to 75.9 mW at eight banks (-24.3%), estimates on
 the abstract SRAM views, with the function, ports, pins, outline, LEF
 abstract, latencies and every locked limit unchanged. Run 45 gave SIGNOFF PASS for each of the
-three from fresh clones with ``--record``.
+three from fresh clones with ``--record``, and run 46 SIGNOFF PASS with
+``--release`` and nothing open from fresh clones of the release commit
+de21fc9.
 
 1.1 What changed and why
 ------------------------
@@ -107,7 +109,8 @@ The Murphi models were not rerun, since the link protocol is unchanged.
 The spare census was not redone; the census of section 19 is the need and
 the reach check passed on each layout. The timing of the spare cones of
 release 1.5's change (``make change-cone-timing``) was not rerun: no
-change is open. CI ran on the release commit (run 46).
+change is open. CI ran on the release commit and passed its 16 checks
+(run 46).
 
 1.5 Known weaknesses of release 1.7
 -----------------------------------

@@ -72,6 +72,7 @@ Run  Stage reached              Setup WNS   Setup TNS   Hold WNS    Overflow  DR
 45   1.06 GHz 1.7, PASS         +47.1 ps    0           +8.6 ps     0         0      7,030 um²
 45   1.25 GHz 1.7, PASS         +62.8 ps    0           +7.5 ps     0         0      6,971 um²
 45   8 banks 1.7, PASS          +124.1 ps   0           +10.2 ps    0         0      5,835 um²
+46   Release 1.7, three, PASS   +47.1 ps    0           +7.5 ps     0         0      n/a
 ===  =========================  ==========  ==========  ==========  ========  =====  ==============
 
 The DRC column counts router violations. Run 04's hold figure is in shift
