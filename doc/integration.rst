@@ -555,9 +555,9 @@ Unused spares left, ties aside          2,263 of 2,291       2,235 of 2,262
 Units below the census need             0 of 38              0 of 38
 ======================================  ===================  ===================
 
-Release 1.4 stays buildable from this tree: ``make finish``, ``make
-views`` and ``make signoff-base`` rebuild and judge the base layouts, which
-the change reads and never writes.
+Releases 1.4 and 1.5, and the views of release 1.5 named above, are built
+from the release 1.6 commit ef7fae8 (README, section 3); this tree no
+longer holds the change's configurations or views.
 
 14. The eight-bank derivative
 =============================
