@@ -247,8 +247,9 @@ write data    64    Data of a write
 
 A replay starts after the drain. The drain ends when every request captured
 up to three edges after the stall rose has passed its lookup and every hit in
-flight has left the hit pipeline. The miss handler then works on the head of
-the queue as follows:
+flight has left the hit pipeline. It is timed from the latest rise of the
+stall, so no replay or action starts while the stall is low. The miss handler
+then works on the head of the queue as follows:
 
 1. The head is read from the queue macros and loaded into the port input
    register of its own port, from where it passes through that port's lookup.

@@ -156,15 +156,19 @@ module miss_handler
   // Drain after the stall rises
   // =========================================================================
 
+  // The count restarts at every rise of the stall. The stall is part of the
+  // drained condition, because the count is cleared only at the edge after
+  // a cycle with the stall low: in the cycle after the stall falls it still
+  // holds the last window's count, and no replay or action may start on it.
   always_ff @(posedge clk) begin
     if (reset || !stall) begin
       drain_count <= '0;
-    end else if (!drained) begin
+    end else if (drain_count != DRAIN_CYCLES) begin
       drain_count <= drain_count + 1'b1;
     end
   end
 
-  assign drained = drain_count == DRAIN_CYCLES;
+  assign drained = stall && drain_count == DRAIN_CYCLES;
 
   // =========================================================================
   // State machine
