@@ -117,10 +117,11 @@ Core edge  ``step_enable`` at the edge before  Emulation edge  Port activity
 
 ``stall`` comes from a register at the west edge and changes only at clock
 edges. It is high while the engine is in reset, while it is disabled, while a
-configuration action is pending or running, and from edge c + 3 of every
-queued request captured at edge c until the engine releases it. It falls when
-the queue is empty, every queued read has its data in its return slot, no
-configuration action is pending or running, and the engine is enabled.
+configuration action is pending or running (from the second edge after the
+CONFIG header transfers), and from edge c + 3 of every queued request captured
+at edge c until the engine releases it. It falls when the queue is empty, every
+queued read has its data in its return slot, no configuration action is pending
+or running, and the engine is enabled.
 
 The clock controller must obey one rule. If ``stall`` rises at core edge s,
 no edge from s + 4 up to and including the edge f at which ``stall`` falls may
@@ -188,7 +189,8 @@ at every edge at which ``link_in_valid`` is high. ``link_out_valid`` and
 any number of cycles.
 
 Packets are contiguous in both directions. A packet is a header beat followed
-by its data beats, with no beat of another packet between them.
+by its data beats, with no beat of another packet between them. Valid may be
+low for any number of cycles between two beats of a packet.
 
 5.2 Packets
 -----------
@@ -247,7 +249,8 @@ base + page exceeds 31 bits, the carry is lost.
 
 A WRITE, WRITEBACK or FILL carries 32 data beats after its header. Data beat
 k (0 to 31) holds page words 2k in bits 63:0 and 2k + 1 in bits 127:64, where
-word w is address bits 8:3. The first data beat follows the header directly.
+word w is address bits 8:3. The first data beat is the next beat after the
+header.
 
 5.5 Link start
 --------------
@@ -291,10 +294,11 @@ the WRITE header.
 
 A CONFIG is carried out like a miss. The engine raises ``stall``, drains the
 hit pipeline, replays the queue until it is empty, runs the actions, sends an
-ACK, and then lets ``stall`` fall if it is enabled. A CONFIG that arrives while
-a miss, a replay or another CONFIG is under way waits in a one-entry pending
-register and runs when that work ends. A CONFIG with no action bit set is a
-status read, which only sends the ACK.
+ACK, and lets ``stall`` fall at the second edge after the ACK has transferred
+if it is enabled. A CONFIG that arrives while a miss, a replay or another
+CONFIG is under way waits in a one-entry pending register and runs when that
+work ends. A CONFIG with no action bit set is a status read, which only sends
+the ACK.
 
 6.2 Actions
 -----------
