@@ -269,6 +269,7 @@ proc add_cluster {x y search} {
 
     set prefix spare_[llength $clusters]
     set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    set centres {}
     foreach cell $layout {
         lassign $cell name master line offset
         set inst [odb::dbInst_create $block $master ${prefix}_$name]
@@ -276,6 +277,8 @@ proc add_cluster {x y search} {
         $inst setOrient [$row getOrient]
         $inst setLocation [expr {$cluster_x + $offset}] [expr {$line ? $middle : $bottom}]
         $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         foreach term [$inst getITerms] {
             set mterm [$term getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} {
@@ -299,7 +302,10 @@ proc add_cluster {x y search} {
         }
     }
     $tie_net setDoNotTouch 1
-    lappend clusters [list [expr {$cluster_x + $cluster_width / 2}] $middle]
+    set xs [lmap centre $centres {lindex $centre 0}]
+    set ys [lmap centre $centres {lindex $centre 1}]
+    lappend clusters [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
     if {[info exists ::density]} {
         add_density [lindex $span 0] [expr {$bottom - $height}] [lindex $span 1] [expr {$top + $height}]
     }
@@ -397,13 +403,18 @@ proc densest {points} {
     lrange $nearest 1 2
 }
 
+# A cluster counts for a unit only when the centre of each of its cells is
+# in reach of one cell of the unit. The reach check judges every spare on
+# its own, and the cells at the ends of a cluster lie up to half its width
+# beyond its centre.
 proc in_reach {points} {
     global clusters reach
     set count 0
-    foreach centre $clusters {
-        lassign $centre x y
+    foreach box $clusters {
+        lassign $box x_low y_low x_high y_high
         foreach point $points {
-            if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} {
+            lassign $point x y
+            if {max(abs($x - $x_low), abs($x - $x_high)) + max(abs($y - $y_low), abs($y - $y_high)) <= $reach} {
                 incr count
                 break
             }
