@@ -415,11 +415,13 @@ foreach entry $macro_gates {
     # tree directly, the four queue gates slowed the leaf net they shared by
     # about 40 ps and put a link register 31 ps from the mean at SS (first
     # eight-bank layout). Each gate is therefore clocked through a BUFx6f
-    # of its own beside it, so that the tree sees the load that the macros'
-    # drivers put on it before the gates.
+    # of its own. The buffer stands beside the driver of the tree net it
+    # hangs on, so that the wire to the macro is on the buffer's net and
+    # the tree net takes only a short stub. Placed at the macro pins, three
+    # such buffers on one net of the west tree delayed the link registers
+    # below it by 16 ps at SS.
     set name clock_macro_[dict size $hung]
     set driver [odb::dbInst_create $block $driver_master $name]
-    $driver setLocation $pin_x $pin_y
     $driver setPlacementStatus PLACED
     set gate_net [odb::dbNet_create $block ${name}_out]
     $gate_net setSigType CLOCK
@@ -427,6 +429,7 @@ foreach entry $macro_gates {
     [$gate findITerm CLK] connect $gate_net
 
     set net $leaf
+    $driver setLocation {*}[[driver_of $net] getLocation]
     [$driver findITerm A] connect $net
     estimate_parasitics -placement
     set target [expr {[fast_arrival [driver_of $leaf]] - $::env(MACRO_CLOCK_ADVANCE)}]
@@ -436,6 +439,7 @@ foreach entry $macro_gates {
             break
         }
         set net $parent
+        $driver setLocation {*}[[driver_of $net] getLocation]
         [$driver findITerm A] disconnect
         [$driver findITerm A] connect $net
         estimate_parasitics -placement
