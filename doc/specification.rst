@@ -1167,9 +1167,10 @@ Wire a net    Arrival       Required        Slack
 50 um         1602.1 ps     1031.2 ps       -570.9 ps
 ============  ============  ==============  ==========
 
-The reach is therefore 24.5 um (``SPARE_REACH``). Clusters are placed
-within 22.5 um of the cells that they serve, since legalization moves a
-unit's cells by up to about 2 um.
+The reach is therefore 24.5 um (``SPARE_REACH``). A cluster counts for a
+unit when every one of its cells lies within 22.5 um of one of the unit's
+cells, since legalization moves a unit's cells by up to about 2 um and the
+reach check judges each spare on its own.
 
 19.4 Count
 ----------
@@ -1971,7 +1972,9 @@ of the leaf at FF, within three times the reach. The buffer keeps the
 tree's load as it was: the gate's clock input is 6.2 fF against a
 ``BUFx6f``'s 1.2 fF, and the four queue gates hung directly on one leaf
 net put a link register 31 ps from the mean clock arrival at SS in the
-first eight-bank layout. The gate's enable is timed against the early
+first eight-bank layout. The buffer stands beside the driver of the net
+that it hangs on, so that the wire to the gate is on the buffer's own net
+and not on the tree. The gate's enable is timed against the early
 edge by the clock gating check, at SS and FF in both modes. The clock
 report (``scripts/clock_report.tcl``) gives each gated pin's advance at FF
 over its earliest launching register and the worst hold slack of its
