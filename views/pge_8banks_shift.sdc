@@ -7,9 +7,9 @@
 # Clock arrival at the register nearest the mean arrival, early and late,
 # by model library
 set clock_arrival {
-    pge_8banks_ss {267.59 310.91}
-    pge_8banks_tt {201.96 234.56}
-    pge_8banks_ff {165.35 191.40}
+    pge_8banks_ss {279.54 323.57}
+    pge_8banks_tt {210.32 243.67}
+    pge_8banks_ff {171.82 197.88}
 }
 
 # ===========================================================================
