@@ -184,6 +184,9 @@ figures in this table are the flow's, on its own extraction.
   split against run 43.
 * ``46_release.rst``: release 1.7 from fresh clones of the release commit
   with ``--release``, and CI.
+* ``47_drain_layouts.rst``: the drain repair laid out anew at both grades
+  and eight banks, the spare reach and clock report faults that the new
+  layouts showed in the flow, and the layouts' whole sign-off.
 
 The figures of the last recorded sign-off run of each configuration are
 kept in ``signoff.csv`` (rows ``pge``, ``pge_1g25`` and ``pge_8banks`` from
