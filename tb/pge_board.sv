@@ -28,6 +28,14 @@ package pge_board_pkg;
     bit [39:0]  address;
   endclass
 
+  // Outbound header as the board received it
+  typedef struct packed {
+    bit [3:0]  opcode;
+    bit [39:0] fetch_address;
+    bit [39:0] victim_address;
+    longint    header_cycle;
+  } outbound_record_t;
+
   // Timing of one fetch, in core edges
   typedef struct packed {
     bit        dirty;
@@ -94,6 +102,10 @@ package pge_board_pkg;
     longint        last_writeback_cycle;
     longint        last_config_cycle;
     longint        unknown_cycles [$];
+    outbound_record_t outbound_log [$];
+
+    // Each ACK that arrives sends the next of these at the following edge
+    config_t       config_on_ack [$];
 
     function new(pge_reference model, bit [63:0] seed, bit [63:0] random_seed);
       this.model        = model;
@@ -229,6 +241,7 @@ package pge_board_pkg;
           report_error($sformatf("outbound header with unknown opcode %h: %032h", received.opcode, data));
         end
       endcase
+      outbound_log.push_back({received.opcode, received.fetch_address, received.victim_address, cycle});
     endfunction
 
     function void engine_sync(longint cycle);
@@ -357,6 +370,9 @@ package pge_board_pkg;
       model.acknowledge_status(received.status, settings.clear_counters);
       if (settings.flush || settings.window_change) begin
         compare_memory("after a flush");
+      end
+      if (config_on_ack.size() != 0) begin
+        push_config(config_on_ack.pop_front(), 0);
       end
     endfunction
 

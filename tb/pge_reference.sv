@@ -175,6 +175,7 @@ package pge_reference_pkg;
     bit [63:0] status;
     bit [63:0] words [PAGE_WORDS];
     longint    header_cycle;
+    longint    capture_cycle;
   endclass
 
   // ===========================================================================

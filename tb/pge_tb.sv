@@ -154,6 +154,21 @@ module pge_tb;
   longint          uniform_requests   = 0;
   longint          uniform_met        = 0;
 
+  // Service before each ACK, and the stall edges around its CONFIG
+  string           ack_case              = "";
+  longint          enabled_request_cycle = 0;
+  longint          fetch_captures [$];
+  bit              fetch_capture_dirty [$];
+  longint          ack_header_cycle      = 0;
+  longint          ack_fall_cycle        = 0;
+  longint          ack_rise_cycle        = 0;
+  bit              ack_before_fall       = 1'b0;
+  int              before_fall_acks      = 0;
+  int              before_fall_fetches   = 0;
+  int              before_fall_writes    = 0;
+  bit              keep_returns          = 1'b0;
+  bit [63:0]       returned_reads [longint];
+
   // ===========================================================================
   // Clock
   // ===========================================================================
@@ -223,13 +238,17 @@ module pge_tb;
     return (row * NUM_BANKS) + bank;
   endfunction
 
-  task automatic push_set(request_t port0, request_t port1, request_t port2, request_t port3);
+  function automatic capture_set_t capture_set(request_t port0, request_t port1, request_t port2, request_t port3);
     capture_set_t requests;
     requests[0] = port0;
     requests[1] = port1;
     requests[2] = port2;
     requests[3] = port3;
-    stimulus.push_back(requests);
+    return requests;
+  endfunction
+
+  task automatic push_set(request_t port0, request_t port1, request_t port2, request_t port3);
+    stimulus.push_back(capture_set(port0, port1, port2, port3));
   endtask
 
   task automatic push_idle(int count);
@@ -339,6 +358,8 @@ module pge_tb;
       queued_ring[index] = 1'b0;
     end
     latency_starts.delete();
+    fetch_captures.delete();
+    fetch_capture_dirty.delete();
   endfunction
 
   // Random requests that meet a lower port's request on their bank, in all
@@ -373,6 +394,7 @@ module pge_tb;
   function automatic void capture_edge(bit stall_now);
     bit [NUM_PORTS-1:0] queued;
     int                 valid_count;
+    int                 fetches_before;
     valid_count = 0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       valid_count += int'(driven[port].valid);
@@ -384,13 +406,22 @@ module pge_tb;
     if (valid_count > 0) begin
       last_request_cycle = cycle;
     end
+    if (valid_count > 0 && model.enabled) begin
+      enabled_request_cycle = cycle;
+    end
 
     if (driven_random) begin
       count_bank_conflicts();
     end
 
+    fetches_before = model.expected_fetches.size();
     queued = model.capture(driven, cycle);
     queued_ring[cycle % 8] = (queued != '0);
+    for (int index = fetches_before; index < model.expected_fetches.size(); index++) begin
+      model.expected_fetches[index].capture_cycle = cycle;
+      fetch_captures.push_back(cycle);
+      fetch_capture_dirty.push_back(model.expected_fetches[index].opcode == OP_WRITE);
+    end
     if (queued != '0 && !stall_now) begin
       latency_starts.push_back(cycle);
     end
@@ -420,6 +451,9 @@ module pge_tb;
     for (int port = 0; port < NUM_PORTS; port++) begin
       entry = model.return_load(port, loaded);
       rdata_expected[port] = entry.data;
+      if (keep_returns && loaded && entry.read) begin
+        returned_reads[longint'(entry.cycle) * NUM_PORTS + port] = emu_rdata[port];
+      end
       if (loaded && entry.read && window_first_cycle != 0 &&
           longint'(entry.cycle) >= window_first_cycle && longint'(entry.cycle) <= window_last_cycle) begin
         latency = int'(cycle - longint'(entry.cycle));
@@ -486,6 +520,62 @@ module pge_tb;
     if (!stall_now && queued_ring[(cycle - 3) % 8]) begin
       report_error($sformatf("stall still low three edges after a queued request (capture at %0d)", cycle - 3));
       latency_starts.delete();
+    end
+  endfunction
+
+  // Every request captured before an ACK is loaded (up to s + 3 of the
+  // stall, s the edge at which it rose) is served under the configuration
+  // that the CONFIG replaces: its fetch has been sent and filled, and a hit
+  // has left the pipeline, which writes its slot at capture + 6.
+  function automatic void check_ack_edge(longint edge_a);
+    string      name;
+    string      kind;
+    link_packet fetch;
+    bit         fetch_needed;
+    bit         write_needed;
+    if (model.config_queue.size() == 0) begin
+      return;
+    end
+    name             = (ack_case == "") ? "" : {ack_case, ": "};
+    ack_header_cycle = model.config_accept_cycle[0];
+    ack_fall_cycle   = stall_fall_cycle;
+    ack_rise_cycle   = stall_rise_cycle;
+    ack_before_fall  = stall_fall_cycle == ack_header_cycle + 1 && stall_rise_cycle > stall_fall_cycle;
+
+    if (model.expected_fetches.size() != 0) begin
+      fetch = model.expected_fetches[0];
+      kind  = "READ";
+      if (fetch.opcode == OP_WRITE) begin
+        kind = "WRITE";
+      end
+      report_error($sformatf("%sACK loaded at edge %0d (s + %0d) before the %s of %010h that the request captured at s + %0d needs",
+                             name, edge_a, edge_a - stall_rise_cycle, kind, fetch.fetch_address,
+                             fetch.capture_cycle - stall_rise_cycle));
+    end else if (board.fetch_pending) begin
+      report_error($sformatf("%sACK loaded at edge %0d (s + %0d) before the FILL of %010h ended", name, edge_a,
+                             edge_a - stall_rise_cycle, board.fetch_address));
+    end
+    if (enabled_request_cycle > edge_a - 7) begin
+      report_error($sformatf("%sACK loaded at edge %0d (s + %0d) while the request captured at s + %0d was still in the hit pipeline",
+                             name, edge_a, edge_a - stall_rise_cycle, enabled_request_cycle - stall_rise_cycle));
+    end
+
+    // Stalls whose CONFIG header came one edge before the fall, and those
+    // among them in which requests captured at s + 1 to s + 3 needed a fetch
+    fetch_needed = 1'b0;
+    write_needed = 1'b0;
+    foreach (fetch_captures[index]) begin
+      if (fetch_captures[index] > stall_rise_cycle && fetch_captures[index] <= stall_rise_cycle + 3) begin
+        fetch_needed = 1'b1;
+        write_needed |= fetch_capture_dirty[index];
+      end
+    end
+    fetch_captures.delete();
+    fetch_capture_dirty.delete();
+    if (ack_before_fall) begin
+      before_fall_acks++;
+      before_fall_fetches += int'(fetch_needed);
+      before_fall_writes  += int'(write_needed);
     end
   endfunction
 
@@ -564,6 +654,7 @@ module pge_tb;
     if (ack_on_output && (!out_valid_seen || out_taken)) begin
       ack_loads++;
       ack_load_cycle = cycle;
+      check_ack_edge(cycle);
       model.ack_loaded(cycle);
     end
     board.ack_on_output = ack_on_output;
@@ -1818,6 +1909,403 @@ module pge_tb;
     flush_engine();
     flush_engine();
     status_read();
+
+    // CONFIG header one edge before stall falls
+    fall_flush(1'b1);
+    fall_flush(1'b0);
+    fall_window();
+    fall_disable();
+    fall_polling();
+    flush_engine();
+    status_read();
+  endtask
+
+  // ===========================================================================
+  // Test: a CONFIG whose header transfers one edge before stall falls
+  // ===========================================================================
+  // Every edge that the controller may give is an emulation edge, and the
+  // link has no gaps or back-pressure, so that the board's next CONFIG
+  // follows an ACK by exactly one edge
+  task automatic fall_start();
+    board.latency                  = 10;
+    board.latency_spread           = 0;
+    board.ready_low_percent        = 0;
+    board.gap_percent              = 0;
+    controller.skip_percent        = 0;
+    controller.late_stop           = 1'b1;
+    controller.free_while_disabled = 1'b0;
+    generator                      = GEN_QUEUE;
+    start_engine(31'h0000_2000, 27'd256);
+    keep_returns = 1'b1;
+    returned_reads.delete();
+  endtask
+
+  task automatic fall_end();
+    ack_case             = "";
+    keep_returns         = 1'b0;
+    controller.late_stop = 1'b0;
+    board.config_on_ack.delete();
+  endtask
+
+  // The CONFIG's header transfers one edge before stall falls (f - 1), so
+  // its own stall rises at s = f + 1 and the capture sets are taken at
+  // s + 1 to s + 3. The stall that falls is that of a clearing status read,
+  // whose ACK the board answers at the next edge, or of two reads on one
+  // bank of a page on chip. A bank conflict's stall falls a fixed number of
+  // edges after its capture, so a first pair measures that distance and a
+  // second pair is sent with the CONFIG aimed at it. Returns at the edge at
+  // which the CONFIG's ACK arrives.
+  task automatic config_before_fall(string name, config_t settings, capture_set_t sets [$], bit after_conflict,
+                                    bit [26:0] conflict_page, output longint rise);
+    int     acks;
+    longint first;
+    longint last;
+    longint distance;
+    wait_quiet();
+    board.outbound_log.delete();
+    ack_case = name;
+    acks     = board.acks_seen;
+    if (after_conflict) begin
+      push_set(read_word(conflict_page, word_in_bank(6, 0)), read_word(conflict_page, word_in_bank(6, 2)),
+               idle_request(), idle_request());
+      wait_stimulus_done(first, last);
+      wait_quiet();
+      distance = stall_fall_cycle - first;
+
+      // A beat pushed after edge t transfers at t + 2. The capture sets wait
+      // until the pair's stall has stopped the emulation (edge c + 6).
+      if (distance < 8) begin
+        report_error($sformatf("%s: a bank conflict's stall fell %0d edges after its capture, too soon to aim a CONFIG at",
+                               name, distance));
+      end
+      push_set(read_word(conflict_page, word_in_bank(6, 0)), read_word(conflict_page, word_in_bank(6, 2)),
+               idle_request(), idle_request());
+      wait_stimulus_done(first, last);
+      while (cycle < first + distance - 3) begin
+        @(tick_done);
+      end
+      board.push_config(settings, 1'b0);
+    end else begin
+      board.config_on_ack.push_back(settings);
+      board.push_config(clearing(no_action()), 1'b0);
+      wait_acks(acks + 1);
+    end
+    foreach (sets[index]) begin
+      stimulus.push_back(sets[index]);
+    end
+    wait_stimulus_done(first, last);
+    wait_acks(acks + (after_conflict ? 1 : 2));
+    if (!ack_before_fall) begin
+      report_error($sformatf("%s: CONFIG header at edge %0d and stall fell at %0d, so the header did not transfer one edge before the fall",
+                             name, ack_header_cycle, ack_fall_cycle));
+    end else if (first != ack_rise_cycle + 1 || last != ack_rise_cycle + 3) begin
+      report_error($sformatf("%s: requests captured at edges %0d to %0d, expected s + 1 to s + 3 (s = %0d)", name, first,
+                             last, ack_rise_cycle));
+    end
+    rise = ack_rise_cycle;
+  endtask
+
+  function automatic void check_board_word(string name, longint word, bit [63:0] expected, string what);
+    if (board.word(word) !== expected) begin
+      report_error($sformatf("%s: board word %010h is %016h when the ACK arrives, expected %016h from the %s",
+                             name, word << 3, board.word(word), expected, what));
+    end
+  endfunction
+
+  function automatic void check_returned(string name, longint rise, int offset, int port, bit [63:0] expected,
+                                        string what);
+    longint key;
+    key = (rise + offset) * NUM_PORTS + port;
+    if (!returned_reads.exists(key)) begin
+      report_error($sformatf("%s: the read of %s captured at s + %0d on port %0d returned nothing", name, what, offset,
+                             port));
+    end else if (returned_reads[key] !== expected) begin
+      report_error($sformatf("%s: the read of %s captured at s + %0d on port %0d returned %016h, expected %016h", name,
+                             what, offset, port, returned_reads[key], expected));
+    end
+  endfunction
+
+  // Packets after the CONFIG header: the fetches that its stall's requests
+  // need, the first of them for the given page, then WRITEBACKs and the ACK
+  function automatic void check_outbound_order(string name, int fetches, bit [39:0] first_fetch);
+    outbound_record_t record;
+    int               fetched;
+    bit               action_seen;
+    string            kind;
+    fetched     = 0;
+    action_seen = 1'b0;
+    foreach (board.outbound_log[index]) begin
+      record = board.outbound_log[index];
+      if (record.header_cycle > ack_header_cycle) begin
+        if (record.opcode == OP_READ || record.opcode == OP_WRITE) begin
+          if (action_seen) begin
+            report_error($sformatf("%s: fetch of %010h sent at edge %0d, after the action had begun", name,
+                                   record.fetch_address, record.header_cycle));
+          end else if (fetched == 0 && record.fetch_address != first_fetch) begin
+            report_error($sformatf("%s: first fetch after the CONFIG header is of %010h, expected %010h", name,
+                                   record.fetch_address, first_fetch));
+          end
+          fetched++;
+        end else if (record.opcode == OP_WRITEBACK || record.opcode == OP_ACK) begin
+          kind = "WRITEBACK";
+          if (record.opcode == OP_ACK) begin
+            kind = "ACK";
+          end
+          if (!action_seen && fetched != fetches) begin
+            report_error($sformatf("%s: %s sent after %0d fetches, expected %0d fetches first", name, kind, fetched,
+                                   fetches));
+          end
+          action_seen = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // Case: a flush. Writes captured at s + 1 to s + 3, one of them a miss
+  // with a dirty victim, are on the board when the ACK arrives.
+  task automatic fall_flush(bit after_conflict);
+    string        name;
+    bit [26:0]    victim;
+    bit [26:0]    kept;
+    bit [26:0]    missed;
+    bit [26:0]    other;
+    bit [63:0]    victim_data;
+    bit [63:0]    data [3];
+    bit [39:0]    missed_address;
+    longint       missed_word;
+    longint       other_word;
+    longint       victim_word;
+    capture_set_t sets [$];
+    config_t      settings;
+    longint       rise;
+    name = "Flush whose header transfers one edge before stall falls, after an ACK";
+    if (after_conflict) begin
+      name = "Flush whose header transfers one edge before stall falls, after a bank conflict";
+    end
+    phase(name);
+    fall_start();
+    victim      = size_page(1, 6);
+    kept        = size_page(2, 6);
+    missed      = size_page(3, 6);
+    other       = size_page(1, 7);
+    victim_data = random.next64();
+    push_set(write_word(victim, word_in_bank(0, 0), victim_data), write_word(kept, word_in_bank(1, 0), random.next64()),
+             write_word(other, word_in_bank(2, 0), random.next64()), idle_request());
+    wait_quiet();
+    missed_address = model.board_address(missed);
+    missed_word    = longint'(missed_address >> 3);
+    other_word     = longint'(model.board_address(other) >> 3);
+    victim_word    = longint'(model.board_address(victim) >> 3);
+    foreach (data[index]) begin
+      data[index] = random.next64();
+    end
+
+    // s + 1: a write that misses and evicts the dirty victim, and a write
+    // behind it to a page on chip. s + 2: a second write on chip and a read
+    // of the missed word. s + 3: the first write on chip read back, and a
+    // read of the evicted page, which misses and evicts the other dirty way.
+    sets.push_back(capture_set(write_word(missed, word_in_bank(1, 1), data[0]), idle_request(),
+                               write_word(other, word_in_bank(3, 1), data[1]), idle_request()));
+    sets.push_back(capture_set(idle_request(), write_word(other, word_in_bank(5, 1), data[2]), idle_request(),
+                               read_word(missed, word_in_bank(1, 1))));
+    sets.push_back(capture_set(read_word(other, word_in_bank(3, 1)), idle_request(),
+                               read_word(victim, word_in_bank(0, 0)), idle_request()));
+    settings       = '0;
+    settings.flush = 1'b1;
+    config_before_fall(name, settings, sets, after_conflict, other, rise);
+
+    // At the ACK
+    check_board_word(name, missed_word + word_in_bank(1, 1), data[0], "write that missed at s + 1");
+    check_board_word(name, other_word + word_in_bank(3, 1), data[1], "write queued behind it at s + 1");
+    check_board_word(name, other_word + word_in_bank(5, 1), data[2], "write at s + 2");
+    check_board_word(name, victim_word + word_in_bank(0, 0), victim_data, "victim of the miss at s + 1");
+    check_outbound_order(name, 2, missed_address);
+
+    // Read data
+    wait_quiet();
+    check_returned(name, rise, 2, 3, data[0], "the word that missed");
+    check_returned(name, rise, 3, 0, data[1], "a word written at s + 1");
+    check_returned(name, rise, 3, 2, victim_data, "the evicted page");
+    fall_end();
+  endtask
+
+  // Case: a window change with enable. A write that misses at s + 1 is
+  // fetched and written back under the old base, and reads at s + 1 and
+  // s + 2 return the old window's data.
+  task automatic fall_window();
+    string        name;
+    bit [26:0]    hot;
+    bit [26:0]    missed;
+    bit [63:0]    hot_data;
+    bit [63:0]    data [2];
+    bit [63:0]    new_before;
+    longint       hot_word;
+    longint       missed_word;
+    longint       new_word;
+    bit [39:0]    old_fetch;
+    capture_set_t sets [$];
+    config_t      settings;
+    longint       rise;
+    name = "Window change whose header transfers one edge before stall falls";
+    phase(name);
+    fall_start();
+    hot      = size_page(1, 9);
+    missed   = size_page(2, 10);
+    hot_data = random.next64();
+    push_set(write_word(hot, word_in_bank(2, 0), hot_data), idle_request(), idle_request(), idle_request());
+    wait_quiet();
+    settings               = window_setting(31'h0000_3000, 27'd256);
+    settings.enable_engine = 1'b1;
+    old_fetch   = model.board_address(missed);
+    hot_word    = longint'(model.board_address(hot) >> 3);
+    missed_word = longint'(old_fetch >> 3);
+    new_word    = (longint'(settings.base) + longint'(missed)) * PAGE_WORDS + word_in_bank(1, 2);
+    new_before  = board.word(new_word);
+    foreach (data[index]) begin
+      data[index] = random.next64();
+    end
+
+    // s + 1: a write that misses, and a read on chip queued behind it.
+    // s + 2: the same word read again, and the missed word read back.
+    // s + 3: a second write on chip.
+    sets.push_back(capture_set(write_word(missed, word_in_bank(1, 2), data[0]), idle_request(),
+                               read_word(hot, word_in_bank(2, 0)), idle_request()));
+    sets.push_back(capture_set(idle_request(), read_word(hot, word_in_bank(2, 0)), idle_request(),
+                               read_word(missed, word_in_bank(1, 2))));
+    sets.push_back(capture_set(write_word(hot, word_in_bank(4, 1), data[1]), idle_request(), idle_request(),
+                               idle_request()));
+    config_before_fall(name, settings, sets, 1'b0, '0, rise);
+
+    // At the ACK
+    check_board_word(name, missed_word + word_in_bank(1, 2), data[0], "write that missed at s + 1, old window");
+    check_board_word(name, hot_word + word_in_bank(2, 0), hot_data, "write before the case, old window");
+    check_board_word(name, hot_word + word_in_bank(4, 1), data[1], "write at s + 3, old window");
+    if (board.word(new_word) !== new_before) begin
+      report_error($sformatf("%s: board word %010h of the new window changed to %016h before the ACK arrived", name,
+                             new_word << 3, board.word(new_word)));
+    end
+    check_outbound_order(name, 1, old_fetch);
+
+    // Read data
+    wait_quiet();
+    check_returned(name, rise, 1, 2, hot_data, "a word on chip");
+    check_returned(name, rise, 2, 1, hot_data, "a word on chip");
+    check_returned(name, rise, 2, 3, data[0], "the word that missed");
+    fall_end();
+  endtask
+
+  // Case: a disable. Reads that hit at s + 1 to s + 3 return their data, a
+  // write at s + 3 stays on chip, and no access is counted as disabled.
+  task automatic fall_disable();
+    string        name;
+    bit [26:0]    hot;
+    bit [63:0]    hot_data;
+    bit [63:0]    board_data;
+    bit [63:0]    data;
+    longint       first;
+    longint       last;
+    capture_set_t sets [$];
+    config_t      settings;
+    longint       rise;
+    name = "Disable whose header transfers one edge before stall falls";
+    phase(name);
+    fall_start();
+    hot      = size_page(1, 9);
+    hot_data = random.next64();
+    push_set(write_word(hot, word_in_bank(2, 0), hot_data), idle_request(), idle_request(), idle_request());
+    wait_quiet();
+    board_data = model.logical_word(word_address(hot, 6'(word_in_bank(6, 3))));
+    data       = random.next64();
+
+    // Hits at every edge, and a write at s + 3
+    sets.push_back(capture_set(idle_request(), idle_request(), read_word(hot, word_in_bank(2, 0)), idle_request()));
+    sets.push_back(capture_set(idle_request(), read_word(hot, word_in_bank(6, 3)), idle_request(), idle_request()));
+    sets.push_back(capture_set(write_word(hot, word_in_bank(7, 2), data), idle_request(), idle_request(),
+                               read_word(hot, word_in_bank(2, 0))));
+    settings                = '0;
+    settings.disable_engine = 1'b1;
+    config_before_fall(name, settings, sets, 1'b0, '0, rise);
+    if (board.last_status[63:48] != '0) begin
+      report_error($sformatf("%s: the ACK counts %0d accesses while disabled, expected 0", name,
+                             board.last_status[63:48]));
+    end
+
+    // Read data, then the count once more
+    controller.free_while_disabled = 1'b1;
+    wait_quiet();
+    check_returned(name, rise, 1, 2, hot_data, "a word written before the case");
+    check_returned(name, rise, 2, 1, board_data, "a word as fetched");
+    check_returned(name, rise, 3, 3, hot_data, "a word written before the case");
+    status_read();
+    if (board.last_status[63:48] != '0) begin
+      report_error($sformatf("%s: a status read after the disable counts %0d accesses while disabled, expected 0",
+                             name, board.last_status[63:48]));
+    end
+    controller.free_while_disabled = 1'b0;
+
+    // The write at s + 3 is on chip after a new enable
+    settings               = '0;
+    settings.enable_engine = 1'b1;
+    send_config(settings);
+    wait_quiet();
+    push_set(read_word(hot, word_in_bank(7, 2)), idle_request(), idle_request(), idle_request());
+    wait_stimulus_done(first, last);
+    wait_quiet();
+    if (!returned_reads.exists(first * NUM_PORTS)) begin
+      report_error($sformatf("%s: the read back of the word written at s + 3 returned nothing", name));
+    end else if (returned_reads[first * NUM_PORTS] !== data) begin
+      report_error($sformatf("%s: the word written at s + 3 reads back as %016h after enable, expected %016h", name,
+                             returned_reads[first * NUM_PORTS], data));
+    end
+    fall_end();
+  endtask
+
+  // Case: a board that sends a clearing status read at the edge after each
+  // ACK arrives, under random traffic with misses and dirty victims. Every
+  // ACK is checked at its edge A by check_ack_edge.
+  task automatic fall_polling();
+    string name;
+    int    polls;
+    int    acks;
+    name  = "Polling board";
+    polls = 40;
+    phase("Polling board: a clearing status read at the edge after each ACK, requests at every edge allowed");
+    fall_start();
+    page_pool.delete();
+    for (int set = 11; set < 15; set++) begin
+      for (int tag = 1; tag < 4; tag++) begin
+        page_pool.push_back(size_page(tag, set));
+      end
+    end
+    valid_percent       = 100;
+    write_percent       = 50;
+    same_word_percent   = 0;
+    same_bank_percent   = 0;
+    distinct_banks      = 1'b0;
+    before_fall_acks    = 0;
+    before_fall_fetches = 0;
+    before_fall_writes  = 0;
+    ack_case            = name;
+    acks                = board.acks_seen;
+    for (int index = 0; index < polls; index++) begin
+      board.config_on_ack.push_back(clearing(no_action()));
+    end
+    generator = GEN_RANDOM;
+    board.push_config(clearing(no_action()), 1'b0);
+    wait_acks(acks + polls + 1);
+    generator = GEN_QUEUE;
+    wait_quiet();
+    $display("pge_tb: polling board: %0d of %0d CONFIGs one edge before the fall, %0d with a fetch and %0d with a WRITE for requests captured at s + 1 to s + 3",
+             before_fall_acks, polls, before_fall_fetches, before_fall_writes);
+    if (before_fall_acks < polls) begin
+      report_error($sformatf("%s: only %0d of %0d CONFIGs transferred one edge before stall fell", name,
+                             before_fall_acks, polls));
+    end
+    if (before_fall_fetches < 3 * polls / 4 || before_fall_writes < polls / 2) begin
+      report_error($sformatf("%s: requests captured at s + 1 to s + 3 needed a fetch in %0d stalls and a WRITE in %0d, expected at least %0d and %0d",
+                             name, before_fall_fetches, before_fall_writes, 3 * polls / 4, polls / 2));
+    end
+    fall_end();
   endtask
 
   // ===========================================================================
@@ -3039,6 +3527,13 @@ module pge_tb;
           "review":   test_review();
           "random":   test_random();
           "flags":    test_flags();
+          "fall_flush":   begin
+            fall_flush(1'b1);
+            fall_flush(1'b0);
+          end
+          "fall_window":  fall_window();
+          "fall_disable": fall_disable();
+          "fall_polling": fall_polling();
           default:    report_error($sformatf("unknown test %s", names.substr(start, index - 1)));
         endcase
         start = index + 1;
