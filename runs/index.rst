@@ -187,12 +187,18 @@ figures in this table are the flow's, on its own extraction.
 * ``47_drain_layouts.rst``: the drain repair laid out anew at both grades
   and eight banks, the spare reach and clock report faults that the new
   layouts showed in the flow, and the layouts' whole sign-off.
+* ``48_signoff.rst``: release 1.8, the whole sign-off of the three
+  implementations from fresh clones with ``--record``.
 
 The figures of the last recorded sign-off run of each configuration are
 kept in ``signoff.csv`` (rows ``pge``, ``pge_1g25`` and ``pge_8banks`` from
-run 45), which the sign-off command writes and compares. The rows of the
+run 48), which the sign-off command writes and compares. The rows of the
 retired configurations ``pge_flags`` and ``pge_1g25_flags`` were taken
 out with them.
+``images/48_pge_density.png``, ``images/48_pge_1g25_density.png`` and
+``images/48_pge_8banks_density.png`` are the placement densities of the
+three implementations' final layouts of release 1.8 (run 48), cell area in
+5 um bins.
 ``images/45_pge_density.png``, ``images/45_pge_1g25_density.png`` and
 ``images/45_pge_8banks_density.png`` are the placement densities of the
 three implementations' final layouts of release 1.7 (run 45), cell area in
