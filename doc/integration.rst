@@ -591,7 +591,7 @@ these points:
 * The clock insertion delay to its 929 port registers was 295.6 ps at SS,
   220.8 ps at TT and 178.9 ps at FF in release 1.6 (mean, clock report of
   run 40), with every port register within 15.4 ps of the mean; section
-  15.2 gives release 1.7's. A chip's clock tree balances to these, not to
+  16.1 gives release 1.8's. A chip's clock tree balances to these, not to
   the 16-bank block's.
 * It holds 32 frames of 512 bytes, 16 KB of pages against 32 KB, so a
   working set of more than 16 KB misses more often. The link protocol, the
@@ -727,4 +727,49 @@ three corner names, which looked like three extractions.
 
 Releases 1.4, 1.5 and 1.6 stay buildable from the release 1.6 commit
 ef7fae8 (README, section 3).
+
+
+16. Release 1.8
+===============
+
+Release 1.8 is a new layout of each implementation from ``rtl/``, in which
+a configuration action waits for the drain of the stall that its CONFIG
+raises, also when the CONFIG header transfers one edge before ``stall``
+falls (*Paging engine interface*, section 9, row "CONFIG while the
+emulation runs"). A board that sends its next CONFIG as soon as an ACK
+arrives (section 3, rule 6) meets that timing. The ports, pins, pin order,
+supply pins, outline, latencies and the edges of ``stall`` are unchanged.
+For the chip this means:
+
+* The LEF abstracts are unchanged, byte for byte.
+* The timing models of each implementation, the eight-bank hand-off
+  constraints and the spare lists were rebuilt from the new layouts and
+  replace those of release 1.7. The model check passed on each.
+* The clock insertion delay to the 929 port registers is new (section
+  16.1). The port budgets of section 8 still count from the mean.
+* The power in the sustained workload's hit window is within 0.6 mW of
+  release 1.7's (section 15.1): 107.3 mW at 1.06 GHz, 127.2 mW at 1.25 GHz
+  and 76.0 mW at eight banks (run 48, estimates on the abstract SRAM
+  views).
+
+16.1 Clock insertion delay
+--------------------------
+
+The insertion delay to the 929 port registers of release 1.8 is given
+below (run 48, clock report with extracted parasitics). It replaces the
+table of section 15.2.
+
+==============  ======  ==========  ========  ========  ==============
+Implementation  Corner  Mean (ps)   Earliest  Latest    From mean (ps)
+==============  ======  ==========  ========  ========  ==============
+``pge``         SS      307.9       292.6     323.8     15.9
+``pge``         TT      230.4       216.7     244.9     14.5
+``pge``         FF      186.8       174.4     200.3     13.5
+``pge_1g25``    SS      318.4       307.1     328.1     11.3
+``pge_1g25``    TT      240.4       226.6     252.8     13.8
+``pge_1g25``    FF      196.9       180.8     210.7     16.0
+``pge_8banks``  SS      307.7       290.6     318.5     17.1
+``pge_8banks``  TT      230.1       218.0     238.6     12.1
+``pge_8banks``  FF      186.3       175.3     193.6     11.0
+==============  ======  ==========  ========  ========  ==============
 

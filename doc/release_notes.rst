@@ -6,7 +6,149 @@
 Paging engine release notes
 ==============================
 
-1. Release 1.7
+1. Release 1.8
+==============
+
+Release 1.8 repairs the order of a configuration action and the requests
+captured just before it. A CONFIG whose header transferred one edge before
+``stall`` fell raised the stall again one edge later, and the engine took
+the action without the drain of that stall, ahead of the requests captured
+at s + 1 to s + 3: a flush could send its ACK before a write captured at
+s + 1 reached the board, a window change could serve such requests under
+the new base, and a read that hit just before a disable could return 0. A
+board that sends its next CONFIG as soon as an ACK arrives meets that
+timing at every CONFIG. The miss handler now counts its drain from the
+latest rise of the stall, the bench's ``+test=config`` run checks the case,
+and the interface states three rules it left open. The three
+implementations, ``pge`` at 1.06 and 1.25 GHz and ``pge_8banks``, were laid
+out anew, with the ports, pins, outline, LEF abstract, latencies, the edges
+of ``stall`` and every locked limit unchanged. Run 48 gave SIGNOFF PASS for
+each of the three from fresh clones with ``--record``, and run 49 SIGNOFF
+PASS with ``--release`` and nothing open from fresh clones of the release
+commit RELEASE_COMMIT.
+
+1.1 What changed and why
+------------------------
+
+* The drain (commit 8faf370): ``drained`` in ``rtl/miss_handler.sv`` now
+  requires the stall. The drain counter is cleared only at an edge after a
+  cycle with the stall low, so in the cycle after the stall fell it still
+  held the last stall window's full count, and a CONFIG that became pending
+  at the falling edge was taken at once. No replay or action now starts
+  while the stall is low, and in a cycle with the stall high the count is
+  that of the current stall. The hit latency stays 7 cycles on every bank
+  and the stall latency 3 at both sizes, and the stall still rises at the
+  second edge after a CONFIG header transfers and falls at the second edge
+  after its ACK has transferred.
+* The bench (commit 539c4fb): at every ACK of every run the bench checks
+  that each fetch that a request captured before the ACK needs has been
+  sent and filled, and that no enabled request is still in the hit
+  pipeline. ``+test=config`` adds four cases in which the CONFIG header
+  transfers exactly one edge before ``stall`` falls, with emulation edges
+  right after the fall and at s + 1 to s + 3: a flush (the board holds the
+  writes captured at s + 1 when the ACK arrives), a window change (a write
+  at s + 1 and reads of it at s + 2 are served under the old window), a
+  disable (reads that hit at s + 1 and s + 2 return their data, and none
+  counts as disabled) and a board that polls with a CONFIG at the edge
+  after each ACK while the emulation runs. A case that cannot set up its
+  timing fails. The run fails on release 1.7's RTL at 16 and 8 banks and
+  passes on release 1.8's.
+* The interface (commit 2b49651): section 5.1 allows idle cycles between
+  the beats of a packet, section 5.4 says that the first data beat is the
+  next beat after the header, section 3 gives the edge from which
+  ``stall`` is high for a CONFIG, and section 6.1 the edge at which it falls
+  after the ACK.
+* The flow (run 47): the new layouts showed two faults of the flow, which
+  earlier layouts had passed by chance. The spares stage counts a cluster
+  for a unit only when each of its cells is in reach, since the reach check
+  judges every spare on its own (commit 8ce5c17), and each macro gate's
+  ``BUFx6f`` stands beside the driver of the tree net it hangs on, so that
+  its wire to the macro no longer loads the tree (commit 3e2f641).
+* Views: the timing models, spare lists and eight-bank hand-off
+  constraints were rebuilt from the new layouts (commit 09359df).
+
+In the cycle after the stall falls, a CONFIG whose header transferred one
+edge before the fall is pending while ``stall`` is low, and ``stall`` rises
+at the next edge. That is the edge the interface gives (from the second
+edge after the header transfers), and a capture at that edge is served
+under the old configuration with the others up to s + 3.
+
+1.2 Figures
+-----------
+
+The main figures against the limits and goals are listed below, from run
+48's sign-off of each implementation from a fresh clone with ``--record``;
+release 1.7's are run 45's. Power, setup and static drop rest on the kit's
+abstract SRAM views and are estimates (est.).
+
+===============================  ==================  ==================  ==================
+Figure                           ``pge``             ``pge_1g25``        ``pge_8banks``
+===============================  ==================  ==================  ==================
+Power, hit window, release 1.7   107.58 mW           126.59 mW           75.93 mW
+Power, release 1.8               107.34 mW           127.17 mW           75.97 mW
+Power goal                       at most 124.51 mW   at most 147.01 mW   at most 85.19 mW
+Standard cells, release 1.8      19.17 mW            23.63 mW            17.16 mW
+Standard-cell goal               at most 21.39 mW    at most 26.16 mW    at most 18.55 mW
+Setup slack, func, SS (est.)     +164.6 ps           +92.0 ps            +142.8 ps
+Setup slack, release 1.7         +47.1 ps            +62.8 ps            +124.1 ps
+Hold slack, FF                   +11.2 ps            +8.2 ps             +7.3 ps
+Shift mode, setup at SS          +4.25 ns            +4.27 ns            +4.24 ns
+Port register skew (sign-off)    26.1 ps             19.9 ps             20.2 ps
+Placed cells (goal 40,000)       38,900              39,026              31,072
+Spare clusters                   84                  88                  76
+Hold cells                       1,965 (5,000)       2,226 (2,500)       1,605 (5,000)
+Static drop (est.)               1.27%               1.53%               1.23%
+Hit latency, stall latency       7, 3 cycles         7, 3 cycles         7, 3 cycles
+Mutants caught                   29/30, 20/20        29/30, 20/20        30/30, 20/20
+===============================  ==================  ==================  ==================
+
+The setup slack rose at both grades and at eight banks, because the macro
+gates' buffers no longer load the tree nets of the registers around them.
+The worst path at 1.06 GHz is still the ``link_out_ready`` input through
+the hold cells of the input port registers.
+
+1.3 Views
+---------
+
+The LEF abstracts are those of release 1.7 (and 1.6), byte for byte. The
+timing models of each implementation, the eight-bank hand-off constraints
+and the spare lists were rebuilt; the sign-off's ``rebuilt`` check holds
+the first two. The integration notes (section 16) give the new clock
+insertion delay.
+
+1.4 What was not rerun
+----------------------
+
+The Murphi models were not rerun, since the link protocol is unchanged.
+The spare census was not redone; the census of the specification's section
+19 is the need, and the reach check passed on each layout. No metal-only
+change was made, so no ECO script or patch was written for this release.
+
+1.5 Known weaknesses of release 1.8
+-----------------------------------
+
+* Where a macro gate's climb for the advance stops at three times the
+  reach, the gate's buffer now adds its wire to the macro's clock alone.
+  Bank 11's pin at 1.25 GHz is clocked 24.9 ps after its earliest launching
+  register at FF, and its inputs hold at +22.1 ps after repair. The least
+  advance elsewhere is 6.4 ps (bank 11) at 1.06 GHz and 12.5 ps (bank 7) at
+  eight banks (clock report, runs 47 and 48). Every macro input holds at 14.6 ps
+  or more at FF (16.0 ps in release 1.7), and the sign-off's hold check
+  passed on every layout.
+* The 1.25 GHz grade has 2,226 hold cells against its limit of 2,500
+  (1,998 in release 1.7).
+* As in release 1.7: the power saving rests on the abstract SRAM views'
+  clock-pin model, mutants that only hold a gate open are invisible to a
+  functional bench (mutant 11 at both grades, ``scan_en`` stuck at 1 at
+  the ``SE`` pin of bank 12's read gate, was set aside by the scan-mode
+  rule in run 48; at eight banks the rule set aside mutant 12, ``scan_en``
+  stuck at 0 at a port output slot's gate), and the surviving mutant of
+  release 1.0 (``rtl/tag_state.sv``, line 48) still survives at both
+  grades.
+* No limit misstates the requirements, so ``signoff/pending`` does not
+  exist.
+
+2. Release 1.7
 ==============
 
 Release 1.7 is a new base layout of the three implementations, ``pge`` at
@@ -26,7 +168,7 @@ three from fresh clones with ``--record``, and run 46 SIGNOFF PASS with
 ``--release`` and nothing open from fresh clones of the release commit
 de21fc9.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 * The fold (commit f401756): ``rtl/`` and ``tb/`` hold the saturation
@@ -58,14 +200,14 @@ de21fc9.
   its inputs. A pin without a gate fails the report.
 * ``scripts/power_split.py`` splits the sign-off's per-instance power by
   kind of cell, macro kind and unit, and compares two layouts.
-* Each configuration carries the power goals of release 1.7 (section 1.2).
+* Each configuration carries the power goals of release 1.7 (section 2.2).
 * Views: the eight-bank GDS, netlist and parasitics left ``views/``; every
   layout has one parasitics file, since the kit has one set of extraction
   rules (integration notes, section 15.3).
 * No other register group was gated, and no Vt was changed: the
   specification's section 22 gives the reasons.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main figures against the limits and goals are listed below, from run
@@ -93,7 +235,7 @@ Hit latency, stall latency       7, 3 cycles         7, 3 cycles         7, 3 cy
 Mutants caught                   29/30, 20/20        29/30, 20/20        30/30, 20/20
 ===============================  ==================  ==================  ==================
 
-1.3 Views
+2.3 Views
 ---------
 
 The LEF abstracts are release 1.6's, byte for byte. The timing models of
@@ -102,7 +244,7 @@ and are held by the sign-off's ``rebuilt`` check; the spare lists are new.
 The integration notes (section 15) give the new clock insertion delay,
 the power for the chip, and how to build every view.
 
-1.4 What was not rerun
+2.4 What was not rerun
 ----------------------
 
 The Murphi models were not rerun, since the link protocol is unchanged.
@@ -112,7 +254,7 @@ release 1.5's change (``make change-cone-timing``) was not rerun: no
 change is open. CI ran on the release commit and passed its 16 checks
 (run 46).
 
-1.5 Known weaknesses of release 1.7
+2.5 Known weaknesses of release 1.7
 -----------------------------------
 
 * The power saving rests on the abstract SRAM views' clock-pin model,
@@ -150,7 +292,7 @@ change is open. CI ran on the release commit and passed its 16 checks
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-2. Release 1.6
+3. Release 1.6
 ==============
 
 Release 1.6 adds the eight-bank derivative ``pge_8banks`` beside the
@@ -166,7 +308,7 @@ against the record rows, and ``--release`` gave SIGNOFF PASS with nothing
 open; the four 16-bank configurations passed whole in fresh clones of the
 same commit.
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 * The derivative's build, floorplan, pin table, spares and sign-off
@@ -191,7 +333,7 @@ same commit.
 * ``make ci`` runs its 17 checks in three lanes side by side, in 8.6
   minutes on a fresh clone against 23.1 before (run 41).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of the derivative against the 1.06 GHz grade's limits are
@@ -221,7 +363,7 @@ Spares                          1.06 GHz census         2,250 in 75 clusters
 Mutants caught                  85%, 70% in control     30/30, 20/20
 ==============================  ======================  ======================
 
-2.3 Views
+3.3 Views
 ---------
 
 Every view of the derivative is kept in ``views/`` and held by the
@@ -231,7 +373,7 @@ the final netlist and each corner's parasitics, with the spare list. The
 integration notes (section 14) list what a chip does differently for the
 derivative.
 
-2.4 What was not rerun
+3.4 What was not rerun
 ----------------------
 
 The Murphi models were not rerun, since the link protocol is unchanged.
@@ -239,7 +381,7 @@ The spare census was not redone; the 1.06 GHz census of release 1.5 is the
 need. The saturation flags test in ``eco/saturation_flags.patch`` still
 builds its pages the old way.
 
-2.5 Known weaknesses of release 1.6
+3.5 Known weaknesses of release 1.6
 -----------------------------------
 
 * The replay queue's staging stays beside the ports, in the centre column
@@ -262,7 +404,7 @@ builds its pages the old way.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
 Release 1.5 is the first metal-only change of the paging engine: the
@@ -277,7 +419,7 @@ gave SIGNOFF PASS for the change configurations of both grades with
 nothing open. The base configurations ``pge`` and ``pge_1g25`` still pass
 on the base layouts (run 35).
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 * The flags (runs 34 and 35). A flag is set at the edge at which its
@@ -313,7 +455,7 @@ on the base layouts (run 35).
   and the spare lists with the bound spares marked. The abstract is
   unchanged.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of the change against release 1.4's base layouts (run
@@ -352,7 +494,7 @@ threads, against about 4 minutes for the base flow from floorplan to the
 timing ECO; finding, mapping, timing and binding the cones took about a
 minute more.
 
-3.3 Views
+4.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``. The
@@ -361,7 +503,7 @@ passed on both grades. The GDS, netlist and parasitics are the change's.
 The hand-off constraints are unchanged. The integration notes (section 13)
 list what the chip takes and the spares left.
 
-3.4 What was not rerun
+4.4 What was not rerun
 ----------------------
 
 The Murphi models were not rerun: the flags add no message and no state to
@@ -371,7 +513,7 @@ change. Release 1.4's base sign-off was rerun on the working build's base
 layouts (run 35), not on the fresh clone of run 36, whose base layouts are
 the same byte for byte.
 
-3.5 Known weaknesses of release 1.5
+4.5 Known weaknesses of release 1.5
 -----------------------------------
 
 * The timing of the cones before binding assumes each new net carries at
@@ -419,7 +561,7 @@ the same byte for byte.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
 Release 1.4 is a new base layout of both speed grades, laid out from
@@ -432,7 +574,7 @@ Run 32, from a fresh clone, gave SIGNOFF PASS for both grades with
 ``--record``, and run 33, ``--release`` on the same builds, gave SIGNOFF
 PASS with nothing open.
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 * Spare cells (runs 30 to 32). Identical clusters of 29 LVT spares and a
@@ -469,7 +611,7 @@ PASS with nothing open.
   ``views/pge_1g25_spares.txt``, written by ``make views``), and timing
   models rebuilt from the base layouts.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main figures of run 32 against release 1.3 (run 28). Figures that rest
@@ -498,7 +640,7 @@ follows the new placement, as the 1.06 GHz grade's 0.5% less wire under
 the same rule shows. Setup and hold moved by at most 8.6 ps, within 2% of
 the period.
 
-4.3 Views
+5.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``, so a
@@ -508,7 +650,7 @@ passed on both grades. The GDS, netlist and parasitics are the base
 layouts'. The hand-off constraints are unchanged. The integration notes
 (section 12) list what the chip takes.
 
-4.4 What was not rerun
+5.4 What was not rerun
 ----------------------
 
 The bench and ``tb/`` are those of release 1.3 and are locked; the Murphi
@@ -518,7 +660,7 @@ specification's section 19.6 is untried. Release 1.3 was rebuilt from its
 commit for the census and the reach (run 31), and its sign-off was not run
 again.
 
-4.5 Known weaknesses of release 1.4
+5.5 Known weaknesses of release 1.4
 -----------------------------------
 
 * The spare count, 6.2% and 6.1% of the standard cells, lies above the 2
@@ -551,7 +693,7 @@ again.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
 Release 1.3 adds CONFIG bit 5, clear counters, which reads and restarts the
@@ -567,7 +709,7 @@ grades with ``--record``, and run 29, ``--release`` on the same builds,
 gave SIGNOFF PASS with nothing open. The start, cone and ECO targets named
 below stand at commit b86c788, from which release 1.3 is built.
 
-5.1 What changed and why
+6.1 What changed and why
 ------------------------
 
 * The interface (section 6.3, the ACK rows and section 7) and the
@@ -619,7 +761,7 @@ below stand at commit b86c788, from which release 1.3 is built.
   eco-equiv`` proves the ECO's final netlist against ``rtl/`` and fails on
   release 1.2's.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The main figures of run 28 against release 1.2 (run 24). Figures that rest
@@ -650,7 +792,7 @@ the record's 2% of the period. The ECO stage, with the synthesis of
 ``rtl/`` and the cone finder, took 2 min 49 s and 1 min 7 s against 6 min
 51 s and 5 min 18 s for the start's whole flow.
 
-5.3 Views
+6.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``. The six
@@ -660,7 +802,7 @@ timing models were rebuilt from the ECO layouts (``views/pge_ss.lib``,
 netlist and parasitics are the ECO layouts'. The hand-off constraints are
 unchanged. The integration notes (section 11) say what the chip takes.
 
-5.4 Changes of the bench
+6.4 Changes of the bench
 ------------------------
 
 The function changed, so the bench is no longer held unchanged; every
@@ -825,7 +967,7 @@ first survived in the changed code (``rtl/configuration.sv``, line 146,
 bit 14 of the out-of-window count stuck at 0) is caught by the
 out-of-window case.
 
-5.5 What was not rerun
+6.5 What was not rerun
 ----------------------
 
 The Murphi models were not rerun; the clear adds no packet and no state
@@ -837,7 +979,7 @@ models are not checksummed, only their routed and final DEF and final
 netlist. The bad inputs of the project's older scripts were not repeated
 by hand; the committed faults ran in both sign-offs.
 
-5.6 Known weaknesses of release 1.3
+6.6 Known weaknesses of release 1.3
 -----------------------------------
 
 * The cone finder decides by random simulation which registers changed
@@ -872,7 +1014,7 @@ by hand; the committed faults ran in both sign-offs.
 * No limit misstates the requirements, so ``signoff/pending`` does not
   exist.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 adds the 1.25 GHz speed grade: the same design synthesized and
@@ -889,7 +1031,7 @@ to byte-identical layouts (run 25); the rest are records, documents and a
 CI check. The RTL, the outline, the macros, the
 pins and the 1.06 GHz constraints are unchanged.
 
-6.1 What changed and why
+7.1 What changed and why
 ------------------------
 
 * The specification's limits for the grade are locked in
@@ -933,7 +1075,7 @@ pins and the 1.06 GHz constraints are unchanged.
 * The specification (section 11.1), the interface and the integration
   notes (section 10) state the grade's clock, budgets and views.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The main figures of run 24 against release 1.1 (run 20). Figures that rest
@@ -966,7 +1108,7 @@ latencies (seven-cycle hits on every bank, the stall at three cycles) and
 miss costs are the same in both grades, on the RTL and on each final
 netlist.
 
-6.3 Views
+7.3 Views
 ---------
 
 Both grades' LEF abstracts are byte-identical to ``views/pge.lef``
@@ -976,7 +1118,7 @@ with its new ECO; the 1.25 GHz grade's are ``views/pge_1g25_ss.lib``,
 ``[[rebuilt]]`` entries. The integration notes give each grade's insertion
 delays, model residuals and stall timing, and which views a chip takes.
 
-6.4 What was not rerun
+7.4 What was not rerun
 ----------------------
 
 The RTL did not change. The bench, coverage and mutants ran in both
@@ -993,7 +1135,7 @@ read. The
 TT and FF setup of the grade and the shift mode were judged by sign-off
 only. CI does not build the grade's layout.
 
-6.5 Known weaknesses of release 1.2
+7.5 Known weaknesses of release 1.2
 -----------------------------------
 
 * The 1.25 GHz grade's hold at FF is +7.0 ps, less than the 1.06 GHz
@@ -1004,19 +1146,19 @@ only. CI does not build the grade's layout.
   clock-to-output with a 10% derate.
 * The input port registers still take the largest share of hold cells
   (800 of 1,675 at 1.25 GHz, 835 of 1,974 at 1.06 GHz), for the reason
-  given in section 7.5.
+  given in section 8.5.
 * The link inputs keep the least setup margin of the ports at 1.25 GHz,
   66.5 ps flat at SS.
 * The grade's margins, SRAM clock advance and placement density are the
   1.06 GHz grade's; they were not tuned for 800 ps because the grade closed
   with them.
 * The surviving mutant of release 1.0 still survives in both grades
-  (``rtl/tag_state.sv``, line 48; section 12).
+  (``rtl/tag_state.sv``, line 48; section 13).
 * As in earlier releases: abstract typical-only SRAM views, pessimistic
   macro power in the drop analysis, a cut-down Murphi model, functional-mode
   timing models only, and picture shading by inference.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with its hold repair done at the cause. The RTL,
@@ -1031,7 +1173,7 @@ work (commit 23cadd5, without the hold delay cells) was signed off in runs
 failed the sign-off's slew limit on two pins (run 19), which the ECO
 stage now repairs.
 
-7.1 What changed and why
+8.1 What changed and why
 ------------------------
 
 Release 1.0 carried 13,660 hold buffers, 29% of its 47,554 placed cells,
@@ -1068,7 +1210,7 @@ sign-off's on the same wires. The changes:
 * The README and these notes no longer claim a tag: each release is named
   by its commit.
 
-7.2 Figures
+8.2 Figures
 -----------
 
 The main figures of run 20 against run 12 (release 1.0) are listed below.
@@ -1103,33 +1245,33 @@ registers now take the largest share: their inputs change at the mean
 clock arrival with no minimum delay, and they are clocked 10 to 15 ps
 after the mean.
 
-7.3 Views
+8.3 Views
 ---------
 
 The LEF abstract is byte-identical to release 1.0's, pins included. The
 three timing models were rebuilt and committed. The integration notes give
 the new insertion delays, model residuals and stall timing (run 20).
 
-7.4 What was not rerun
+8.4 What was not rerun
 ----------------------
 
 The RTL did not change, so the bench, coverage and mutants were rerun
 only as parts of the whole sign-off runs and of the landing checks, with
 the same results as release 1.0, and the Murphi models were not rerun. The checks of section
-11.2 that did not apply to release 1.0 do not apply to release 1.1 either.
-The bad-input demonstrations of section 11.1 were not repeated by hand; the
+12.2 that did not apply to release 1.0 do not apply to release 1.1 either.
+The bad-input demonstrations of section 12.1 were not repeated by hand; the
 committed faults ran in runs 16, 19 and 20. The new scripts ``hold_buffers.py``
 (CI case ``hold-buffer-cases``, a DEF without NETS) and ``power_split.py``
 (a file without its columns, by hand) were seen to fail on a bad input.
 ``hold_slack.tcl`` is a measurement, run by hand for run 14, with no bad
 input shown.
 
-7.5 Known weaknesses of release 1.1
+8.5 Known weaknesses of release 1.1
 -----------------------------------
 
 * The mutant of release 1.0 still survives (bit 6 of the offset in
   ``valid[{lookup_set[port], 1'b0} +: 2]``, ``rtl/tag_state.sv``, line 48;
-  section 12). The RTL did not change and no test was changed for it.
+  section 13). The RTL did not change and no test was changed for it.
 * Hold at FF has +10.9 ps of slack, less than release 1.0's 14.1 ps. The
   ECO stage's 6 ps cover the largest difference between the flow's
   extraction and sign-off's that run 14 found on release 1.0's layout; a
@@ -1153,9 +1295,9 @@ input shown.
   about 134 mW of macro power against the specification's 62 mW, the Murphi
   model is cut down, the timing models cover the functional mode only, and
   the pictures shade unnamed cells by inference, as in release 1.0
-  (section 10).
+  (section 13).
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 delivers the paging engine ``pge`` as a hard block for the
@@ -1167,8 +1309,8 @@ that commit, gave SIGNOFF PASS, and run 13, ``signoff run
 signoff/pge.toml --release`` on the same build, gave SIGNOFF PASS with
 nothing open.
 
-9. Delivered views
-==================
+10. Delivered views
+===================
 
 The views are listed below. The LEF abstract and the timing models are
 committed in ``views/`` and held by the sign-off's ``rebuilt`` check, so a
@@ -1194,7 +1336,7 @@ orientations, the clock insertion delay at each corner and the comparison
 of the timing models with the flat layout are given in *Paging engine
 integration notes*.
 
-10. Figures of release 1.0
+11. Figures of release 1.0
 ==========================
 
 The main figures of run 12 are listed below. Figures that rest on the
@@ -1224,10 +1366,10 @@ Router violations               0
 Mutants caught                  29 of 30, and 20 of 20 in control
 ==============================  =======================================
 
-11. Checks of release 1.0
+12. Checks of release 1.0
 =========================
 
-11.1 Run and passed
+12.1 Run and passed
 -------------------
 
 The sign-off passed 30 checks in run 12: lock, rebuilt, size,
@@ -1251,7 +1393,7 @@ Layout pictures                    ``make pictures``                            
 Pin tables                         ``make pin-tables``                          a pin off the edge, by hand, run 09
 =================================  ===========================================  =======================================
 
-11.2 Not applicable or not run
+12.2 Not applicable or not run
 ------------------------------
 
 The checks below had nothing to judge, or were left out, for the reasons
@@ -1279,7 +1421,7 @@ given.
   three requests in flight, one word a page, edges 0 to 4). *Model
   checking* lists what it leaves out.
 
-12. Known weaknesses of release 1.0
+13. Known weaknesses of release 1.0
 ===================================
 
 * One mutant survives of the 50 drawn, within the bars: bit 6 of the offset
@@ -1295,7 +1437,7 @@ given.
 * The drop analysis adds the limits' per-macro power to the Liberty power of
   the abstract macros, so it charges about 134 mW of macro power against
   the specification's 62 mW. The drop of 1.89% is therefore pessimistic.
-* The Murphi replay model is cut down, as listed in section 9.2.
+* The Murphi replay model is cut down, as listed in section 12.2.
 * With the fixed pin order the link outputs kept less margin at placement
   (82 ps, against 151 ps with pins that followed the placement), because
   the outbound data pins now spread down the west edge.

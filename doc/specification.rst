@@ -1186,16 +1186,17 @@ placement.
 Clusters                   1.06 GHz        1.25 GHz
 =========================  ==============  ==============
 Central channel            13              13
-Control units              46              48
-Other units                20              17
-Total                      79              78
-Spares                     2,370           2,340
-Share of standard cells    6.2%            6.1%
-Share of cell area         3.5%            3.5%
+Control units              39              50
+Other units                32              25
+Total                      84              88
+Spares                     2,520           2,640
+Share of standard cells    6.5%            6.8%
+Share of cell area         3.7%            3.8%
 =========================  ==============  ==============
 
-The shares are of the final layout's standard cells (tap and fill cells
-aside), and a cluster covers 3.08 um² of cells.
+The counts are those of release 1.8 (run 48). The shares are of the final
+layout's standard cells (tap and fill cells aside), and a cluster covers
+3.08 um² of cells.
 
 The count lies above the 2 to 4% that a single set of 20 clusters for all
 control units would give. The control units lie along 150 um of the west
