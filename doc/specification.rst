@@ -957,8 +957,10 @@ A reference model of the memory contents and the frame state comes before
 the RTL. The self-checking testbench is written from this specification and
 the interface document, independently of the RTL. It drives
 ``step_enable`` from a model of the clock controller that also stops the
-emulation at random, as the other engines' misses do. Its runs are listed
-below.
+emulation at random, as the other engines' misses do. At every ACK of every
+run it checks that each fetch that a request captured before the ACK needs
+has been sent and filled, and that no request is still in the hit pipeline.
+Its runs are listed below.
 
 ==================  ================================================================
 Run                 Checks
@@ -977,7 +979,9 @@ Run                 Checks
                     changes with dirty pages, CONFIG during a miss or flush,
                     clear counters alone and with each action, its ACK held back
                     with drops at every edge around it, clearing CONFIGs that wait
-                    in or are dropped by the pending register
+                    in or are dropped by the pending register, and a flush, a
+                    window change, a disable and a polling board whose CONFIG
+                    header transfers one edge before ``stall`` falls
 ``+test=reset``     Reset alone in mid-traffic, in mid-FILL, in mid-WRITE and with a
                     fetch outstanding, an access in the first cycle after reset,
                     reset at and after a clearing CONFIG's ACK, and the shortest
