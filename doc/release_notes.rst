@@ -25,7 +25,7 @@ out anew, with the ports, pins, outline, LEF abstract, latencies, the edges
 of ``stall`` and every locked limit unchanged. Run 48 gave SIGNOFF PASS for
 each of the three from fresh clones with ``--record``, and run 49 SIGNOFF
 PASS with ``--release`` and nothing open from fresh clones of the release
-commit RELEASE_COMMIT.
+commit 578ea2b.
 
 1.1 What changed and why
 ------------------------
@@ -122,7 +122,8 @@ insertion delay.
 The Murphi models were not rerun, since the link protocol is unchanged.
 The spare census was not redone; the census of the specification's section
 19 is the need, and the reach check passed on each layout. No metal-only
-change was made, so no ECO script or patch was written for this release.
+change was made, so no ECO script or patch was written for this release. CI ran on the
+release commit and passed its 16 checks (run 49).
 
 1.5 Known weaknesses of release 1.8
 -----------------------------------
@@ -137,6 +138,16 @@ change was made, so no ECO script or patch was written for this release.
   passed on every layout.
 * The 1.25 GHz grade has 2,226 hold cells against its limit of 2,500
   (1,998 in release 1.7).
+* In the new cases edge s itself is never an emulation edge, though the
+  interface allows it, because a clock controller would have to enable it
+  before it sees the fall. The polling board sends status reads alone, so
+  actions back to back are covered only by the three directed cases. The
+  check at each ACK takes capture + 7 as the bound of the hit pipeline, not
+  the exact length of the drain.
+* The new cases' own set-up checks, which fail a case whose CONFIG header
+  does not land one edge before the fall or whose captures miss s + 1 to
+  s + 3, are not a fault of the sign-off. Their failure on a late header is
+  shown by ``tests/cases/config_fall_late.patch`` (run 49), by hand.
 * As in release 1.7: the power saving rests on the abstract SRAM views'
   clock-pin model, mutants that only hold a gate open are invisible to a
   functional bench (mutant 11 at both grades, ``scan_en`` stuck at 1 at

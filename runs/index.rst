@@ -189,6 +189,9 @@ figures in this table are the flow's, on its own extraction.
   layouts showed in the flow, and the layouts' whole sign-off.
 * ``48_signoff.rst``: release 1.8, the whole sign-off of the three
   implementations from fresh clones with ``--record``.
+* ``49_release.rst``: release 1.8 from fresh clones of the release commit
+  with ``--release``, CI, and the set-up check of the new bench cases on a
+  late CONFIG header.
 
 The figures of the last recorded sign-off run of each configuration are
 kept in ``signoff.csv`` (rows ``pge``, ``pge_1g25`` and ``pge_8banks`` from
